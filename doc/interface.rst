@@ -164,9 +164,10 @@ its full count, one credit a cycle on each link, once both of these hold:
   still counts every credit, and
 - the configuration transfer that follows the reset has loaded the APB registers' values (see `Configuration`_).
 
-The mesh stop must likewise wait 16 cycles after its own reset before its first credit. A request buffer is freed, and
-its credit returned, in the cycle after its request issues into stage L. A notice buffer is freed when its notice is
-released.
+The mesh stop must likewise wait 16 cycles after its own reset before its first credit. A request buffer is freed
+when its request issues, and its credit is at the port in the cycle in which the request is in stage L (cycle t+2 for
+a request at the port in cycle t). A notice buffer is freed when its notice is released, and its credit is at the port
+in the same cycle as the release section.
 
 Request pipeline
 ----------------
