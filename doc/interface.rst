@@ -198,8 +198,8 @@ In its decision cycle c, a request for core k with QoS class q sees these values
 - ``tokens``: core k's token count after edge c-1, less one for each stash snoop to core k decided in cycles c-2 and
   c-1 (pushes and drains);
 - ``count``: core k's pending count after edge c-1, plus one for each deferral to core k decided in cycles c-2 and
-  c-1. Entries that leave the queue after edge c-2 are not subtracted, so a queue that has just emptied still defers
-  one or two requests by order;
+  c-1. Entries that leave the queue at edge c or later are not subtracted, so a queue that has just emptied can still
+  defer a request by order;
 - ``trk_ok``: the tracker quiet time has ended, and a tracker entry is free after the reservations of all earlier
   decisions, counting an entry that a response frees in cycle c;
 - ``credit_ok``: at least one mesh credit is left after all earlier decisions. A credit at the port in cycle k counts
