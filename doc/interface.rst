@@ -357,9 +357,12 @@ Reset                      What you see
                            asks for a configuration transfer, waits as stated in `Links and credits`_, and then grants
                            its credits. The first request answered after the reset uses the values programmed before
                            it. An APB write to a configuration register or to ``SNAP`` during the reset completes only
-                           after the reset ends.
-``presetn`` alone          ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 while it is low and APB accesses are
-                           ignored. Every APB register returns to its reset value, and after the release a configuration
+                           after the reset ends, except that a write already under way can complete up to three
+                           ``pclk`` cycles into it, since the APB side learns of the reset through a synchronizer.
+                           The transfer after the reset then brings its value.
+``presetn`` alone          ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 from the first ``pclk`` edge of the
+                           reset until it ends, and APB accesses are ignored. An access whose setup cycle falls in
+                           the reset is decoded in its first access cycle after it, one cycle late. Every APB register returns to its reset value, and after the release a configuration
                            transfer loads these values into the ``clk`` domain. Request handling goes on throughout.
                            The counters keep counting; the snapshot reads 0 until the next ``SNAP``.
 =========================  ===========================================================================================
@@ -375,7 +378,8 @@ reset.
 Registers
 ---------
 
-Reads complete in the first access cycle, with the data registered in the setup cycle. Writes to configuration
+Reads complete in the first access cycle, with the data registered in the setup cycle. Addresses are decoded on
+all 12 bits, so an unaligned address is unmapped. A read of ``SNAP`` returns 0. Writes to configuration
 registers and ``SNAP`` complete once the transfer is done. An access to an unmapped address, or a write to a read-only
 register, completes with ``apb_pslverr`` high and changes nothing.
 
