@@ -1,4 +1,4 @@
-// SAC shared types
+// SAC types and constants
 
 package sac_pkg;
 
@@ -74,5 +74,120 @@ package sac_pkg;
   localparam int CNT_AGED = 5;
   localparam int CNT_DONE = 6;
   localparam int CNT_LLC = 7;
+
+  // Request record, the part of a request that the pending queue stores
+  typedef struct packed {
+    logic [35:0] user;
+    logic [11:0] attr;
+    logic [2:0] opcode;
+    logic [QOS_W-1:0] qos;
+    logic [CORE_W-1:0] core;
+    logic [BUF_W-1:0] buf_id;
+    logic [TXN_W-1:0] txn;
+    logic [ADDR_W-1:0] addr;
+  } sac_record_t;
+
+  // Request flit
+  typedef struct packed {
+    logic [15:0] ctx;
+    sac_record_t record;
+  } sac_request_t;
+
+  // Snoop notice flit
+  typedef struct packed {
+    logic [2:0] reserved;
+    logic [2:0] snp_type;
+    logic [SNPID_W-1:0] snp_id;
+    logic [ADDR_W-1:0] addr;
+  } sac_notice_t;
+
+  // Snoop response flit
+  typedef struct packed {
+    logic [3:0] reserved;
+    logic [TAG_W-1:0] tag;
+    logic accept;
+    logic [CORE_W-1:0] core;
+    logic [ADDR_W-1:0] addr;
+  } sac_response_t;
+
+  // Fill report flit
+  typedef struct packed {
+    logic [18:0] reserved;
+    logic [LEVEL_W-1:0] level;
+    logic [CORE_W-1:0] core;
+  } sac_fill_t;
+
+  // Stash snoop flit
+  typedef struct packed {
+    logic [11:0] attr;
+    logic [2:0] opcode;
+    logic [TAG_W-1:0] tag;
+    logic [BUF_W-1:0] buf_id;
+    logic [TXN_W-1:0] txn;
+    logic [CORE_W-1:0] core;
+    logic [ADDR_W-1:0] addr;
+  } sac_stash_t;
+
+  // Verdict flit
+  typedef struct packed {
+    logic [18:0] reserved_top;
+    logic [SNPID_W-1:0] rel_snp_id;
+    logic rel_valid;
+    logic [8:0] reserved_rel;
+    logic [BUF_W-1:0] pnd_buf_id;
+    logic [TXN_W-1:0] pnd_txn;
+    logic pnd_valid;
+    logic [7:0] reserved_pnd;
+    logic [BUF_W-1:0] trk_buf_id;
+    logic [TXN_W-1:0] trk_txn;
+    logic trk_llc;
+    logic trk_valid;
+    logic [6:0] reserved_trk;
+    logic [15:0] ctx;
+    logic [CORE_W-1:0] core;
+    logic [TXN_W-1:0] txn;
+    logic [2:0] reason;
+    logic [1:0] outcome;
+    logic ans_valid;
+  } sac_verdict_t;
+
+  // Lowest set bit as a one-hot vector
+  // The prefix OR is built in doubling steps so that it stays log-depth.
+  function automatic logic [63:0] lowest_one(input logic [63:0] bits);
+    logic [63:0] prefix;
+    prefix = bits;
+    prefix = prefix | (prefix << 1);
+    prefix = prefix | (prefix << 2);
+    prefix = prefix | (prefix << 4);
+    prefix = prefix | (prefix << 8);
+    prefix = prefix | (prefix << 16);
+    prefix = prefix | (prefix << 32);
+    return bits & ~(prefix << 1);
+  endfunction
+
+  // Positions above the lowest set bit
+  function automatic logic [63:0] above_lowest(input logic [63:0] bits);
+    logic [63:0] prefix;
+    prefix = bits;
+    prefix = prefix | (prefix << 1);
+    prefix = prefix | (prefix << 2);
+    prefix = prefix | (prefix << 4);
+    prefix = prefix | (prefix << 8);
+    prefix = prefix | (prefix << 16);
+    prefix = prefix | (prefix << 32);
+    return prefix << 1;
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [5:0] onehot_index(input logic [63:0] onehot);
+    logic [5:0] index;
+    index = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (onehot[i]) begin
+        index = index | 6'(i);
+      end
+    end
+    return index;
+  endfunction
 
 endpackage
