@@ -1,0 +1,103 @@
+# Layout settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set sram_master fakeram_256x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
+set slow_libs {}
+foreach flavour {RVT LVT SLVT} {
+  foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                  OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib
+                  SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $flavour]
+  }
+}
+set site_name asap7sc7p5t
+set track_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set top_module sac
+
+# Floorplan: outline
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 0.54
+
+# Floorplan: plain flops and the scan flops that replace them
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# Floorplan: SRAM rows, west to east in each row
+set bank_rows {north {0 1} south {2 3}}
+set channel_width 15.0
+set macro_keepout 1.0
+
+# Floorplan: taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Floorplan: routing layers and the track share kept for the top level
+set signal_layers M2-M7
+set reserved_layer M7
+set reserved_every 3
+
+# Floorplan: pins, listed in edge order (north to south, or west to east)
+set pin_edges {
+  west  {M4 M6} {hn_req_valid hn_req_flit hn_req_credit hn_snp_valid hn_snp_flit
+                 hn_snp_credit hn_vrd_valid hn_vrd_flit}
+  east  {M4 M6} {ms_stash_valid ms_stash_flit ms_stash_credit ms_rsp_valid ms_rsp_flit
+                 ms_fill_valid ms_fill_flit}
+}
+set south_pin_layers {M5 M3}
+set south_west_pins {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
+                     apb_pready apb_pslverr}
+set south_middle_pins {presetn pclk rst_n clk}
+set south_east_pins {scan_en scan_mode scan_in scan_out}
+set pin_step 0.4
+set pin_corner_space 2.0
+set pin_macro_space 2.0
+
+# Power grid: rails and cell straps, as {width spacing pitch offset}
+set rail_width 0.018
+set m5_straps {0.12 0.072 5.4 0.3}
+set m6_straps {0.288 0.096 5.4 0.513}
+
+# Power grid: M7 straps of track width on the two free tracks of every nth reserved period
+set m7_period_step 28
+
+# Power grid: mesh and SRAM straps, as {width spacing pitch offset}
+set m8_straps {1.6 1.6 21.6 2.0}
+set m9_straps {1.6 1.6 21.6 2.0}
+set sram_m5_straps {0.12 0.072 2.16 0.5}
+set sram_grid_halo 1.0
+
+# Power grid: cut pitches that the deck's via spacing needs
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk 15 pclk 1}
+set scan_band 10.0
+set sync_first_stage_pattern {*first_stage*}
+
+# Global placement
+set place_density 0.60
+
+# Timing repair (times in the Liberty's unit, ps)
+set setup_margin 10
+
+# Reports
+set report_paths 10
+set drain_start_pattern {*occupancy*release*}

@@ -1,0 +1,322 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set utilization_tolerance 0.01
+set placed_stage $::env(CHECK_STAGE)
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS  $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL  $name: $detail"
+  }
+}
+
+read_platform
+read_db $pnr_dir/$placed_stage.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Utilization at the floorplan, from its DEF, every plain flop at its scan flop's area
+set def [open $pnr_dir/1_floorplan.def]
+set in_components 0
+set cell_area 0.0
+foreach line [split [read $def] "\n"] {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+    set master [[ord::get_db] findMaster $name]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set scan [scan_master_for $master]
+    if {$scan ne ""} {
+      set master $scan
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+close $def
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {$cell_area / $core_area}]
+check utilization [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
+  [format "%.1f%% at the floorplan, target %.1f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+check aspect [expr {abs($aspect - $core_aspect) < 0.01}] [format "core %.2f x %.2f um, %.3f:1" \
+  [microns [$core dx]] [microns [$core dy]] $aspect]
+
+# SRAM rows, orientations and channels
+set banks [srams_by_bank]
+set m4_tracks [track_positions M4]
+set track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set orients {south {MY R0} north {R180 MX}}
+set keepout [dbu $macro_keepout]
+set previous_east ""
+foreach {row bank_list} $bank_rows {
+  set previous_east ""
+  foreach bank $bank_list {
+    lassign [dict get $banks $bank] left right
+    set left_box [$left getBBox]
+    set right_box [$right getBBox]
+    check "bank $bank orientation" [expr {[list [$left getOrient] [$right getOrient]] eq [dict get $orients $row]}] \
+      "[$left getOrient] [$right getOrient] in the $row row"
+    set channel [microns [expr {[$right_box xMin] - [$left_box xMax]}]]
+    check "bank $bank channel" [expr {$channel >= $channel_width - 0.1}] [format "%.2f um wide" $channel]
+    foreach inst [list $left $right] {
+      set box [$inst getBBox]
+      if {$row eq "south"} {
+        set gap [microns [expr {[$box yMin] - [$core yMin]}]]
+      } else {
+        set gap [microns [expr {[$core yMax] - [$box yMax]}]]
+      }
+      check "bank $bank flush" [expr {$gap >= 0 && $gap < [microns $track_pitch]}] \
+        [format "%s %.3f um from the %s core edge" [$inst getName] $gap $row]
+    }
+    if {$previous_east ne ""} {
+      check "bank $bank back" [expr {[$left_box xMin] == $previous_east}] "abuts the bank to its west"
+    }
+    set previous_east [$right_box xMax]
+  }
+}
+
+# Keep-outs: no row and no cell within the keep-out of an SRAM
+set intruders 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $keepout}]
+  set y1 [expr {[$box yMin] - $keepout}]
+  set x2 [expr {[$box xMax] + $keepout}]
+  set y2 [expr {[$box yMax] + $keepout}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x2 && [$row_box xMax] > $x1 && [$row_box yMin] < $y2 && [$row_box yMax] > $y1} {
+      incr intruders
+    }
+  }
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x2 && [$other_box xMax] > $x1 && [$other_box yMin] < $y2 && [$other_box yMax] > $y1} {
+      incr intruders
+    }
+  }
+}
+check "SRAM keep-out" [expr {$intruders == 0}] "$intruders rows or cells within $macro_keepout um of an SRAM"
+
+# Pins: edge, layer and order
+set west_edge [$die xMin]
+set east_edge [$die xMax]
+foreach {edge layers names} $pin_edges {
+  set ports [ports_in_order $names]
+  set wrong {}
+  set last_y ""
+  set out_of_order 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {$edge eq "west" ? [$box xMin] : [$box xMax]}]
+    if {$x != ($edge eq "west" ? $west_edge : $east_edge) || [lsearch -exact $layers $layer] < 0} {
+      lappend wrong $port
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$last_y ne "" && $y >= $last_y} {
+      incr out_of_order
+    }
+    set last_y $y
+  }
+  check "$edge pins" [expr {[llength $wrong] == 0 && $out_of_order == 0}] \
+    "[llength $ports] pins on [join $layers /], [llength $wrong] off the edge or layer, $out_of_order out of order"
+}
+set macro_west [$die xMax]
+set macro_east [$die xMin]
+dict for {bank pair} $banks {
+  foreach inst $pair {
+    set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}]
+    set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
+  }
+}
+set spans {}
+foreach group [list $south_west_pins $south_middle_pins $south_east_pins] {
+  set wrong 0
+  set low [$die xMax]
+  set high [$die xMin]
+  foreach port [ports_in_order $group] {
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {[$box yMin] != [$die yMin] || [lsearch -exact $south_pin_layers $layer] < 0} {
+      incr wrong
+    }
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  lappend spans $low $high
+  check "south pins [lindex $group 0]" [expr {$wrong == 0}] \
+    [format "%.1f to %.1f um on %s, %d off the edge or layer" [microns $low] [microns $high] \
+    [join $south_pin_layers /] $wrong]
+}
+lassign $spans apb_low apb_high middle_low middle_high scan_low scan_high
+check "south pin order" [expr {$apb_high < $middle_low && $middle_high < $macro_west && $macro_east < $scan_low}] \
+  "APB, then clocks and resets west of the SRAM row, then scan east of it"
+
+# Scan chains: walk each one from its input to its output
+set domains [clock_domains]
+set first_stages [synchronizer_first_stages $domains]
+set chain_of [dict create]
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $loads
+}
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set chain 0
+set chain_count 0
+foreach {port count} $scan_chains {
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+    set length 0
+    set foreign 0
+    set last ""
+    while {1} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set flop [lindex $loads 0]
+      if {[dict exists $chain_of [$flop getName]]} {
+        break
+      }
+      dict set chain_of [$flop getName] $chain
+      if {[dict get $domains [$flop getName]] ne $port} {
+        incr foreign
+      }
+      incr length
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    set closed [reaches_port $net "$scan_out_port\[$chain\]"]
+    set ends_on_stage [expr {$last ne "" && [lsearch -exact $first_stages [$last getName]] >= 0}]
+    check "chain $chain" [expr {$closed && $length > 0 && $foreign == 0 && !$ends_on_stage}] \
+      "$length flops on $port, $foreign on another clock, [expr {$closed ? {reaches} : {misses}}] its scan output[expr {$ends_on_stage ? {, ends on a synchronizer first stage} : {}}]"
+    incr chain
+    incr chain_count
+  }
+}
+set unchained 0
+dict for {name port} $domains {
+  set inst [$block findInst $name]
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $chain_of $name]} {
+    incr unchained
+  }
+}
+check "scan chains" [expr {$chain_count == 16 && $unchained == 0}] \
+  "$chain_count chains, [dict size $chain_of] flops stitched, $unchained scan flops left out"
+
+# Routing layers: the signal range ends at the limits' top layer, and M8 and M9 carry only supply
+set limits [open [file join [file dirname $flow_dir] signoff sac.limits.toml]]
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+close $limits
+lassign [split $signal_layers -] lowest highest
+check "signal layers" [expr {$highest eq $top_layer}] "$signal_layers, top layer $top_layer"
+set high_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} {
+          incr high_shapes
+        }
+      }
+    }
+  }
+}
+check "power-only layers" [expr {$high_shapes == 0}] "$high_shapes signal pins above $top_layer"
+
+# M7 reservation: every third track obstructed over the whole die, and no supply strap on one
+set layer [$tech findLayer $reserved_layer]
+set reserved [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $layer && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    dict set reserved [expr {([$box xMin] + [$box xMax]) / 2}] 1
+  }
+}
+set tracks [track_positions $reserved_layer]
+set missing 0
+set extra 0
+set index 0
+foreach x $tracks {
+  set found [dict exists $reserved $x]
+  if {$index % $reserved_every == 0 && !$found} {
+    incr missing
+  } elseif {$index % $reserved_every != 0 && $found} {
+    incr extra
+  }
+  incr index
+}
+set covered 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      foreach x [dict keys $reserved] {
+        if {[$box xMin] < $x && [$box xMax] > $x} {
+          incr covered
+        }
+      }
+    }
+  }
+}
+check "$reserved_layer reservation" [expr {$missing == 0 && $extra == 0 && $covered == 0}] \
+  "[dict size $reserved] of [llength $tracks] tracks, $missing missing, $extra extra, $covered under a supply strap"
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  error "floorplan check: $failed failed"
+}
