@@ -1,0 +1,16 @@
+# Layout tool command line
+
+# Pin the thread count, so that runs repeat
+PNR_THREADS := 4
+PNR_TOOL := laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# Run one stage script of flow/, with its log beside the databases
+define pnr_stage
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_TOOL) -log $(PNR_DIR)/logs/$(1).log flow/$(1).tcl
+endef
+
+# Run a check script on the layout databases
+define pnr_script
+	$(PNR_TOOL) $(1)
+endef
