@@ -201,7 +201,7 @@ In its decision cycle c, a request for core k with QoS class q sees these values
   c-1. Entries that leave the queue at edge c or later are not subtracted, so a queue that has just emptied can still
   defer a request by order;
 - ``trk_ok``: the tracker quiet time has ended, and a tracker entry is free after the reservations of all earlier
-  decisions, counting an entry that a response frees in cycle c;
+  decisions, counting the entry that a response at the port in cycle c-1 ends;
 - ``credit_ok``: at least one mesh credit is left after all earlier decisions. A credit at the port in cycle k counts
   from decision cycle k+2;
 - ``drain_go``: a drain takes this cycle's stash slot (see `Pending queue`_).
@@ -319,8 +319,10 @@ home node therefore keeps these rules, and the testbench's home-node model check
 2. It sends no request for a line while an earlier request for the same line has no answer yet, is deferred without
    completion, or is pushed without tracker completion.
 
-Under these rules a stash and an LLC write for one line never overlap, and every snoop to a line follows the completion
-of all stashes to it. If a home node breaks rule 1, the block still never deadlocks, but a deferred request can then
+Under these rules, and with the home node snooping any L2 copy of a line before it writes the line again (as the
+coherence protocol above the block does), a stash and an LLC write for one line never overlap, and every snoop to a
+line follows the completion of all stashes to it. Note that a home node that keeps rule 1 never makes a notice hit a
+request in the FIFO or in stages L, P and A: those compares guard against a breach of it. If a home node breaks rule 1, the block still never deadlocks, but a deferred request can then
 reach the core after the snoop.
 
 Where requests meet

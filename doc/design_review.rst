@@ -1,0 +1,128 @@
+Umangite-SAC design review
+==========================
+
+The plan of the stash admission controller was reviewed before design work by reviewers who had only the
+requirements and the plan, and who reported only faults that they could show with a failing case. Rows R1 to R9 come
+from that review and rows S1 to S5 from a second review of the same kind. Every fix is now in the plan or in the
+Umangite-SAC interface. The last column names the testbench runs, layout runs (recorded in ``runs/``) and protocol
+model runs (``make model``) that cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - A request to line X waits in the request FIFO behind a stall when a notice to X is compared. The notice misses,
+       the snoop goes out, and the request is later pushed and declined, so its LLC write follows the snoop. A request
+       to X deferred in a bank SRAM is never compared at all.
+     - The notice is also compared against the eight request FIFO entries. The home node keeps the data of a deferred
+       request and sends no notice for its line until the completion (rule 1). A counting filter of deferred lines was
+       not taken, because a hit would stall all ingress until the deferral drained or aged out.
+     - Bench run notice (request then notice to one line with the FIFO backed up, declined stash, LLC write before the
+       release). The home-node model's rule 1 assertion. ``sac_messages`` and ``sac_messages_no_rule1``.
+   * - R2
+     - high
+     - Stage P reads the pending count, tokens, tracker space and mesh credit one edge before stage A writes them. A
+       core at 7 of 8 takes three deferrals back to back and loses its oldest entries, one token lets three pushes
+       through and wraps the count, one free entry or credit is used twice, and a later request for a core is pushed
+       ahead of its deferred one.
+     - Stage P subtracts what P and A hold (by core-id compares), a tracker entry freed by a response is forwarded
+       into P, and the pipeline model holds exactly these bypasses.
+     - Bench run back_to_back (one core at 7 of 8, at one token, at one free tracker entry and at one mesh credit),
+       checked against the reference model. ``sac_pipeline`` and its three correction variants.
+   * - R3
+     - high
+     - Under one push a cycle, a drain never finds a free stash slot and an age-out never finds the single completion
+       section, so deferred requests neither drain nor age out and hold home-node buffers.
+     - A drain takes the slot after waiting ``drain_wait`` cycles, and the request it displaces is deferred. A second
+       completion section carries pending-queue age-outs.
+     - Bench run drain (sustained pushes to other cores while one core's fill falls, the queue drains within the
+       stated bound and an aged head leaves as an LLC write).
+   * - R4
+     - medium
+     - An entry was reusable M + 4 cycles after allocation, so 32 entries sustained one stash a cycle only up to a
+       mesh round trip of 28 cycles, not 32.
+     - The round trip is the entry's lifetime, the freed entry is forwarded into P, and the interface states that
+       ``TRACKER_DEPTH`` entries sustain M = ``TRACKER_DEPTH`` - 3.
+     - Bench run workload at M = 29 (throughput_pct = 100) and one cycle longer (deferrals or redirects as stated).
+   * - R5
+     - high
+     - ``rst_n`` alone in mid-traffic leaves the credit counters at the two ends of a link disagreeing, held notices
+       vanish, and a response to a stash sent before the reset can complete a new entry that reused its tag.
+     - ``rst_n`` resets the whole home-node slice, so every credited link restarts at zero and each receiver grants
+       its full count again. The tracker allocates nothing for the quiet time after a reset and drops a response that
+       matches no valid entry by tag and address.
+     - Bench run reset_core (``rst_n`` alone in mid-traffic with stashes outstanding and stale responses arriving
+       after it, and a request in the first cycle after the reset ends).
+   * - R6
+     - medium
+     - Flops behind a clock gate whose enable is low during reset keep X or old state, because the reset is
+       synchronous. After ``rst_n`` alone the core-side configuration copies hold X or defaults while the APB
+       registers hold programmed values.
+     - The synchronized reset is ORed into every gate's functional enable. The core-side copies reset to the
+       registers' reset values and are reloaded after each release of ``rst_n``.
+     - Four-state simulation (no control output unknown after reset). Bench runs reset_core (programmed thresholds
+       survive ``rst_n`` alone) and reset_apb.
+   * - R7
+     - high
+     - The drain path ran from the east fill register to the west occupancy table, to a bank, to an east drain
+       arbiter and back to SRAM address pins at the far end of a north channel, about 300 um of wire and 20 gate
+       levels, 142 ps short in RVT.
+     - The release bits are registered at the occupancy table, the round robin and the drain arbiter sit between the
+       channel mouths, and the north row is R180 and MX so that its address and clock pins face the middle.
+     - First placement in ``runs/`` (the drain path's slack at SS).
+   * - R8
+     - medium
+     - An outline of 190 x 127 um was sized before the tracker depth and the scan swap. At depth 43 with scan flops
+       the placed design reads about 59%, and the band between the macro rows is 70 to 77% full.
+     - The outline is sized from the synthesis at the chosen depth with every flop counted at its scan cell's area,
+       about 202 x 135 um at the plan's estimate.
+     - The floorplan check in CI (starting utilization). First placement in ``runs/`` (the band's density and the
+       congestion map).
+   * - R9
+     - medium
+     - Sign-off adds the 1.5 mW budget to the SRAM's own Liberty power, so each macro draws more than 1.5 mW, and the
+       M5 straps feeding it were sized for 1.5 mW.
+     - The straps over the macros are sized for the sum that the first power run reports. The drop is measured from
+       the block's M9 pins. A feed model at a top-level bump pitch was not taken, because that pitch belongs to the
+       chip above.
+     - First full sign-off in ``runs/`` (IR drop and power, with the current of each macro).
+   * - S1
+     - high
+     - A notice arrives while a request to its line is still in the FIFO or the pipeline. The request is deferred,
+       the notice stops hitting and is released, and the later drain stashes the line after the snoop.
+     - Home-node rule 1 forbids a notice for a line from its request until a push, redirect or decline answer or,
+       for a deferral, until its completion.
+     - The home-node model's rule 1 assertion. ``sac_messages`` and ``sac_messages_no_rule1``.
+   * - S2
+     - high
+     - Two requests to one line complete out of order. The stash of the older one lands in an L2 after the newer
+       one, or a declined older stash writes the LLC while the newer one is held in an L2.
+     - Home-node rule 2 forbids a request for a line while an earlier one to it has no answer, is deferred without
+       completion, or is pushed without tracker completion.
+     - The home-node model's rule 2 assertion. ``sac_messages`` and ``sac_messages_no_rule2``.
+   * - S3
+     - high
+     - Credits granted just after a reset are lost when the sender leaves reset later than the block, so the link
+       runs with fewer credits from then on.
+     - The block waits 16 cycles after leaving reset, and until its configuration has loaded, before its first
+       credit, which covers 12 cycles of release skew. The mesh stop waits 16 cycles in the same way.
+     - Bench run reset_skew.
+   * - S4
+     - high
+     - A notice that hits a request in the FIFO stalls the whole FIFO, including the request it waits for, so
+       neither can move.
+     - Each notice records the request FIFO's write pointer. Older requests keep issuing and only younger ones stall.
+     - Bench run notice. ``sac_pipeline`` (a held notice is always released).
+   * - S5
+     - high
+     - The drain reads release bits that are one edge stale, so it drains one core in consecutive cycles and spends
+       its one token several times.
+     - A core drained in either of the two previous cycles is masked.
+     - Bench run drain. ``sac_pipeline`` and ``sac_pipeline_no_mask``.

@@ -1,0 +1,481 @@
+Umangite-SAC plan
+=================
+
+Umangite-SAC is the stash admission controller of one home-node slice. When a write with a stash hint reaches the
+home node, the block decides whether the line is pushed into the target core's L2, deferred until that core has room,
+redirected to the LLC, or declined. It answers one 144-bit request with one 144-bit verdict in every core clock cycle,
+sends a stash snoop to the mesh stop for every push, tracks each stash until the core answers, and holds any coherence
+snoop to a line until every stash of that line is resolved. Each of the 64 home nodes carries one copy. The block is
+built on ASAP7 with the yield-approved cell list and runs at 900 MHz.
+
+This plan describes how the block is built. What you see at the ports and registers, cycle by cycle, is defined in
+the Umangite-SAC interface, and this plan refers to its sections by title instead of repeating them.
+
+Units
+-----
+
+The block is one flat level, ``sac``, with the units below. The cell counts are the first estimates at a tracker
+depth of 32.
+
+=================  ===================================================  =================================================  ==========
+Unit               Modules                                              Contents                                           Estimate
+=================  ===================================================  =================================================  ==========
+Ingress            ``sac_ingress``                                      request FIFO 8 x 144, notice FIFO 4 x 64,          3,000
+                                                                        credit counters
+Occupancy table    ``sac_occupancy``                                    128 x (fill 6, held 1, tokens 8) in flops,         11,000
+                                                                        token refill, registered release bits
+Policy stage       ``sac_policy``                                       three thresholds for each of four QoS classes      2,500
+Pending queue      ``sac_pending_bank`` x 4, ``sac_drain_arbiter``      two SRAMs per bank, head, count and age for 32     7,000
+                                                                        cores per bank, round-robin drain
+In-flight tracker  ``sac_tracker``                                      ``TRACKER_DEPTH`` entries, two address-match       9,000
+                                                                        ports, the ingress stall
+APB registers      ``sac_apb_regs``, ``sac_config_sync``,               thresholds, hysteresis, token, age, drain and      2,500
+                   ``sac_counter_sync``                                 quiet settings, outcome counters
+Verdict and mesh   ``sac_verdict``, ``sac_mesh_out``                    verdict sections, stash-snoop register, mesh       1,500
+output                                                                  credit counter
+Wrappers           ``sac_sram_256x64``, ``sac_clock_gate``,             kit SRAM, clock gate, synchronizers
+                   ``sac_sync``, ``sac_reset_sync``
+=================  ===================================================  =================================================  ==========
+
+The units add up to about 36,000 synthesized cells. The clock tree, repair and hold buffers bring that to about
+46,000 placed cells. The first synthesis counts the cells, and ``TRACKER_DEPTH`` is then set between 24 and 48 so
+that the placed design comes nearest 50,000 cells.
+
+Request pipeline
+----------------
+
+A request passes five stages (I, L, P, A and V) and is answered five cycles after it reaches the port, as the
+Umangite-SAC interface gives in its section Request pipeline.
+
+Stage I writes the flit into a request FIFO entry through that entry's own clock gate. Stage L issues the FIFO head
+and reads the target core's occupancy entry and pending count. Stage P compares the fill level against the class
+thresholds and checks tokens, tracker space, mesh credit and queue room and order, then registers the outcome. Stage
+A allocates the tracker entry, debits the token, writes the pending-queue SRAM and loads the stash-snoop register.
+Stage V drives the verdict. Inputs go straight into registers and outputs come straight from registers.
+
+Stage A writes the occupancy table, the pending counts, the tracker and the mesh credit counter one edge after stage
+P has read them. Stage P therefore corrects what it reads by what the requests in P and A hold:
+
+- The token count is reduced by one for each stash snoop to the same core decided in the two previous cycles
+  (pushes and drains).
+- The pending count is increased by one for each deferral to the same core decided in the two previous cycles.
+- The free tracker entries and mesh credits are reduced by the reservations of all earlier decisions.
+
+A tracker entry that a response frees is forwarded into P in the cycle its response is registered. The outcome table
+and the exact counts are in the Umangite-SAC interface, section Outcome of a request.
+
+The drain reads the release bits that the occupancy table registers in every cycle, so it sees a core's state one edge
+late. A core drained in either of the two previous cycles is therefore masked, or one token could be spent by two
+drains. A drain takes the stash slot when no request is in its decision cycle, or after it has waited ``drain_wait``
+cycles, and the request that it displaces is deferred. A deferred request that has waited past ``age_limit`` leaves
+as an LLC write in the verdict's pending-queue completion section.
+
+A snoop notice is compared, in the cycle after it is written, against every tracker entry, the requests in L, P and
+A, and the request FIFO entries that are older than the notice. Each notice records the request FIFO's write pointer
+when it is written, so that it knows which entries are older. A hit stops only the younger requests from issuing, so
+the older ones keep moving and the hit always clears. The stall acts on valid bits and FIFO pointers, never on wide
+data enables. The rules are in the Umangite-SAC interface, sections Snoop notices and Rules that the home node keeps.
+
+Memories
+--------
+
+The pending queue uses eight ``fakeram_256x64`` macros of the kit (256 words of 64 bits, single port, 16.72 x 42.0
+um, obstructions on M1 to M4). Each bank pairs two macros into 256 records of 128 bits, that is eight records for each
+of its 32 cores at word index * 8 + slot. The signal and supply pins are on M4 along one 42 um side (west in R0),
+with the address, enables and clock at its north end (y = 38.2 to 41.7 um in R0). Read data follows the clock by 218
+ps, and setup and hold are 50 ps. The Liberty file is typical only, so sign-off derates it by 10% and every figure
+that rests on it is an estimate. All other state, about 14,000 bits, is held in flops.
+
+The macros sit behind the wrapper ``sac_sram_256x64``. A bank's SRAMs are single ported, so a deferral write and a
+drain read to one bank in one cycle give way to the write.
+
+Clocks and resets
+-----------------
+
+======  ========  ===========================  ===================================================
+Clock   Period    Relation                     Registers
+======  ========  ===========================  ===================================================
+clk     1.111 ns                               every unit but the APB side, and the eight SRAMs
+pclk    10 ns     asynchronous to clk          APB registers and the APB side of the crossings
+======  ========  ===========================  ===================================================
+
+``clk`` has one tree from its south-edge pin over all registers and the eight SRAM clock pins. The SRAMs hang on the
+register tree rather than on a separate macro tree, and their 50 ps input hold is met by clocking them early or by
+delay cells, which are counted in the size. ``pclk`` has a small tree of its own. In scan shift both clocks run at 10
+ns.
+
+Configuration crosses from ``pclk`` to ``clk`` by a handshake that loads every core-side copy at once. The counters
+cross the other way into a snapshot on request. The handshakes' request and acknowledge pass ``sac_sync`` two-flop
+synchronizers, and the data that they guard is held stable while it crosses.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
+through ``sac_reset_sync``, a two-flop synchronizer, so the domain leaves reset at the second or third edge of its
+clock. Every other flop takes a synchronous reset, because the kit's scan flop (SDFH) has no reset pin. Only control
+state is reset, and data registers are not.
+
+The core-side configuration copies reset to the registers' reset values, and after each release of ``rst_n`` the
+``clk`` side asks for one full transfer. A reset of one domain alone therefore ends with the programmed values. What
+each side sees during a reset of one domain is given in the Umangite-SAC interface, section Resets.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates (``sac_clock_gate`` around the kit's ICG) cover the FIFO entries, occupancy groups, tracker entries,
+bank pointers, counters, the core-side configuration copies and each bank's SRAM clocks while the bank is idle. The
+synchronized reset is ORed into every functional enable, because a synchronous reset cannot reach a flop whose clock
+is gated off. Every gate's test enable is ``scan_en``.
+
+Scan
+~~~~
+
+Every flop but the reset synchronizers is replaced by an SDFH scan flop after the floorplan, and 16 chains are
+stitched by placement after global placement.
+
+=======  =======  ======================  ==================
+Chains   Clock    Flops                   Length (estimate)
+=======  =======  ======================  ==================
+0 to 14  clk      every ``clk`` flop      about 1,000 each
+15       pclk     every ``pclk`` flop     about 450
+=======  =======  ======================  ==================
+
+Each chain has one clock, so no chain needs a lockup latch. SDFH has only an inverted output, so the chains invert
+and the shift test must expect it. No chain ends on a synchronizer's first stage. With ``scan_mode`` high the reset
+synchronizers are bypassed, so that the reset pins control reset directly. ``scan_en`` is the test enable of every
+clock gate and gets its own buffer tree.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is high. Data flows from west to east. Requests and notices enter
+on the west edge, and stash snoops leave and responses and fill reports enter on the east edge.
+
+::
+
+            north
+     +--------------------------------------------------------------+
+     |             | B0a >|< B0b  B1a >|< B1b |                      |
+     | ingress     |    mouths and drain     |  stash-snoop output  |
+   W | policy      |       tracker           |  response and fill   | E
+     | occupancy   |    mouths and drain     |  registers           |
+     | verdict     | B2a >|< B2b  B3a >|< B3b |                      |
+     | APB regs                                                     |
+     +--------------------------------------------------------------+
+            south: apb_*, clk, pclk, resets, scan_*
+
+The SRAMs stand in two rows of four, flush with the north and south core edges in the middle of the die. Each bank's
+pair faces its pins into a common channel, and the backs of neighbouring banks abut. In both rows the address, enable
+and clock pins lie at the channel's mouth, toward the middle of the die. A channel is at least 15 um wide, so that
+its rows get taps, or it carries a hard placement blockage. Each bank's interface registers sit at its channel's
+mouth.
+
+=====  =====  ===========  ===============  ===========
+Macro  Row    Orientation  x (um)           y (um)
+=====  =====  ===========  ===============  ===========
+B0a    north  R180         52.56            93.0
+B0b    north  MX           84.28            93.0
+B1a    north  R180         101.00           93.0
+B1b    north  MX           132.72           93.0
+B2a    south  MY           52.56            0
+B2b    south  R0           84.28            0
+B3a    south  MY           101.00           0
+B3b    south  R0           132.72           0
+=====  =====  ===========  ===============  ===========
+
+The positions are those at the estimated outline of 202 x 135 um, measured from the core's lower left corner. A bank
+is 16.72 + 15 + 16.72 = 48.44 um wide, so the four banks of a row take 96.88 um and are centred in the 202 um width.
+The floorplan script derives the positions from the frozen outline.
+
+The tracker lies in the 135 - 2 x 42 = 51 um band between the macro rows, halfway between the west ingress, whose
+FIFOs it stalls, and the east edge, from which responses arrive. The round-robin logic and the drain arbiter sit
+between the channel mouths. The occupancy table lies next to the policy stage and sends 32 registered release bits to
+each bank, so that the drain path does not cross the die.
+
+Pins
+~~~~
+
+=====  ==============================================  ======  =========  ==========================================
+Edge   Ports                                           Pins    Layers     Order
+=====  ==============================================  ======  =========  ==========================================
+west   ``hn_req_*``, ``hn_snp_*``, ``hn_vrd_*``        357     M4, M6     request and notice inputs to the north,
+                                                                          the verdict to the south
+east   ``ms_stash_*``, ``ms_rsp_*``, ``ms_fill_*``     196     M4, M6     data-flow order
+south  ``apb_*``, clocks, resets, ``scan_*``           119     M3, M5     APB to the west, clocks and resets near
+                                                                          the middle, scan to the east
+=====  ==============================================  ======  =========  ==========================================
+
+The west edge has 135 / 0.048 = 2,812 M4 tracks and 135 / 0.064 = 2,109 M6 tracks. With a pin on every fourth track
+of both layers it holds about 1,230 pins, so the 357 west pins need less than a third of it.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. Every third M7 track is kept free for the top level's mesh wiring by routing obstructions
+that the floorplan script places from the track grid. At 0.064 um pitch the block has 202 / 0.064 = 3,156 vertical
+M7 tracks, of which 1,052 are reserved and 2,104 remain. M8 and M9 carry only the power grid.
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS run as followpin rails on M1 and M2, with straps on M5 and M6 where the signal routing allows, and a mesh
+of horizontal M8 and vertical M9 straps over the whole block. The block's supply pins are the M9 straps, which the top
+level feeds. M5 straps over each macro join its M4 supply pins. Via stacks between M6 and M8 take the cut pitches
+that the deck's via spacing needs.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The outline is sized so that standard cells, with every flop counted at its scan cell's area, and macros fill 52% of
+the core:
+
+::
+
+   A_core = (N_flop x a_SDFH + A_other + 8 x A_SRAM) / 0.52
+   W = sqrt(1.5 x A_core)
+   H = W / 1.5
+
+The figures below rest on the plan's estimate of about 39,000 synthesized cells at the depth that reaches 50,000
+placed cells. The cell counts and areas of the synthesis at the chosen depth replace them when the outline is frozen
+at RTL freeze.
+
+==================================================  ======================
+Term                                                Estimate
+==================================================  ======================
+flops, 15,000 x 0.3645 um² (SDFHx1)                 5,468 um²
+other cells, 24,000 at an assumed 0.13 um² each     3,120 um²
+SRAMs, 8 x 16.72 x 42.0 um                          5,618 um²
+core area, 14,206 / 0.52                            27,318 um²
+core width and height                               202.4 x 135.0 um
+==================================================  ======================
+
+The assumed average of 0.13 um² covers two- and three-input gates at x1 and x2 drive with the clock gates, buffers
+and adders that pull it up.
+
+Tracker round trip
+~~~~~~~~~~~~~~~~~~
+
+A tracker entry is allocated at the edge that loads its stash snoop (cycle s). The response is at the port in cycle
+s + M, for a mesh round trip M. The entry is free from edge s + M + 2, and the decision in cycle s + M + 1 may
+already use it, so the next stash snoop to use it loads at edge s + M + 3. An entry is therefore in use for M + 3
+cycles, and ``TRACKER_DEPTH`` entries sustain one stash snoop a cycle up to M = ``TRACKER_DEPTH`` - 3, that is 29
+cycles at a depth of 32. The workload run is made at that round trip.
+
+Credit depths
+~~~~~~~~~~~~~
+
+================  =======  ===========================================================  ====================
+Link              Depth    Loop in the block                                            Left to the sender
+================  =======  ===========================================================  ====================
+request           8        flit at the port in cycle t, credit at the port in t + 2,    5 cycles
+                           usable for a flit in t + 3
+snoop notice      4        notice in cycle n, released without a hit in n + 1, credit   1 cycle
+                           at the port in n + 2, usable in n + 3
+stash snoop       31       credit at the port in cycle k, counted from decision k + 2,  27 cycles of the
+                           stash snoop at the port in k + 4                             mesh stop's own
+================  =======  ===========================================================  ====================
+
+A link with depth D sustains one flit a cycle while its whole credit loop is at most D cycles. The request FIFO's 8
+entries leave the home node 5 cycles of its own registers and logic. The notice FIFO only needs one notice a cycle
+while no notice hits, and a hit stops the flow in any case. The mesh credit counter holds up to 31 credits.
+
+After a reset of the ``clk`` domain the block grants no credit for 16 cycles. A sender whose reset ends 12 cycles
+after the block's is still counting by then, with one cycle of synchronizer uncertainty at each end and one register
+on each side of the credit wire (12 + 2 + 2 = 16). The mesh stop waits 16 cycles after its own reset in the same way.
+
+Timing budget
+-------------
+
+At 1.111 ns, 30 ps of setup uncertainty leaves 1,081 ps. A launching flop at SS takes about 90 ps from clock to
+output and a capturing flop needs about 35 ps of setup (SDFHx1, RVT, SS). What remains is divided by 1.05 for the 5%
+derate. The SRAM's read delay of 218 ps and its setup of 50 ps are taken with their 10% derate, as 240 ps and 55 ps.
+
+=============================================================  =====================  ===========================
+Path                                                           Fixed parts (ps)       Left for logic and wire
+=============================================================  =====================  ===========================
+notice FIFO head, ``TRACKER_DEPTH`` + 11 address compares, OR  90 + 35                910 ps
+tree, request FIFO read pointer and stage L valid
+FIFO head core id, 128-way occupancy read, stage L register    90 + 35                910 ps
+registered release bits, 32-way round robin, drain arbiter,    90 + 55                891 ps
+SRAM address
+SRAM read, bank select, stash-snoop register at the east edge  240 + 35               768 ps
+=============================================================  =====================  ===========================
+
+These four paths set the clock. The approved list has no NAND, NOR, AND or OR gate of four or five inputs, no AOI or
+OAI beyond two inputs a group or four in all, and no fractional drive, so the compare and reduction trees are built of
+two- and three-input gates. A 46-bit compare then takes about five levels and the OR over 43 hits about four.
+Synthesis maps to RVT and LVT first and spends SLVT only where a path needs it, because SLVT may be at most 32% of
+instances.
+
+The port budgets leave 1,111 - 450 - 30 = 631 ps for the wire between a home-node pin and its register, and
+1,111 - 560 - 30 = 521 ps at the mesh stop. The APB ports have 10,000 - 4,500 - 30 = 5,470 ps. Hold is checked with
+8 ps of uncertainty at SS and FF, and the SRAM's 50 ps hold is met as described under Clocks and resets.
+
+IR-drop budget
+--------------
+
+Sign-off measures static IR drop at the typical corner, whose Liberty files give a supply of 0.7 V. The limit of 3%
+per rail is therefore 21 mV on VDD and 21 mV on VSS, measured from the block's M9 pins. The chip above owns its own
+share of the drop from the bumps to those pins, because drops at the two levels add.
+
+Each SRAM is taken as 1.5 mW, that is at least 1.5 / 0.7 = 2.14 mA per macro and 17.1 mA for all eight. Sign-off
+adds this to whatever power the SRAM's own Liberty gives, so the M5 straps over each macro are sized for the sum that
+the first power run reports.
+
+Protocol model
+--------------
+
+The ordering between stashes and coherence snoops is a main job of the block, so it was model-checked in Murphi
+before the tracker's RTL was written. There are two models:
+
+- ``model/murphi/sac_messages.m`` holds the messages between the home node, the block, the mesh and the cores.
+- ``model/murphi/sac_pipeline.m`` holds stages L, P and A cycle by cycle, with the tracker, the occupancy tokens, the
+  pending counts, the drain and the notice compare and stall.
+
+You run both with ``make model``, outside CI. The rule needs the Debian package ``rumur``, compiles each verifier
+with ``gcc -O2 -mcx16`` and runs the models on three threads. It fails if a model finds an error, if a negative
+variant finds none, or if any run crashes or passes five minutes. The whole rule took under three minutes, with the
+times below measured by the verifiers while other jobs ran on the machine.
+
+Every property in the tables below, and every check on a message that its receiver does not expect, was seen to fail
+at least once, either in a negative variant or in a copy of the model broken for that purpose.
+
+=====================================  ==========================================  ========  =======  ==============
+Run                                    Configuration                               States    Time     Result
+=====================================  ==========================================  ========  =======  ==============
+``sac_messages``                       2 lines, 2 cores, tracker 2, queue 2        383,785   11 s     no error
+``sac_pipeline``                       1 core, line X and its notices, 2 tokens    85,611    14 s     no error
+``sac_pipeline_two_cores``             2 cores, no notices, 1 token                243,468   78 s     no error
+=====================================  ==========================================  ========  =======  ==============
+
+Message model
+~~~~~~~~~~~~~
+
+The model has two lines, two cores, one home node, a tracker of two entries, a pending queue of two entries per core,
+a request FIFO of two entries and room for four verdict sections. Each line is written twice and may be snooped twice.
+The messages are the request, the answer (push, defer, redirect or decline), the stash snoop, the accepted or declined
+response, the tracker completion (done or LLC write), the pending-queue completion, the drain, the snoop notice and
+the release. A message that its receiver does not expect in its state is an error.
+
+It checks these properties.
+
+=========  =========================================================================================================
+Property   Check
+=========  =========================================================================================================
+ownership  A line is held in at most one L2, and it is never written to the LLC while an L2 holds it.
+data       Writes to a line land in the order they were sent. Once a line has no open request, the copy it ends in
+           (an L2, or else the LLC) holds its newest write.
+order      When a release reaches the home node, every request to that line sent before the notice has completed,
+           with a declined stash's LLC write included.
+deadlock   From every state, a state with no open request and no message in flight can be reached.
+=========  =========================================================================================================
+
+The modeller had to decide these points:
+
+- The home node writes a line only after its directory shows no L2 copy, and it snoops first when one does. Without
+  this the ownership check fails at once.
+- A snoop writes a held L2 copy back to the LLC and invalidates it. The home node sends it when it takes the release.
+- Redirect and decline both end in an LLC write when the home node takes the answer.
+- The outcome is a free choice, limited as the outcome table limits it: a push needs an empty queue for the core and
+  a free tracker entry, and a deferral needs room in the queue. Drains and age-outs may happen in any state in which
+  the queue holds an entry, which covers every drain wait, age limit and release state.
+- The verdict sections reach the home node in order, and the mesh may reorder stash snoops and responses.
+- A notice that no longer hits is released before a younger request issues, as the release and the issue share one
+  cycle in the block.
+
+It leaves out resets and the quiet time, credits (bounded queues stand in for them), fill levels, tokens and QoS
+classes, and all cycle timing, which the pipeline model covers.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps one clock cycle per rule. In each cycle the inputs choose a request (core and line), a
+response to one outstanding stash, a notice, a token refill and a pending-queue read (a drain or an age-out). It
+holds exactly the corrections and bypasses that the Umangite-SAC interface states: the P and A corrections of tokens,
+pending count and tracker space, the freed tracker entry forwarded into the decision, the bank that starts no read
+while a deferral writes it, the drained-core mask, and the marker that each notice keeps of the older FIFO entries.
+
+It checks these properties.
+
+=========  =========================================================================================================
+Property   Check
+=========  =========================================================================================================
+tokens     A debit never finds the count at 0, where the 8-bit count would wrap.
+queue      The pending queue never overflows. Two entries per core in the model stand for eight.
+tracker    An entry is never allocated while in use, and no two stash snoops leave in one cycle.
+order      No push leaves while an older request of its core is queued or draining.
+notice     A notice is never released while an older request to its line is in the FIFO, in L, P or A, or in the
+           tracker.
+deadlock   From every state the held notice can be released and every request and stash can finish, given
+           responses.
+=========  =========================================================================================================
+
+The modeller had to decide these points:
+
+- A first version with two cores, two tokens, the held flag, a request FIFO of two entries and notices passed 17
+  million states in 15 minutes without finishing. The model was therefore cut down and runs in two configurations.
+  One has one core, two tokens and the watched line with its notices. The other has two cores, one token and no notices, and covers a drain of one
+  core in the cycle in which the other core's request is decided.
+- The request FIFO has one entry, and a request may arrive in the cycle its predecessor issues, so requests still
+  arrive back to back. The tracker has two entries.
+- Drains and age-outs are free choices in every cycle in which they are allowed. This covers the round robin and
+  every value of ``drain_wait`` and ``age_limit``.
+- A response may arrive in any cycle after its stash snoop, one per cycle. Accept and decline free the entry alike.
+- The home node keeps rule 2, so at most one request to the watched line is open, but sends notices at any time. This
+  makes the FIFO and stage compares reachable, which a home node keeping rule 1 never reaches, and shows that a
+  breach of rule 1 does not deadlock the block.
+- The pending count that a decision sees is the count after edge c-1, as the first sentence on ``count`` in the
+  Umangite-SAC interface, section Outcome of a request, says.
+
+It leaves out the fill levels and thresholds (the decline and redirect rows and the held flag), the QoS classes, the
+mesh credits, whose reservation follows the tracker's, the quiet time and resets, notices to lines other than the
+watched one, and a second notice waiting behind the held one.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each negative variant removes one rule or correction by a constant in the model file. ``make model`` runs every
+variant on one thread, so that the search is breadth first and the trace is the shortest, and expects the error
+below. Each counterexample is a case that the testbench must contain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Variant
+     - Error found
+     - Counterexample and bench case
+   * - ``sac_messages_no_rule1``
+     - snoop released before an older stash completed
+     - A request to line X is followed by a notice to X while the request is still in the request FIFO. The request
+       is deferred, the notice stops hitting and is released, and the later drain would stash the line after the
+       snoop. The bench must expect the release as soon as the deferred request has left stage A, and its home-node
+       model must flag the breach of rule 1.
+   * - ``sac_messages_no_rule2``
+     - older write lands after a newer one
+     - Two requests to line X for one core are both pushed. The mesh answers the second stash first, so the older
+       data lands last in the L2. The bench must send two requests to one line back to back and answer their stashes
+       out of order, and its home-node model must flag the breach of rule 2.
+   * - ``sac_pipeline_no_mask``
+     - token count wraps
+     - A core with one token and two deferred requests is drained in cycles d and d + 2. The second drain sees the
+       release bit registered before the first drain's debit. The bench must hold a core at one token with two
+       entries queued and expect one drain, and the second only after a refill.
+   * - ``sac_pipeline_no_token_correction``
+     - token count wraps
+     - Three requests to one core arrive back to back with two tokens. The second and third read the count before
+       the first and second debits, and all three are pushed. The bench must expect the third to be deferred with
+       reason 2.
+   * - ``sac_pipeline_no_count_correction``
+     - stash leaves ahead of an older deferred request
+     - A request is deferred for want of a token, a refill follows, and the next request to the core, one cycle
+       later, sees a count of 0 and is pushed ahead of it. The bench must expect the second request to be deferred
+       with reason 3.
+   * - ``sac_pipeline_no_tracker_correction``
+     - tracker entry used twice
+     - Two requests are pushed back to back with one free tracker entry, and the second allocation finds the entry
+       taken. The bench must expect the second to be deferred with reason 4.
