@@ -36,7 +36,11 @@ module sac_apb_regs
     token_period: 16'd64,
     age_limit: 8'd64,
     drain_wait: 8'd8,
-    quiet: 16'd64
+    quiet: 16'd64,
+    refill_on: 1'b1,
+    refill_last: 16'd63,
+    refill_always_max: 1'b0,
+    refill_limit: 8'd15
   };
 
   // Register offsets
@@ -181,6 +185,9 @@ module sac_apb_regs
           cfg_apb.token_add <= apb_pwdata[7:0];
           cfg_apb.token_max <= apb_pwdata[15:8];
           cfg_apb.token_period <= apb_pwdata[31:16];
+          cfg_apb.refill_on <= apb_pwdata[31:16] != '0;
+          cfg_apb.refill_last <= apb_pwdata[31:16] - 1'b1;
+          {cfg_apb.refill_always_max, cfg_apb.refill_limit} <= {1'b0, apb_pwdata[15:8]} - {1'b0, apb_pwdata[7:0]};
         end
         ADDR_AGE: begin
           cfg_apb.age_limit <= apb_pwdata[7:0];

@@ -82,17 +82,28 @@ module sac_counter_sync
       .gated_clk(counter_clk[index])
     );
 
-    logic [31:0] value;
+    // Count in two halves
+    // The flag marks a low half of all ones, so the high half steps at the same edge as the low half wraps and
+    // the count is exact at every edge.
+    logic [15:0] low;
+    logic [15:0] high;
+    logic low_full;
 
     always_ff @(posedge counter_clk[index]) begin
       if (!rst_n_sync) begin
-        value <= '0;
+        low <= '0;
+        high <= '0;
+        low_full <= 1'b0;
       end else begin
-        value <= value + 32'd1;
+        low <= low + 16'd1;
+        low_full <= low == 16'hFFFE;
+        if (low_full) begin
+          high <= high + 16'd1;
+        end
       end
     end
 
-    assign count[index] = value;
+    assign count[index] = {high, low};
   end
 
   // Take the snapshot

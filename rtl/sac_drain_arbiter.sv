@@ -152,22 +152,23 @@ module sac_drain_arbiter
   end
 
   // Mask cores drained in the two previous cycles
+  // The mask is registered whole, so that the banks' eligibility starts at registers.
+  logic [BANKS-1:0][CORES_PER_BANK-1:0] drained_now;
   logic [BANKS-1:0][CORES_PER_BANK-1:0] drained_last;
-  logic [BANKS-1:0][CORES_PER_BANK-1:0] drained_before;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_drained
+    assign drained_now[b] = (drain_go && drain_bank[b]) ? candidate[b] : '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained_last <= '0;
-      drained_before <= '0;
+      drained_mask <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        drained_last[b] <= (drain_go && drain_bank[b]) ? candidate[b] : '0;
-      end
-      drained_before <= drained_last;
+      drained_last <= drained_now;
+      drained_mask <= drained_now | drained_last;
     end
   end
-
-  assign drained_mask = drained_last | drained_before;
 
   // Select the bank read in the previous cycle
   always_comb begin

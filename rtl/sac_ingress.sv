@@ -93,16 +93,19 @@ module sac_ingress
   // Snoop FIFO pointers
   logic [SNP_PTR_W-1:0] snp_wr_ptr;
   logic [SNP_PTR_W-1:0] snp_rd_ptr;
+  logic [SNP_PTR_W-1:0] snp_wr_ptr_next;
+  logic [SNP_PTR_W-1:0] snp_rd_ptr_next;
   logic [SNP_FIFO_DEPTH-1:0] snp_rd_onehot;
-  logic snp_empty;
+  logic snp_filled;
 
-  assign snp_empty = snp_wr_ptr == snp_rd_ptr;
+  assign snp_wr_ptr_next = snp_wr_ptr + SNP_PTR_W'(hn_snp_valid);
+  assign snp_rd_ptr_next = snp_rd_ptr + SNP_PTR_W'(release_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_wr_ptr <= '0;
     end else begin
-      snp_wr_ptr <= snp_wr_ptr + SNP_PTR_W'(hn_snp_valid);
+      snp_wr_ptr <= snp_wr_ptr_next;
     end
   end
 
@@ -114,6 +117,15 @@ module sac_ingress
     end else if (release_valid) begin
       snp_rd_ptr <= snp_rd_ptr + 1'b1;
       snp_rd_onehot <= {snp_rd_onehot[SNP_FIFO_DEPTH-2:0], snp_rd_onehot[SNP_FIFO_DEPTH-1]};
+    end
+  end
+
+  // Flag a notice at the head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_filled <= 1'b0;
+    end else begin
+      snp_filled <= snp_wr_ptr_next != snp_rd_ptr_next;
     end
   end
 
@@ -153,32 +165,98 @@ module sac_ingress
     assign snp_marker[i] = marker;
   end
 
-  // Select the head notice
-  logic [REQ_PTR_W-1:0] head_marker;
-  logic [SNPID_W-1:0] head_snp_id;
+  // Select the notice behind the head
+  logic [SNP_FIFO_DEPTH-1:0] snp_second_onehot;
+  logic [ADDR_W-1:0] second_addr;
+  logic [REQ_PTR_W-1:0] second_marker;
+  logic [SNPID_W-1:0] second_snp_id;
+
+  assign snp_second_onehot = {snp_rd_onehot[SNP_FIFO_DEPTH-2:0], snp_rd_onehot[SNP_FIFO_DEPTH-1]};
 
   always_comb begin
-    notice_addr = '0;
-    head_marker = '0;
-    head_snp_id = '0;
+    second_addr = '0;
+    second_marker = '0;
+    second_snp_id = '0;
     for (int i = 0; i < SNP_FIFO_DEPTH; i++) begin
-      if (snp_rd_onehot[i]) begin
-        notice_addr = notice_addr | snp_addr[i];
-        head_marker = head_marker | snp_marker[i];
-        head_snp_id = head_snp_id | snp_id[i];
+      if (snp_second_onehot[i]) begin
+        second_addr = second_addr | snp_addr[i];
+        second_marker = second_marker | snp_marker[i];
+        second_snp_id = second_snp_id | snp_id[i];
       end
+    end
+  end
+
+  // Hold the head notice in a register of its own
+  // The head register always equals the FIFO entry at the read pointer. It loads from the port during reset, as
+  // every entry does, and when a notice is written into the slot that becomes the head. The tracker compares its
+  // own copy of the address, which halves the fan-out of each copy.
+  logic port_to_head;
+  logic port_to_second;
+  logic head_from_port;
+  logic [ADDR_W-1:0] head_addr;
+  logic [SNPID_W-1:0] head_snp_id;
+
+  assign port_to_head = hn_snp_valid && snp_wr_ptr[SNP_PTR_W-2:0] == snp_rd_ptr[SNP_PTR_W-2:0];
+  assign port_to_second = hn_snp_valid && snp_wr_ptr[SNP_PTR_W-2:0] == snp_rd_ptr[SNP_PTR_W-2:0] + 1'b1;
+  assign head_from_port = release_valid ? port_to_second : port_to_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || head_from_port) begin
+      notice_addr <= notice_in.addr;
+      head_addr <= notice_in.addr;
+      head_snp_id <= notice_in.snp_id;
+    end else if (release_valid) begin
+      notice_addr <= second_addr;
+      head_addr <= second_addr;
+      head_snp_id <= second_snp_id;
+    end
+  end
+
+  // Prepare the span from the read pointer to the head notice's marker
+  // The span is registered instead of the marker, so the older flags need no subtraction. Issue, release and the
+  // port valid bits come late, so they only select between the prepared spans.
+  logic [REQ_PTR_W-1:0] older_span;
+  logic [REQ_PTR_W-1:0] span_queued;
+  logic [REQ_PTR_W-1:0] span_second;
+  logic [REQ_PTR_W-1:0] span_kept;
+  logic [REQ_PTR_W-1:0] span_port;
+
+  assign span_queued = req_wr_ptr - req_rd_ptr;
+  assign span_second = second_marker - req_rd_ptr;
+
+  always_comb begin
+    case ({release_valid, issue})
+      2'b00: span_kept = older_span;
+      2'b01: span_kept = older_span - 1'b1;
+      2'b10: span_kept = span_second;
+      default: span_kept = span_second - 1'b1;
+    endcase
+    case ({hn_req_valid, issue})
+      2'b00: span_port = span_queued;
+      2'b01: span_port = span_queued - 1'b1;
+      2'b10: span_port = span_queued + 1'b1;
+      default: span_port = span_queued;
+    endcase
+  end
+
+  // Track the span, which reset loads from the marker as the FIFO entries do
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_span <= req_wr_ptr_next;
+    end else if (head_from_port) begin
+      older_span <= span_port;
+    end else begin
+      older_span <= span_kept;
     end
   end
 
   // Count requests older than the head notice
   // The read pointer can pass a waiting notice's marker by up to three entries, one for each notice released
   // ahead of it, so a difference above the FIFO depth means that no queued request is older.
-  logic [REQ_PTR_W-1:0] older_span;
   logic older_valid;
   logic head_older;
   logic [REQ_FIFO_DEPTH-1:0] entry_older;
 
-  assign older_span = head_marker - req_rd_ptr;
   assign older_valid = older_span <= REQ_PTR_W'(REQ_FIFO_DEPTH);
   assign head_older = older_valid && older_span != '0;
 
@@ -195,22 +273,22 @@ module sac_ingress
   logic notice_hit;
 
   for (genvar i = 0; i < REQ_FIFO_DEPTH; i++) begin : g_fifo_hit
-    assign fifo_hits[i] = entry_older[i] && req_entry[i].record.addr == notice_addr;
+    assign fifo_hits[i] = entry_older[i] && req_entry[i].record.addr == head_addr;
   end
 
-  assign stage_hits[0] = l_valid && l_addr == notice_addr;
-  assign stage_hits[1] = p_valid && p_addr == notice_addr;
-  assign stage_hits[2] = a_valid && a_addr == notice_addr;
+  assign stage_hits[0] = l_valid && l_addr == head_addr;
+  assign stage_hits[1] = p_valid && p_addr == head_addr;
+  assign stage_hits[2] = a_valid && a_addr == head_addr;
   assign notice_hit = |tracker_hits || |fifo_hits || |stage_hits;
 
   // Release or hold the head notice
-  assign release_valid = !snp_empty && !notice_hit;
+  assign release_valid = snp_filled && !notice_hit;
   assign release_snp_id = head_snp_id;
 
   // Issue the request head
   logic stall;
 
-  assign stall = !snp_empty && notice_hit && !head_older;
+  assign stall = snp_filled && notice_hit && !head_older;
   assign issue = !req_empty && !stall;
 
   always_ff @(posedge clk) begin
@@ -244,9 +322,32 @@ module sac_ingress
     end
   end
 
-  // Grant the buffer count, then return freed buffers
+  // Prepare the grant counts with and without a freed buffer
   // A freed buffer is returned in its own cycle and the initial grant fills the cycles between, so both links
-  // keep to one credit a cycle.
+  // keep to one credit a cycle. Issue and release come late, so they only select between the prepared counts.
+  logic grant_start;
+  logic [REQ_GRANT_W-1:0] req_left_freed;
+  logic [REQ_GRANT_W-1:0] req_left_idle;
+  logic [SNP_GRANT_W-1:0] snp_left_freed;
+  logic [SNP_GRANT_W-1:0] snp_left_idle;
+
+  assign grant_start = !granted && wait_done && cfg_ready;
+
+  always_comb begin
+    if (grant_start) begin
+      req_left_freed = REQ_GRANT_W'(REQ_FIFO_DEPTH);
+      req_left_idle = REQ_GRANT_W'(REQ_FIFO_DEPTH);
+      snp_left_freed = SNP_GRANT_W'(SNP_FIFO_DEPTH);
+      snp_left_idle = SNP_GRANT_W'(SNP_FIFO_DEPTH);
+    end else begin
+      req_left_freed = req_grant_left;
+      req_left_idle = req_grant_left - REQ_GRANT_W'(req_grant_left != '0);
+      snp_left_freed = snp_grant_left;
+      snp_left_idle = snp_grant_left - SNP_GRANT_W'(snp_grant_left != '0);
+    end
+  end
+
+  // Grant the buffer count, then return freed buffers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       granted <= 1'b0;
@@ -257,18 +358,11 @@ module sac_ingress
     end else begin
       hn_req_credit <= issue || req_grant_left != '0;
       hn_snp_credit <= release_valid || snp_grant_left != '0;
-      if (!granted && wait_done && cfg_ready) begin
+      if (grant_start) begin
         granted <= 1'b1;
-        req_grant_left <= REQ_GRANT_W'(REQ_FIFO_DEPTH);
-        snp_grant_left <= SNP_GRANT_W'(SNP_FIFO_DEPTH);
-      end else begin
-        if (!issue && req_grant_left != '0) begin
-          req_grant_left <= req_grant_left - 1'b1;
-        end
-        if (!release_valid && snp_grant_left != '0) begin
-          snp_grant_left <= snp_grant_left - 1'b1;
-        end
       end
+      req_grant_left <= issue ? req_left_freed : req_left_idle;
+      snp_grant_left <= release_valid ? snp_left_freed : snp_left_idle;
     end
   end
 

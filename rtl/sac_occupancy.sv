@@ -52,7 +52,7 @@ module sac_occupancy
   logic [15:0] refill_count;
   logic refill;
 
-  assign refill = cfg.token_period != '0 && refill_count == cfg.token_period - 1'b1;
+  assign refill = cfg.refill_on && refill_count == cfg.refill_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,14 +63,6 @@ module sac_occupancy
       refill_count <= refill_count + 1'b1;
     end
   end
-
-  // Find counts that refill to the maximum
-  // A count above max minus add saturates, so the per-core compare needs no carry out of the adder.
-  logic [TOKEN_W:0] refill_limit;
-  logic refill_always_max;
-
-  assign refill_limit = {1'b0, cfg.token_max} - {1'b0, cfg.token_add};
-  assign refill_always_max = refill_limit[TOKEN_W];
 
   // Table entries
   logic [CORES-1:0][LEVEL_W-1:0] fill_level;
@@ -100,21 +92,22 @@ module sac_occupancy
       logic [TOKEN_W-1:0] core_tokens;
       logic fill_write;
       logic debit;
-      logic [TOKEN_W-1:0] refilled;
       logic refill_full;
-      logic [TOKEN_W-1:0] before_debit;
+      logic [TOKEN_W-1:0] refilled;
+      logic [TOKEN_W-1:0] kept;
       logic [TOKEN_W-1:0] after_debit;
 
       assign fill_write = fill_here && fill.core[2:0] == j;
       assign debit = debit_here && debit_core[2:0] == j;
 
-      // Refill first, then take the debit
-      // The debit arrives late, so it is applied last as a plain decrement. A saturated refill absorbs it, because
-      // min(count - 1 + add, max) is max whenever count + add exceeds max.
-      assign refill_full = refill_always_max || {1'b0, core_tokens} > refill_limit;
-      assign refilled = refill_full ? cfg.token_max : core_tokens + cfg.token_add;
-      assign before_debit = refill ? refilled : core_tokens;
-      assign after_debit = before_debit - TOKEN_W'(debit && !(refill && refill_full));
+      // Prepare the refilled and the kept count, each after the debit
+      // A count above max minus add saturates, and a saturated refill absorbs the debit, because
+      // min(count - 1 + add, max) is max whenever count + add exceeds max. The refill strobe has a high fan-out,
+      // so it only selects between the two prepared counts.
+      assign refill_full = cfg.refill_always_max || core_tokens > cfg.refill_limit;
+      assign refilled = refill_full ? cfg.token_max : core_tokens + cfg.token_add - TOKEN_W'(debit);
+      assign kept = core_tokens - TOKEN_W'(debit);
+      assign after_debit = refill ? refilled : kept;
 
       always_ff @(posedge gated_clk) begin
         if (!rst_n) begin

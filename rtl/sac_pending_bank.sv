@@ -39,10 +39,6 @@ module sac_pending_bank
   logic [CORES_PER_BANK-1:0] aged;
   logic [CORES_PER_BANK-1:0] not_empty;
 
-  for (genvar i = 0; i < CORES_PER_BANK; i++) begin : g_not_empty
-    assign not_empty[i] = count[i] != '0;
-  end
-
   // Decode the deferral written at the next edge
   logic write;
   logic [4:0] write_index;
@@ -58,22 +54,32 @@ module sac_pending_bank
   logic drain_found;
 
   assign drain_ready = not_empty & release_bits & ~drained_mask;
-  assign aged_found = |aged;
   assign drain_found = |drain_ready;
   assign aged_any = aged_found && !write;
   assign drain_any = drain_found && !write;
 
-  // Pick the lowest aged core, else the round-robin drain
+  // Find the first eligible core above the round-robin pointer, and the first of all
+  // Both searches share their prefix OR with the pointer update, so the new pointer needs no second search.
   logic [CORES_PER_BANK-1:1] rr_above;
   logic [CORES_PER_BANK-1:0] rr_upper;
-  logic [CORES_PER_BANK-1:0] aged_first;
+  logic rr_upper_found;
+  logic [CORES_PER_BANK-1:0] upper_above;
+  logic [CORES_PER_BANK-1:0] ready_above;
   logic [CORES_PER_BANK-1:0] drain_first;
-  logic [5:0] candidate_position;
+  logic [CORES_PER_BANK-1:0] drain_above;
 
   assign rr_upper = drain_ready & {rr_above, 1'b0};
+  assign rr_upper_found = |rr_upper;
+  assign upper_above = CORES_PER_BANK'(above_lowest(64'(rr_upper)));
+  assign ready_above = CORES_PER_BANK'(above_lowest(64'(drain_ready)));
+  assign drain_first = rr_upper_found ? rr_upper & ~upper_above : drain_ready & ~ready_above;
+  assign drain_above = rr_upper_found ? upper_above : ready_above;
+
+  // Pick the lowest aged core, else the round-robin drain
+  logic [CORES_PER_BANK-1:0] aged_first;
+  logic [5:0] candidate_position;
+
   assign aged_first = CORES_PER_BANK'(lowest_one(64'(aged)));
-  assign drain_first = |rr_upper ? CORES_PER_BANK'(lowest_one(64'(rr_upper)))
-                                 : CORES_PER_BANK'(lowest_one(64'(drain_ready)));
   assign candidate = aged_found ? aged_first : drain_first;
   assign candidate_position = onehot_index(64'(candidate));
   assign candidate_index = candidate_position[4:0];
@@ -94,19 +100,22 @@ module sac_pending_bank
   assign write_tail = head[write_index] + count[write_index][2:0];
 
   // Move the round-robin pointer past a drained core
-  logic [CORES_PER_BANK-1:0] candidate_above;
+  // The pointer is prepared from registered state, so the late pop only selects it.
+  logic [CORES_PER_BANK-1:1] rr_popped;
 
-  assign candidate_above = CORES_PER_BANK'(above_lowest(64'(candidate)));
+  assign rr_popped = aged_found ? rr_above : drain_above[CORES_PER_BANK-1:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_above <= '0;
-    end else if (pop && !aged_found) begin
-      rr_above <= candidate_above[CORES_PER_BANK-1:1];
+    end else if (pop) begin
+      rr_above <= rr_popped;
     end
   end
 
   // Update head, count and age in clock-gated groups
+  logic [CORES_PER_BANK-1:0] aged_kept_cores;
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic gated_clk;
     logic write_here;
@@ -127,6 +136,7 @@ module sac_pending_bank
 
       logic [2:0] core_head;
       logic [3:0] core_count;
+      logic core_not_empty;
       logic [7:0] age;
       logic [7:0] age_after;
       logic age_step;
@@ -137,46 +147,75 @@ module sac_pending_bank
       assign push_entry = write_here && write_index[2:0] == j;
       assign pop_entry = pop && candidate[INDEX];
 
+      // Prepare the state with and without a removal
+      // The pop comes late from the drain decision, so it only selects between prepared values.
+      logic [2:0] head_popped;
+      logic [3:0] count_popped;
+      logic [3:0] count_kept;
+      logic not_empty_popped;
+      logic not_empty_kept;
+      logic [7:0] age_kept;
+      logic aged_kept;
+
+      assign head_popped = candidate[INDEX] ? core_head + 1'b1 : core_head;
+      assign count_kept = push_entry ? core_count + 1'b1 : core_count;
+      assign count_popped = candidate[INDEX] ? core_count - 1'b1 : count_kept;
+      assign not_empty_kept = count_kept != '0;
+      assign not_empty_popped = candidate[INDEX] ? core_count != 4'd1 : not_empty_kept;
+
+      // Age the head while the queue holds entries
+      assign age_step = age_tick && core_not_empty && age != 8'hFF;
+      assign age_after = age + 8'(age_step);
+      assign age_kept = (push_entry && !core_not_empty) ? '0 : age_after;
+
+      // Flag a head that reached the age limit
+      // The flag is built from the values after the edge, so a removed head is never taken twice.
+      assign aged_kept = age_limit != '0 && core_not_empty && age_after >= age_limit;
+
+      // Update the queue state
       always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
           core_head <= '0;
           core_count <= '0;
-        end else if (pop_entry) begin
-          core_head <= core_head + 1'b1;
-          core_count <= core_count - 1'b1;
-        end else if (push_entry) begin
-          core_count <= core_count + 1'b1;
+          core_not_empty <= 1'b0;
+          age <= '0;
+        end else if (pop) begin
+          core_head <= head_popped;
+          core_count <= count_popped;
+          core_not_empty <= not_empty_popped;
+          age <= candidate[INDEX] ? '0 : age_kept;
+        end else begin
+          core_count <= count_kept;
+          core_not_empty <= not_empty_kept;
+          age <= age_kept;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          core_aged <= 1'b0;
+        end else begin
+          core_aged <= aged_kept && !pop_entry;
         end
       end
 
       assign head[INDEX] = core_head;
       assign count[INDEX] = core_count;
-
-      // Age the head while the queue holds entries
-      assign age_step = age_tick && not_empty[INDEX] && age != 8'hFF;
-      assign age_after = age + 8'(age_step);
-
-      always_ff @(posedge gated_clk) begin
-        if (!rst_n) begin
-          age <= '0;
-        end else if (pop_entry || (push_entry && !not_empty[INDEX])) begin
-          age <= '0;
-        end else begin
-          age <= age_after;
-        end
-      end
-
-      // Flag a head that reached the age limit
-      // The flag is built from the values after the edge, so a removed head is never taken twice.
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          core_aged <= 1'b0;
-        end else begin
-          core_aged <= age_limit != '0 && not_empty[INDEX] && !pop_entry && age_after >= age_limit;
-        end
-      end
-
+      assign not_empty[INDEX] = core_not_empty;
       assign aged[INDEX] = core_aged;
+      assign aged_kept_cores[INDEX] = aged_kept;
+    end
+  end
+
+  // Flag an aged core for the next cycle
+  // The flag equals the OR of the aged flags, so the age-out decision of the next cycle starts at a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aged_found <= 1'b0;
+    end else if (pop) begin
+      aged_found <= |(aged_kept_cores & ~candidate);
+    end else begin
+      aged_found <= |aged_kept_cores;
     end
   end
 

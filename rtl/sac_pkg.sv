@@ -50,6 +50,8 @@ package sac_pkg;
   localparam logic [2:0] WHY_QUEUE_FULL = 3'd7;
 
   // Core-side copy of the APB configuration
+  // The refill fields are derived from token_add, token_max and token_period when TOKEN is written, so that the
+  // refill logic of every core starts at a register.
   typedef struct packed {
     logic [3:0][LEVEL_W-1:0] thr_push;
     logic [3:0][LEVEL_W-1:0] thr_defer;
@@ -62,6 +64,10 @@ package sac_pkg;
     logic [7:0] age_limit;
     logic [7:0] drain_wait;
     logic [15:0] quiet;
+    logic refill_on;
+    logic [15:0] refill_last;
+    logic refill_always_max;
+    logic [TOKEN_W-1:0] refill_limit;
   } sac_cfg_t;
 
   // Outcome counters, in the order of their registers

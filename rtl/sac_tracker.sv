@@ -47,9 +47,19 @@ module sac_tracker
     end
   end
 
-  // Register the response
+  // Register the response, with copies of its tag and address for the match
+  // The match decides trk_ok in the same cycle, so each group of eight entries compares its own copy of the
+  // tag and address, which keeps their fan-out low.
+  localparam int MATCH_GROUP = 8;
+  localparam int MATCH_COPIES = (TRACKER_DEPTH + MATCH_GROUP - 1) / MATCH_GROUP;
+
   logic rsp_valid;
   sac_response_t rsp;
+  sac_response_t rsp_in;
+  logic [MATCH_COPIES-1:0][TAG_W-1:0] match_tag;
+  logic [MATCH_COPIES-1:0][ADDR_W-1:0] match_addr;
+
+  assign rsp_in = ms_rsp_flit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +70,9 @@ module sac_tracker
   end
 
   always_ff @(posedge clk) begin
-    rsp <= ms_rsp_flit;
+    rsp <= rsp_in;
+    match_tag <= {MATCH_COPIES{rsp_in.tag}};
+    match_addr <= {MATCH_COPIES{rsp_in.addr}};
   end
 
   // Entry state
@@ -69,32 +81,39 @@ module sac_tracker
   logic [TRACKER_DEPTH-1:0][TXN_W-1:0] entry_txn;
   logic [TRACKER_DEPTH-1:0][BUF_W-1:0] entry_buf_id;
 
-  // Look up the response by tag
+  // Match the response with every entry in parallel
+  logic [TRACKER_DEPTH-1:0] match_select;
+  logic [TRACKER_DEPTH-1:0] entry_match;
+  logic [TRACKER_DEPTH-1:0] entry_done;
+
+  for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_match
+    assign match_select[i] = match_tag[i / MATCH_GROUP] == i;
+    assign entry_match[i] = match_select[i] && valid[i] && entry_addr[i] == match_addr[i / MATCH_GROUP];
+    assign entry_done[i] = rsp_valid && entry_match[i];
+  end
+
+  assign done_valid = rsp_valid && |entry_match;
+
+  // Look up the completed entry by tag
   logic [TRACKER_DEPTH-1:0] tag_select;
-  logic [ADDR_W-1:0] tag_addr;
   logic [TXN_W-1:0] tag_txn;
   logic [BUF_W-1:0] tag_buf_id;
-  logic tag_valid;
 
   for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_tag_select
     assign tag_select[i] = rsp.tag == i;
   end
 
   always_comb begin
-    tag_addr = '0;
     tag_txn = '0;
     tag_buf_id = '0;
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       if (tag_select[i]) begin
-        tag_addr = tag_addr | entry_addr[i];
         tag_txn = tag_txn | entry_txn[i];
         tag_buf_id = tag_buf_id | entry_buf_id[i];
       end
     end
   end
 
-  assign tag_valid = |(tag_select & valid);
-  assign done_valid = rsp_valid && tag_valid && tag_addr == rsp.addr;
   assign done_llc = !rsp.accept;
   assign done_txn = tag_txn;
   assign done_buf_id = tag_buf_id;
@@ -105,8 +124,9 @@ module sac_tracker
   logic [AVAIL_W-1:0] avail_up;
   logic [AVAIL_W-1:0] avail_down;
   logic [AVAIL_W-1:0] avail_next;
+  logic avail_any;
 
-  assign trk_ok = quiet_over && (avail != '0 || done_valid);
+  assign trk_ok = quiet_over && (avail_any || done_valid);
 
   // Prepare both steps so that the late take only selects
   assign avail_up = avail + 1'b1;
@@ -130,6 +150,22 @@ module sac_tracker
     end
   end
 
+  // Flag a free entry for the next cycle
+  // The late take only selects between the flags of both counts.
+  logic avail_any_taken;
+  logic avail_any_kept;
+
+  assign avail_any_taken = done_valid ? avail_any : avail_down != '0;
+  assign avail_any_kept = done_valid ? avail_up != '0 : avail_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      avail_any <= 1'b1;
+    end else begin
+      avail_any <= take ? avail_any_taken : avail_any_kept;
+    end
+  end
+
   // Allocate the lowest free entry
   logic [TRACKER_DEPTH-1:0] free_first;
   logic [5:0] free_position;
@@ -145,7 +181,7 @@ module sac_tracker
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~(done_valid ? tag_select : '0)) | (stash_p ? free_first : '0);
+      valid <= (valid & ~entry_done) | (stash_p ? free_first : '0);
     end
   end
 
