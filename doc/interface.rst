@@ -236,9 +236,10 @@ fill level and held flag to 0 and the token count to 16.
   or later sees it. The held flag is set when the new level is at least ``hold_high``, cleared when it is below
   ``hold_low``, and otherwise kept.
 - Each stash snoop (push or drain) debits one token of its core at the edge that loads the stash snoop.
-- A refill counter starts at 0 at the first edge at which the block is out of reset and counts cycles. When it
-  equals ``token_period`` - 1, the next edge sets it to 0 and each core's count becomes
-  min(count + ``token_add``, ``token_max``), taken after that edge's debit. A period of 0 stops the refill.
+- A 16-bit refill counter starts at 0 at the first edge at which the block is out of reset, counts cycles and wraps.
+  When ``token_period`` is not 0 and the counter equals ``token_period`` - 1, the next edge sets it to 0 and each
+  core's count becomes min(count + ``token_add``, ``token_max``), taken after that edge's debit. A period of 0 stops
+  the refill, and after a change of the period the first refill can take up to 65,536 cycles.
 - A fill report and a debit for one core at one edge both take effect.
 
 A core is *released* when it is not held and has at least one token. The table registers the 128 release bits in every
@@ -262,9 +263,10 @@ written at the next edge (a deferral of the previous decision cycle) starts no r
   in cycle d+2.
 - Otherwise a **drain** may start. A core is eligible when its queue is not empty, its release bit is set, and it was
   not drained in either of the two previous cycles. Each bank keeps a round-robin pointer over its cores and the
-  banks take turns in a second round robin. A drain needs trk_ok and credit_ok, as a push does, and the stash slot:
-  it takes the slot when no request is in its decision cycle, or when a drain has waited ``drain_wait`` consecutive
-  cycles for the slot. In that case a request in its decision cycle that would have been pushed is deferred with
+  banks take turns in a second round robin, so an eligible core is drained within 32 drains of its bank. A drain
+  needs trk_ok and credit_ok, as a push does, and the stash slot: it takes the slot when no request is in its
+  decision cycle, or when a drain has waited ``drain_wait`` consecutive cycles for the slot. A cycle that starts an
+  age-out read restarts that count, and no drain is forced in it. In that case a request in its decision cycle that would have been pushed is deferred with
   reason 6. A drain started in cycle d sends its stash snoop in cycle d+2, takes a tracker entry, a mesh credit and
   one token at that edge, exactly as a push decided in cycle d.
 
@@ -274,7 +276,7 @@ because a request for a core with deferred requests is itself deferred.
 In-flight tracker
 -----------------
 
-The tracker has ``TRACKER_DEPTH`` entries (32 in this build). Each stash snoop takes the lowest-numbered free entry,
+The tracker has ``TRACKER_DEPTH`` entries (24 in this build). Each stash snoop takes the lowest-numbered free entry,
 whose number is the snoop's tag. A response at the port in cycle r that carries the tag of a valid entry with the same
 line address ends that entry: the tracker completion is at the port in cycle r+2 (``trk_llc`` = 1 for a decline),
 and the entry is free from that edge on. A decision in cycle r+1 may already use it. A response that matches no valid
@@ -282,9 +284,10 @@ entry by tag and address is dropped without any effect.
 
 An entry is in use for the mesh round trip M (from the stash snoop at the port to its response at the port) plus
 three cycles, so ``TRACKER_DEPTH`` entries sustain one stash snoop a cycle up to M = ``TRACKER_DEPTH`` - 3, that is
-29 cycles in this build.
+21 cycles in this build.
 
-For ``quiet`` cycles after each reset of the ``clk`` domain, the tracker allocates nothing: trk_ok is false, so
+For ``quiet`` cycles after each reset of the ``clk`` domain (counted from the first edge out of reset, in a
+counter that stops at 65,535 and is compared with the current ``quiet`` value), the tracker allocates nothing: trk_ok is false, so
 would-be pushes are deferred with reason 4 and drains wait. This keeps a response to a stash sent before the reset from
 ending a new entry.
 

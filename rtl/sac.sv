@@ -3,7 +3,7 @@
 module sac
   import sac_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic clk,
   input  logic rst_n,
