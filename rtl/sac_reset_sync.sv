@@ -21,7 +21,9 @@ module sac_reset_sync (
     end
   end
 
-  // Hand the reset pin straight through in scan mode so that the tester controls reset
-  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+  // Pass the reset pin through in scan mode so that the tester controls reset. An OR stands for the mux, which it
+  // equals because the second stage is low whenever the pin is low. Unlike the mapped mux, it leaves no gate from
+  // the pin to the reset tree while scan_mode is held at 0.
+  assign rst_n_out = second_stage || (scan_mode && rst_n_in);
 
 endmodule

@@ -1,4 +1,4 @@
-include = "signoff/sac.limits.toml"
+include = ["signoff/sac.limits.toml", "signoff/sac_logic.toml"]
 design = "design.json"
 
 [files]
