@@ -8,11 +8,15 @@ FUNC_SDC ?= constraints/sac_func.sdc
 DONT_USE_LIST ?= $(BUILD)/cells/dont_use.txt
 PICTURE_DIR ?= $(BUILD)/pictures
 CHECK_STAGE ?= 7_repair
-export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE
+GDS_DIR ?= $(BUILD)/gds
+VIEW_DIR ?= $(BUILD)/views
+ECO_DIR ?= $(BUILD)/eco
+export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR
 
 include tools/tools.mk
 
-.PHONY: cells synth floorplan pdn swap place stitch dplace repair picture check_floorplan clean FORCE
+.PHONY: cells synth floorplan pdn swap place stitch dplace repair cts groute droute finish gds views ecos \
+	picture check_floorplan clean FORCE
 
 cells: $(BUILD)/cells/dont_use.txt
 synth: $(NETLIST)
@@ -23,6 +27,12 @@ place: $(PNR_DIR)/4_place.odb
 stitch: $(PNR_DIR)/5_scan_stitch.odb
 dplace: $(PNR_DIR)/6_detail_place.odb
 repair: $(PNR_DIR)/7_repair.odb
+cts: $(PNR_DIR)/9_cts_repair.odb
+groute: $(PNR_DIR)/10_global_route.odb
+droute: $(PNR_DIR)/11_detail_route.odb
+finish: $(PNR_DIR)/final.def
+gds: $(GDS_DIR)/sac.gds
+views: $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_fast.lib $(VIEW_DIR)/sac.lef
 picture: $(PICTURE_DIR)/placed.png
 
 # Content stamps, rewritten only when a file's content changes, so that a stage reruns on new
@@ -35,6 +45,7 @@ stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 hook = $(call stamp,$(wildcard tools/pnr_$(1).tcl))
 FLOW := $(call stamp,flow/common.tcl flow/settings.tcl)
 TIMING := $(call stamp,$(FUNC_SDC) $(DONT_USE_LIST)) $(call hook,setup)
+CORNERS := $(call stamp,flow/corners.tcl)
 
 # Approved cell list
 $(BUILD)/cells/dont_use.txt $(BUILD)/cells/approved.txt &: $(call stamp,scripts/cell_list.tcl)
@@ -62,6 +73,52 @@ $(PNR_DIR)/6_detail_place.odb: $(FLOW) $(TIMING) $(call stamp,flow/detail_place.
 $(PNR_DIR)/7_repair.odb: $(FLOW) $(TIMING) $(call stamp,flow/repair.tcl $(PNR_DIR)/6_detail_place.odb) $(call hook,repair)
 	$(call pnr_stage,repair)
 
+$(PNR_DIR)/8_cts.odb: $(FLOW) $(TIMING) $(CORNERS) $(call stamp,flow/cts.tcl $(PNR_DIR)/7_repair.odb) $(call hook,cts)
+	$(call pnr_stage,cts)
+
+$(PNR_DIR)/9_cts_repair.odb: $(FLOW) $(TIMING) $(CORNERS) $(call stamp,flow/cts_repair.tcl $(PNR_DIR)/8_cts.odb) \
+		$(call hook,cts_repair)
+	$(call pnr_stage,cts_repair)
+
+$(PNR_DIR)/10_global_route.odb: $(FLOW) $(TIMING) $(CORNERS) \
+		$(call stamp,flow/global_route.tcl $(PNR_DIR)/9_cts_repair.odb) $(call hook,global_route)
+	$(call pnr_stage,global_route)
+
+$(PNR_DIR)/11_detail_route.odb: $(FLOW) $(TIMING) $(CORNERS) \
+		$(call stamp,flow/detail_route.tcl $(PNR_DIR)/10_global_route.odb) $(call hook,detail_route)
+	$(call pnr_stage,detail_route)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(FLOW) $(TIMING) $(CORNERS) \
+		$(call stamp,flow/finish.tcl $(PNR_DIR)/11_detail_route.odb) $(call hook,finish)
+	$(call pnr_stage,finish)
+
+# GDS of the block, merged with the kit's cell layouts
+$(GDS_DIR)/sac.gds: $(FLOW) $(call stamp,scripts/merge_gds.py $(PNR_DIR)/final.def)
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/merge_gds.py -rd settings_file=flow/settings.tcl \
+		-rd def_file=$(PNR_DIR)/final.def -rd out_file=$@
+
+# Hand-off views, one session for each corner's timing model and one for the abstract
+VIEW_INPUTS := $(FLOW) $(call stamp,$(FUNC_SDC) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef)
+$(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac.sdc &: export VIEW_CORNER := slow
+$(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac.sdc &: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
+	$(call pnr_logged,flow/views.tcl,views_slow)
+
+$(VIEW_DIR)/sac_fast.lib: export VIEW_CORNER := fast
+$(VIEW_DIR)/sac_fast.lib: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
+	$(call pnr_logged,flow/views.tcl,views_fast)
+
+$(VIEW_DIR)/sac.lef: $(FLOW) $(call stamp,flow/abstract.tcl $(PNR_DIR)/final.odb) $(call hook,abstract)
+	$(call pnr_logged,flow/abstract.tcl,abstract)
+
+# ECOs on the final database, each eco/NAME.tcl with its results in $(ECO_DIR)/NAME
+ECO_SCRIPTS := $(wildcard eco/*.tcl)
+ecos: $(patsubst eco/%.tcl,$(ECO_DIR)/%/final.def,$(ECO_SCRIPTS))
+
+$(ECO_DIR)/%/final.def: $(FLOW) $(TIMING) $(CORNERS) $(call stamp,$(PNR_DIR)/final.odb) eco/%.tcl
+	@mkdir -p $(@D)
+	$(call pnr_logged,eco/$*.tcl,eco_$*,PNR_DIR=$(ECO_DIR)/$* ECO_BASE=$(PNR_DIR)/final.odb)
+
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_script,scripts/check_floorplan.tcl)
@@ -72,4 +129,4 @@ $(PICTURE_DIR)/placed.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/7_
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 clean:
-	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(STAMPS)
+	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS)

@@ -101,3 +101,57 @@ set setup_margin 10
 # Reports
 set report_paths 10
 set drain_start_pattern {*occupancy*release*}
+
+# Corners: the slow corner of synthesis and placement, and the fast one for hold
+set corners {slow fast}
+set fast_libs {}
+foreach flavour {RVT LVT SLVT} {
+  foreach family {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz
+                  OA_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib
+                  SIMPLE_%s_FF_nldm_211120.lib.gz} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $flavour]
+  }
+}
+
+# Clock tree: cells, wire layer and limits (ps)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_slew 50
+
+# Clock tree: bank gates of the SRAM clocks, and how early they see the edge (ps)
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_clock_lead 80
+
+# Timing repair after the tree: hold at the fast corner, setup at the slow one (ps)
+set hold_margin 15
+set cts_setup_margin 10
+
+# Global routing: capacity kept back for detailed routing, and the setup slack (ps) that
+# repair aims at and below which detailed routing is not started
+set route_layer_adjustment 0.25
+set route_congestion_iterations 100
+set route_setup_margin 5
+set route_setup_floor -15
+
+# Detailed routing
+set route_threads 8
+set route_seed 1
+
+# Finish: fill cells of every threshold voltage, since each gap takes the implant of its
+# neighbours. Decap cells are left out, because after routing their metal can break spacing
+# to the wires.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# GDS: the platform's KLayout technology for its layer map, and the cell layouts. The SRAMs
+# have no layout and stay abstract.
+set gds_layer_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach flavour {R L SL} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+set gds_allow_empty {fakeram_.*}

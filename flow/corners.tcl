@@ -1,0 +1,130 @@
+# Two-corner setup from the clock tree on
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage_start [clock seconds]
+
+# Read both corners, each with the SRAM's own view, then a saved stage
+proc load_corners {name} {
+  global corners slow_libs fast_libs sram_lib tech_lef cell_lefs sram_lef pnr_dir signal_layers
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  foreach corner $corners libs [list $slow_libs $fast_libs] {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $sram_lib
+  }
+  read_db $pnr_dir/$name.odb
+  read_constraints
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# Read the constraints again once the tree stands, so that clocks propagate and port
+# budgets count from the registers' mean clock arrival
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+}
+
+# Read one extracted SPEF into both corners
+proc read_corner_parasitics {spef} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst slack of one corner, in ps
+proc corner_slack {corner path_delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $path_delay -corner $corner -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed path at the $corner corner"
+  }
+  return $worst
+}
+
+# Write one line of figures for a stage, and the worst paths of both corners
+proc report_stage {stage {overflow "n/a"} {drc "n/a"}} {
+  global pnr_dir report_paths barred_cells stage_start
+  set block [ord::get_db_block]
+
+  # Count cells, area and cells outside the approved list
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set barred 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set area [expr {$area + $size}]
+      continue
+    }
+    if {$type eq "CORE_SPACER" || [string match "DECAP*" [$master getName]] || [string match "FILLER*" [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + $size}]
+    if {$type eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match "*_SL" [$master getName]]} {
+      incr slvt
+    }
+    foreach pattern $barred_cells {
+      if {[string match $pattern [$master getName]]} {
+        incr barred
+        break
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+
+  # Take setup at the slow corner and hold at the fast one
+  set setup_wns [corner_slack slow max]
+  set setup_tns [sta::total_negative_slack_cmd max]
+  set hold_wns [corner_slack fast min]
+  set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+
+  set line [format "%s: setup WNS %.1f ps (slow), TNS %.1f ps, hold WNS %.1f ps (fast), overflow %s, DRC %s, cells %d (%.1f%% SLVT), utilization %.1f%%, outside the approved list %d, scan_en port loads %d, %d s" \
+    $stage $setup_wns [sta::time_sta_ui $setup_tns] $hold_wns \
+    $overflow $drc $cells [expr {100.0 * $slvt / $cells}] $utilization $barred $scan_enable_loads \
+    [expr {[clock seconds] - $stage_start}]]
+  puts $line
+  set summary [open $pnr_dir/reports/stages.txt a]
+  puts $summary "[clock format [clock seconds] -format {%H:%M:%S}] $line"
+  close $summary
+
+  # Keep the worst paths of each corner
+  report_checks -path_delay max -corner slow -group_path_count $report_paths -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $pnr_dir/reports/${stage}_setup.txt
+  report_checks -path_delay min -corner fast -group_path_count $report_paths -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $pnr_dir/reports/${stage}_hold.txt
+  if {$barred > 0} {
+    error "$stage: $barred cells outside the approved list"
+  }
+}
+
+# Count the markers in a router DRC report
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "no router DRC report $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
