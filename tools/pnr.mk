@@ -14,3 +14,9 @@ endef
 define pnr_script
 	$(PNR_TOOL) $(1)
 endef
+
+# Run any layout script with a log of its own name, and extra environment settings if given
+define pnr_logged
+	@mkdir -p $(PNR_DIR)/logs
+	$(3) $(PNR_TOOL) -log $(PNR_DIR)/logs/$(2).log $(1)
+endef
