@@ -16,7 +16,7 @@ export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR
 include tools/tools.mk
 
 .PHONY: cells synth floorplan pdn swap place stitch dplace repair cts groute droute finish gds views ecos \
-	picture check_floorplan clean FORCE
+	picture check_floorplan clean FORCE ci signoff signoff-function signoff-early equiv-placed
 
 cells: $(BUILD)/cells/dont_use.txt
 synth: $(NETLIST)
@@ -127,6 +127,50 @@ check_floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/1_floorplan.odb
 $(PICTURE_DIR)/placed.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/7_repair.def)
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Netlist of the repaired placement, the last netlist that CI builds
+$(PNR_DIR)/7_repair.v: $(call stamp,scripts/write_netlist.tcl $(PNR_DIR)/7_repair.odb)
+	$(call pnr_logged,scripts/write_netlist.tcl,write_netlist,LAYOUT_DB=$(PNR_DIR)/7_repair.odb LAYOUT_NETLIST=$@)
+
+equiv-placed: $(PNR_DIR)/7_repair.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/7_repair.v EQUIV_SCAN=1
+
+# Protocol models, run outside CI
+include model/murphi/model.mk
+
+# Sign-off, by the machine's sign-off command
+SIGNOFF_CONFIG := signoff/sac.toml
+SIGNOFF_JOBS ?= 8
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/function
+
+signoff-early: $(PNR_DIR)/7_repair.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_repair.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+# Continuous integration: the bench, coverage and mutants, the flow to the repaired placement with its
+# floorplan and scan check, equivalence of its netlist, and the early sign-off of its constraints
+ci:
+	@echo "ci: sign-off of the RTL and bench"
+	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=6
+	@echo "ci: flow to the repaired placement"
+	$(MAKE) --no-print-directory repair
+	$(MAKE) --no-print-directory check_floorplan
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) --no-print-directory equiv-placed
+	@echo "ci: early sign-off of the placed design"
+	$(MAKE) --no-print-directory signoff-early SIGNOFF_JOBS=6
+	@echo "ci: four-state reset check"
+	$(MAKE) --no-print-directory reset-x-rtl
+	@echo "ci: passed"
+
+# Every level from a clean checkout to GDS, ECOs included, then the whole sign-off and the own checks
+signoff: gds views ecos
+	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(PNR_DIR)/final.odb
+	$(MAKE) --no-print-directory equiv
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS)
