@@ -33,7 +33,7 @@ droute: $(PNR_DIR)/11_detail_route.odb
 finish: $(PNR_DIR)/final.def
 gds: $(GDS_DIR)/sac.gds
 views: $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_fast.lib $(VIEW_DIR)/sac.lef
-picture: $(PICTURE_DIR)/placed.png
+picture: $(PICTURE_DIR)/7_repair.png $(PICTURE_DIR)/final.png
 
 # Content stamps, rewritten only when a file's content changes, so that a stage reruns on new
 # content and never on a new date alone
@@ -124,9 +124,14 @@ check_floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_script,scripts/check_floorplan.tcl)
 
 # Picture of the placed design
-$(PICTURE_DIR)/placed.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/7_repair.def)
+$(PICTURE_DIR)/7_repair.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/7_repair.def)
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Picture of the final layout, small enough for the README
+$(PICTURE_DIR)/final.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/final.def)
+	@mkdir -p $(@D)
+	PICTURE_STAGE=final PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Netlist of the repaired placement, the last netlist that CI builds
 $(PNR_DIR)/7_repair.v: $(call stamp,scripts/write_netlist.tcl $(PNR_DIR)/7_repair.odb)

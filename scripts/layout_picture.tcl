@@ -7,13 +7,19 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $sram_lef
-read_def $::env(PNR_DIR)/7_repair.def
+set stage 7_repair
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def $::env(PNR_DIR)/$stage.def
 
 # Show cells and macros, without wires, obstructions or taps
 set hidden {}
 lappend hidden [list "Nets/Power" false]
 lappend hidden [list "Nets/Ground" false]
-lappend hidden [list "Layers/*" false]
+if {$stage ne "final"} {
+  lappend hidden [list "Layers/*" false]
+}
 lappend hidden [list "Instances/Physical/*" false]
 
 file mkdir $::env(PICTURE_DIR)
@@ -21,5 +27,9 @@ set options {}
 foreach option $hidden {
   lappend options -display_option $option
 }
-save_image -width 1200 {*}$options $::env(PICTURE_DIR)/placed.png
-puts "picture: $::env(PICTURE_DIR)/placed.png"
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_DIR)/$stage.png
+puts "picture: $::env(PICTURE_DIR)/$stage.png"
