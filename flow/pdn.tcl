@@ -22,14 +22,15 @@ foreach {layer straps} [list M5 $m5_straps M6 $m6_straps M8 $m8_straps M9 $m9_st
     -offset $offset -extend_to_boundary
 }
 
-# Put M7 straps on free tracks, so that the top level keeps every reserved one
+# Put M7 straps between reserved tracks, VDD and VSS in alternate periods half a pitch apart, so that each strap
+# keeps the long-run spacing from the reserved tracks on both sides and the top level keeps every reserved one
 set tracks [track_positions M7]
 set track_width [[[ord::get_db_tech] findLayer M7] getWidth]
-set first [lindex $tracks 1]
-set spacing [expr {[lindex $tracks 2] - $first - $track_width}]
-set pitch [expr {$m7_period_step * ([lindex $tracks $reserved_every] - [lindex $tracks 0])}]
+set period [expr {[lindex $tracks $reserved_every] - [lindex $tracks 0]}]
+set m7_pitch [expr {$m7_period_step * $period}]
+set spacing [expr {$m7_pitch / 2 - $track_width}]
 add_pdn_stripe -grid core -layer M7 -width [microns $track_width] -spacing [microns $spacing] \
-  -pitch [microns $pitch] -offset [microns [expr {$first - $track_width / 2}]] -extend_to_boundary
+  -pitch [microns $m7_pitch] -offset $m7_strap_offset -extend_to_boundary
 
 # Join the layers, with the cut pitches that the deck's via spacing needs
 add_pdn_connect -grid core -layers {M1 M2}
@@ -47,6 +48,26 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Check that both supplies have every M7 strap, since a dropped strap leaves the mesh to a few vias
+set m7_straps {}
+foreach name {VDD VSS} {
+  set count 0
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        incr count
+      }
+    }
+  }
+  dict set m7_straps $name $count
+}
+set core [[ord::get_db_block] getCoreArea]
+set expected [expr {([$core xMax] - [$core xMin]) / $m7_pitch - 1}]
+puts "power grid: M7 straps [dict get $m7_straps VDD] on VDD, [dict get $m7_straps VSS] on VSS, at least $expected each"
+if {[dict get $m7_straps VDD] < $expected || [dict get $m7_straps VSS] < $expected} {
+  error "power grid: a supply lost M7 straps"
+}
 
 # Check that each supply net is one piece
 check_power_grid -net VDD

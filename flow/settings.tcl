@@ -73,6 +73,9 @@ set m6_straps {0.288 0.096 5.4 0.513}
 
 # Power grid: M7 straps of track width on the two free tracks of every nth reserved period
 set m7_period_step 28
+# Offset of the first M7 strap pattern: at 0.132 um every strap lies 48 nm from the reserved track on its west
+# and 80 nm from the one on its east; at 0.064 um the ground straps came 20 nm from a reserved track and were dropped
+set m7_strap_offset 0.132
 
 # Power grid: mesh and SRAM straps, as {width spacing pitch offset}
 set m8_straps {1.6 1.6 21.6 2.0}
