@@ -50,7 +50,8 @@ model runs (``make model``) that cover each row.
        mesh round trip of 28 cycles, not 32.
      - The round trip is the entry's lifetime, the freed entry is forwarded into P, and the interface states that
        ``TRACKER_DEPTH`` entries sustain M = ``TRACKER_DEPTH`` - 3.
-     - Bench run workload at M = 29 (throughput_pct = 100) and one cycle longer (deferrals or redirects as stated).
+     - Bench run workload at M = ``TRACKER_DEPTH`` - 3 = 21 (throughput_pct = 100), and run latency one cycle longer
+       (deferrals with reason 4 as stated).
    * - R5
      - high
      - ``rst_n`` alone in mid-traffic leaves the credit counters at the two ends of a link disagreeing, held notices

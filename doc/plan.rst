@@ -37,9 +37,16 @@ Wrappers           ``sac_sram_256x64``, ``sac_clock_gate``,             kit SRAM
                    ``sac_sync``, ``sac_reset_sync``
 =================  ===================================================  =================================================  ==========
 
-The units add up to about 36,000 synthesized cells. The clock tree, repair and hold buffers bring that to about
-46,000 placed cells. The first synthesis counts the cells, and ``TRACKER_DEPTH`` is then set between 24 and 48 so
+The estimates add up to about 36,000 synthesized cells. The clock tree, repair and hold buffers bring that to about
+46,000 placed cells. The first synthesis counted the cells, and ``TRACKER_DEPTH`` was then set between 24 and 48 so
 that the placed design comes nearest 50,000 cells.
+
+The first synthesis came out larger than the estimate, mainly in the occupancy table (a refill adder for each core)
+and the pending banks (a head age for each core): 45,338 cells at a depth of 32, and 44,124 at 24 (record S1 in
+``runs/``). Each tracker entry costs about 210 cells. The first routed layout at a depth of 32 held 52,169 cells, and
+the changes that shortened the paths setting the clock then added about 4,300 cells, so every allowed depth places
+above 50,000 and the smallest, 24, comes nearest. At ``TRACKER_DEPTH`` = 24 the frozen RTL synthesizes to 47,754
+cells and routes to 54,769 (record R2).
 
 Request pipeline
 ----------------
@@ -239,22 +246,20 @@ the core:
    W = sqrt(1.5 x A_core)
    H = W / 1.5
 
-The figures below rest on the plan's estimate of about 39,000 synthesized cells at the depth that reaches 50,000
-placed cells. The cell counts and areas of the synthesis at the chosen depth replace them when the outline is frozen
-at RTL freeze.
+The plan's estimate (15,000 flops and 24,000 other cells at an assumed 0.13 um² each) gave a core of 202.4 x
+135.0 um. The outline is now frozen from the synthesis of the frozen RTL at ``TRACKER_DEPTH`` = 24, as the floorplan
+script computes it:
 
 ==================================================  ======================
-Term                                                Estimate
+Term                                                Frozen RTL
 ==================================================  ======================
-flops, 15,000 x 0.3645 um² (SDFHx1)                 5,468 um²
-other cells, 24,000 at an assumed 0.13 um² each     3,120 um²
-SRAMs, 8 x 16.72 x 42.0 um                          5,618 um²
-core area, 14,206 / 0.52                            27,318 um²
-core width and height                               202.4 x 135.0 um
+standard cells, 9,881 flops at SDFH area            7,427.5 um²
+SRAMs, 8 x 16.72 x 42.0 um                          5,617.9 um²
+core area, 13,045.4 / 0.52                          25,092.9 um²
+core width and height                               194.02 x 129.33 um
+die width and height (0.54 um margin)               195.10 x 130.41 um
+die area                                            25,443 um²
 ==================================================  ======================
-
-The assumed average of 0.13 um² covers two- and three-input gates at x1 and x2 drive with the clock gates, buffers
-and adders that pull it up.
 
 Tracker round trip
 ~~~~~~~~~~~~~~~~~~
@@ -262,8 +267,8 @@ Tracker round trip
 A tracker entry is allocated at the edge that loads its stash snoop (cycle s). The response is at the port in cycle
 s + M, for a mesh round trip M. The entry is free from edge s + M + 2, and the decision in cycle s + M + 1 may
 already use it, so the next stash snoop to use it loads at edge s + M + 3. An entry is therefore in use for M + 3
-cycles, and ``TRACKER_DEPTH`` entries sustain one stash snoop a cycle up to M = ``TRACKER_DEPTH`` - 3, that is 29
-cycles at a depth of 32. The workload run is made at that round trip.
+cycles, and ``TRACKER_DEPTH`` entries sustain one stash snoop a cycle up to M = ``TRACKER_DEPTH`` - 3, that is 21
+cycles at the chosen depth of 24. The workload run is made at that round trip.
 
 Credit depths
 ~~~~~~~~~~~~~
