@@ -201,6 +201,8 @@ package sac_ref_pkg;
     int age_restart[CORES];
     int last_drain[CORES];
     int read_core;
+    int core_skips[CORES];
+    int bank_skips[BANKS];
 
     // stash and deferral of each decision cycle
     bit step_stash[HISTORY];
@@ -266,9 +268,11 @@ package sac_ref_pkg;
         release_bit[k] = 0;
         age_restart[k] = start_edge;
         last_drain[k] = -1000;
+        core_skips[k] = 0;
       end
       refill_count = 0;
       read_core = -1;
+      for (int b = 0; b < BANKS; b++) bank_skips[b] = 0;
       for (int i = 0; i < HISTORY; i++) begin
         step_stash[i] = 0;
         step_defer[i] = 0;
@@ -767,6 +771,8 @@ package sac_ref_pkg;
                            wait_run, drain_wait));
       end
 
+      if (drained) check_turns(c, seen.core, blocked_bank);
+
       // Take the drain or the push
       if (drained) begin
         core = seen.core;
@@ -850,6 +856,38 @@ package sac_ref_pkg;
       end
       if (seen.tag != tag) return $sformatf("tag %0d, lowest free is %0d", seen.tag, tag);
       return "";
+    endfunction
+
+    // Each bank's round robin drains an eligible core within 32 drains of the bank, and the banks take
+    // turns, so an eligible bank waits for at most three drains of other banks. A core or bank that is
+    // not eligible at a drain may be passed by the pointer, so its count starts again.
+    function void check_turns(int c, int core, int blocked_bank);
+      int bank;
+      bit bank_ready[BANKS];
+      bank = core % BANKS;
+      for (int b = 0; b < BANKS; b++) bank_ready[b] = 0;
+      for (int k = 0; k < CORES; k++) begin
+        if (eligible(k, c, blocked_bank)) bank_ready[k % BANKS] = 1;
+        if (k % BANKS != bank) continue;
+        if (k == core || !eligible(k, c, blocked_bank)) begin
+          core_skips[k] = 0;
+        end else begin
+          core_skips[k]++;
+          if (core_skips[k] >= CORES / BANKS) begin
+            error(c + 2, $sformatf("eligible core %0d passed over by %0d drains of its bank", k, core_skips[k]));
+          end
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (b == bank || !bank_ready[b]) begin
+          bank_skips[b] = 0;
+        end else begin
+          bank_skips[b]++;
+          if (bank_skips[b] >= BANKS) begin
+            error(c + 2, $sformatf("eligible bank %0d passed over by %0d drains of other banks", b, bank_skips[b]));
+          end
+        end
+      end
     endfunction
 
     function string eligible_text(int c, int blocked_bank);

@@ -212,14 +212,15 @@ package sac_hn_pkg;
       return record;
     endfunction
 
-    function sac_hn_notice notice(longint addr, bit race = 0, int send_at = 0);
+    // A snoop id of -1 takes the next in turn
+    function sac_hn_notice notice(longint addr, bit race = 0, int send_at = 0, int snp_id = -1);
       notice_t flit;
       sac_hn_notice item;
       flit.reserved = 0;
       flit.kind = rng.below(8);
-      flit.snp_id = next_snp_id;
+      flit.snp_id = (snp_id < 0) ? next_snp_id : snp_id;
       flit.addr = addr;
-      next_snp_id = (next_snp_id + 1) % 4096;
+      if (snp_id < 0) next_snp_id = (next_snp_id + 1) % 4096;
       item = new(flit);
       item.race = race;
       item.send_at = send_at;

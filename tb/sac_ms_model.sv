@@ -45,6 +45,7 @@ package sac_ms_pkg;
 
     // fill reports
     fill_t fill_queue[$];
+    int fill_at[$];
     int fill_permille;
     int fill_cores[$];
     int fill_level_max;
@@ -93,6 +94,7 @@ package sac_ms_pkg;
       held_credits = 0;
       held_flit.delete();
       fill_queue.delete();
+      fill_at.delete();
       for (int t = 0; t < 64; t++) tag_open[t] = 0;
       if (!keep_stale) begin
         rsp_flit.delete();
@@ -107,12 +109,14 @@ package sac_ms_pkg;
       grant_left = MESH_BUFFERS;
     endfunction
 
-    function void report_fill(int core, int level);
+    // A report goes out in order, and not before its cycle send_at
+    function void report_fill(int core, int level, int send_at = 0);
       fill_t report;
       report.reserved = 0;
       report.core = core;
       report.level = level;
       fill_queue.push_back(report);
+      fill_at.push_back(send_at);
     endfunction
 
     function void decide(longint addr, bit accept);
@@ -207,7 +211,8 @@ package sac_ms_pkg;
         if (fill_queue.size() == 0 && fill_permille > 0 && fill_cores.size() > 0 && rng.chance(fill_permille)) begin
           report_fill(fill_cores[rng.below(fill_cores.size())], rng.range(0, fill_level_max));
         end
-        if (fill_queue.size() > 0) begin
+        if (fill_queue.size() > 0 && fill_at[0] <= cycle) begin
+          void'(fill_at.pop_front());
           report = fill_queue.pop_front();
           fill_sent = cycle;
           fill_valid = 1;

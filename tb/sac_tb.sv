@@ -11,7 +11,7 @@ module sac_tb;
   import sac_ms_pkg::*;
   import sac_score_pkg::*;
 
-  localparam int CYCLE_LIMIT = 40000;
+  localparam int CYCLE_LIMIT = 200000;
   localparam int ERROR_LIMIT = 20;
 
   // Clocks and resets
@@ -586,6 +586,494 @@ module sac_tb;
     wait_idle();
   endtask
 
+  // Sweeps over every core
+
+  function automatic sac_ref_model lead_model();
+    sac_ref_model model;
+    model = board.lead();
+    if (model == null) fail("no reference model is running");
+    return model;
+  endfunction
+
+  // Report one level to every core
+  task automatic report_every_core(int level);
+    for (int k = 0; k < CORES; k++) ms.report_fill(k, level);
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    wait_cycles(4);
+  endtask
+
+  // Request every core in turn, one a cycle
+  task automatic request_every_core(int rounds, int qos, ref sac_hn_request records[$]);
+    records.delete();
+    for (int r = 0; r < rounds; r++) begin
+      for (int k = 0; k < CORES; k++) records.push_back(hn.request(k, qos, hn.fresh_line()));
+    end
+    foreach (records[i]) wait_answer(records[i]);
+  endtask
+
+  function automatic void expect_every(sac_hn_request records[$], int outcome, int reason, string what);
+    foreach (records[i]) begin
+      expect_answer(records[i], outcome, reason, $sformatf("%s, core %0d", what, records[i].req.core));
+    end
+  endfunction
+
+  // Wait for a refill edge
+  task automatic wait_refill(int limit);
+    sac_ref_model model;
+    int previous;
+    int waited;
+    model = lead_model();
+    if (model == null) return;
+    previous = model.refill_count;
+    waited = 0;
+    while (model.refill_count >= previous && waited < limit) begin
+      previous = model.refill_count;
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("no refill within %0d cycles", limit));
+  endtask
+
+  // Write TOKEN with no request in flight, then let two refill edges pass. The block may load the value a
+  // few cycles before the write completes, so the sweeps keep the first refill after a write unobservable
+  // and change the period only to 0.
+  task automatic token_write(int period, int max, int add);
+    config_write(REG_TOKEN, {16'(period), 8'(max), 8'(add)});
+    if (period != 0) begin
+      wait_refill(period + 8);
+      wait_refill(period + 8);
+    end
+  endtask
+
+  // Wait for 16 tokens in every core
+  task automatic wait_tokens_full(int limit);
+    sac_ref_model model;
+    int waited;
+    bit full;
+    model = lead_model();
+    if (model == null) return;
+    waited = 0;
+    full = 0;
+    while (!full && waited < limit) begin
+      full = 1;
+      for (int k = 0; k < CORES; k++) if (model.tokens[k] != 16) full = 0;
+      wait_cycles(1);
+      waited++;
+    end
+    if (!full) fail($sformatf("the cores are not back at 16 tokens after %0d cycles", limit));
+  endtask
+
+  // Read the token count that every core holds
+  function automatic int common_tokens();
+    sac_ref_model model;
+    model = lead_model();
+    if (model == null) return 0;
+    for (int k = 1; k < CORES; k++) begin
+      if (model.tokens[k] != model.tokens[0]) begin
+        fail($sformatf("core %0d holds %0d tokens and core 0 holds %0d", k, model.tokens[k], model.tokens[0]));
+        return 0;
+      end
+    end
+    return model.tokens[0];
+  endfunction
+
+  // Spend every core's tokens and defer one request of each. A report to the first core of each group of
+  // eight clocks every table entry once between the last debit and the deferral, so that an odd number of
+  // updates sits between them.
+  task automatic exhaust_every_core(ref sac_hn_request deferred[$]);
+    sac_hn_request records[$];
+    int count;
+    count = common_tokens();
+    note($sformatf("every core spends %0d tokens", count));
+    request_every_core(count, 0, records);
+    expect_every(records, OUT_PUSH, 0, "spending tokens");
+    for (int k = 0; k < CORES; k += 8) ms.report_fill(k, 0);
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    wait_cycles(4);
+    request_every_core(1, 0, deferred);
+    expect_every(deferred, OUT_DEFER, 2, "without tokens");
+  endtask
+
+  // Age deferred requests out
+  task automatic age_out(sac_hn_request deferred[$]);
+    config_write(REG_AGE, 32'h1);
+    foreach (deferred[i]) wait_done(deferred[i], 600);
+    foreach (deferred[i]) check(deferred[i].aged, $sformatf("deferred request of core %0d did not age out", deferred[i].req.core));
+    config_write(REG_AGE, 32'h0);
+  endtask
+
+  // Tokens of every core: spent from 16, refilled by walking amounts, and held at 0 while the refill is off
+  task automatic token_sweep();
+    sac_hn_request deferred[$];
+    sac_hn_request records[$];
+    sac_ref_model model;
+    int previous;
+    int waited;
+
+    note("token sweep over every core");
+    wait_idle();
+    config_write(REG_AGE, 32'h0);
+    ms.round_trip_min = 8;
+    ms.round_trip_max = 8;
+
+    // Spend 16 tokens with refills that add nothing
+    wait_tokens_full(1200);
+    token_write(64, 16, 0);
+    exhaust_every_core(deferred);
+    age_out(deferred);
+
+    // Refill walking amounts from 0, so that the first refill adds and the later ones saturate
+    for (int b = 0; b < 8; b++) begin
+      token_write(64, 0, 0);
+      token_write(64, 1 << b, 1 << b);
+      note($sformatf("refill of %0d tokens leaves %0d", 1 << b, common_tokens()));
+      report_every_core(0);
+      request_every_core(1, 0, records);
+      expect_every(records, OUT_PUSH, 0, $sformatf("after a refill of %0d tokens", 1 << b));
+    end
+
+    // Defer one request of every empty core
+    token_write(64, 0, 0);
+    request_every_core(1, 0, deferred);
+    expect_every(deferred, OUT_DEFER, 2, "refilled to 0");
+
+    // Hold period 0 for a whole turn of the refill counter
+    note("token period 0 for a whole turn of the refill counter");
+    config_write(REG_TOKEN, {16'd0, 8'd255, 8'd1});
+    model = lead_model();
+    if (model == null) return;
+    previous = model.refill_count;
+    waited = 0;
+    while (model.refill_count >= previous && waited < 70000) begin
+      previous = model.refill_count;
+      wait_cycles(1);
+      waited++;
+    end
+    check(waited < 70000, "the refill counter did not wrap");
+    wait_cycles(100);
+    foreach (deferred[i]) begin
+      check(deferred[i].stash_cycle < 0, $sformatf("core %0d got a token with the refill off", deferred[i].req.core));
+    end
+    age_out(deferred);
+  endtask
+
+  // Fill levels and held flags of every core
+  task automatic level_sweep();
+    int levels[12];
+    sac_hn_request records[$];
+    sac_hn_request deferred[$];
+
+    // Walk ones and zeros, each level equal to the defer threshold
+    note("fill level sweep over every core");
+    levels = '{1, 2, 4, 8, 16, 32, 62, 61, 59, 55, 47, 31};
+    report_every_core(0);
+    config_write(REG_HOLD, 32'h0000_003F);
+    foreach (levels[i]) begin
+      config_write(REG_THR0, {10'h0, 6'(levels[i] + 1), 2'b0, 6'(levels[i]), 2'b0, 6'd63});
+      report_every_core(levels[i]);
+      request_every_core(1, 0, records);
+      expect_every(records, OUT_REDIRECT, 1, $sformatf("fill level %0d", levels[i]));
+    end
+
+    // Set, keep and clear the held flag
+    note("held flag sweep over every core");
+    config_write(REG_THR0, 32'h003F_3E3D);
+    config_write(REG_HOLD, 32'h0000_1428);
+    report_every_core(30);
+    request_every_core(1, 0, records);
+    expect_every(records, OUT_PUSH, 0, "level between the hold levels, not held");
+    report_every_core(45);
+    report_every_core(30);
+    request_every_core(1, 0, deferred);
+    expect_every(deferred, OUT_DEFER, 1, "level between the hold levels, held");
+    // Release the cores six cycles apart, so that no other core of the bank acts next to the drain that
+    // empties a queue
+    for (int k = 0; k < CORES; k++) ms.report_fill(k, 10, cycle + 4 + 6 * k);
+    foreach (deferred[i]) wait_done(deferred[i], 1200);
+    foreach (deferred[i]) check(deferred[i].stashed, $sformatf("core %0d did not drain", deferred[i].req.core));
+    request_every_core(1, 0, records);
+    expect_every(records, OUT_PUSH, 0, "level below hold_low");
+    wait_idle();
+
+    config_write(REG_THR0, THR_RESET);
+    config_write(REG_HOLD, HOLD_RESET);
+    report_every_core(0);
+  endtask
+
+  // Deferral and age-out of every core at age limits that set each bit
+  task automatic age_sweep();
+    int limits[9];
+    int depth;
+    sac_hn_request records[$];
+
+    note("age-out sweep over every core");
+    wait_idle();
+    limits = '{1, 2, 4, 8, 16, 32, 64, 128, 255};
+    config_write(REG_HOLD, 32'h0000_0408);
+    report_every_core(10);
+    foreach (limits[i]) begin
+      config_write(REG_AGE, limits[i]);
+      depth = (limits[i] <= 2) ? 2 : 1;
+      records.delete();
+      for (int k = 0; k < CORES; k++) begin
+        for (int d = 0; d < depth; d++) records.push_back(hn.request(k, 0, hn.fresh_line()));
+      end
+      foreach (records[j]) wait_answer(records[j]);
+      foreach (records[j]) begin
+        expect_answer(records[j], OUT_DEFER, (j % depth == 0) ? 1 : 3, $sformatf("held core %0d", records[j].req.core));
+      end
+      foreach (records[j]) wait_done(records[j], (limits[i] + 2) * AGE_TICK * depth + 400);
+      foreach (records[j]) begin
+        check(records[j].aged, $sformatf("core %0d did not age out at a limit of %0d", records[j].req.core, limits[i]));
+      end
+      note($sformatf("every core aged out at a limit of %0d ticks", limits[i]));
+    end
+    config_write(REG_AGE, 32'h0);
+    config_write(REG_HOLD, HOLD_RESET);
+    report_every_core(0);
+  endtask
+
+  // A drain forced after drain_wait cycles of pushes, at waits that set each bit
+  task automatic drain_wait_sweep();
+    int waits[8];
+    int waited;
+    int displaced;
+    sac_hn_request record;
+
+    note("drain wait sweep");
+    waits = '{1, 2, 4, 16, 32, 64, 128, 255};
+    wait_idle();
+    token_write(64, 16, 16);
+    foreach (waits[i]) begin
+      config_write(REG_DRAIN, waits[i]);
+      hold_core(3);
+      record = hn.request(3, 0, hn.fresh_line());
+      wait_answer(record);
+      expect_answer(record, OUT_DEFER, 1, "held core 3");
+      displaced = hn.answers[OUT_DEFER][6];
+      stream_all(-1, -1, 3);
+      hn.stream_on = 1;
+      wait_cycles(20);
+      free_core(3);
+      waited = 0;
+      while (record.stash_cycle < 0 && waited < waits[i] + 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      hn.stream_on = 0;
+      check(record.stash_cycle >= 0, $sformatf("core 3 not drained with a drain wait of %0d", waits[i]));
+      wait_idle();
+      check(hn.answers[OUT_DEFER][6] > displaced, $sformatf("no push displaced with a drain wait of %0d", waits[i]));
+      note($sformatf("drain forced with a drain wait of %0d", waits[i]));
+    end
+    config_write(REG_DRAIN, DRAIN_RESET);
+  endtask
+
+  // Every threshold of every class at two values that between them set and clear each bit, each met by
+  // a level equal to it and a level one below
+  task automatic threshold_sweep();
+    int values[2];
+    logic [31:0] word;
+    int core;
+    int over_outcome[3];
+    string kind_name[3];
+    sac_hn_request at[$];
+    sac_hn_request below[$];
+
+    note("threshold sweep over every class");
+    values = '{21, 42};
+    over_outcome = '{OUT_DEFER, OUT_REDIRECT, OUT_DECLINE};
+    kind_name = '{"push", "defer", "redirect"};
+    config_write(REG_HOLD, 32'h0000_003F);
+    core = 0;
+    for (int q = 0; q < 4; q++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        foreach (values[v]) begin
+          word = 32'h003F_3F3F;
+          word[8 * kind +: 6] = 6'(values[v]);
+          config_write(REG_THR0 + 12'(4 * q), word);
+          ms.report_fill(core, values[v]);
+          ms.report_fill(core + 1, values[v] - 1);
+          while (ms.fill_queue.size() > 0) wait_cycles(1);
+          wait_cycles(4);
+          at.push_back(hn.request(core, q, hn.fresh_line()));
+          below.push_back(hn.request(core + 1, q, hn.fresh_line()));
+          wait_answer(below[$]);
+          expect_answer(at[$], over_outcome[kind], 1, $sformatf("class %0d at the %s threshold", q, kind_name[kind]));
+          expect_answer(below[$], OUT_PUSH, 0, $sformatf("class %0d below the %s threshold", q, kind_name[kind]));
+          core = (core + 2) % CORES;
+        end
+      end
+      config_write(REG_THR0 + 12'(4 * q), THR_RESET);
+    end
+
+    // Sweep the hold levels
+    note("hold level sweep");
+    for (int q = 0; q < 4; q++) config_write(REG_THR0 + 12'(4 * q), 32'h003F_3F3F);
+    foreach (values[v]) begin
+      config_write(REG_HOLD, {18'h0, 6'd0, 2'b0, 6'(values[v])});
+      ms.report_fill(core, values[v]);
+      ms.report_fill(core + 1, values[v] - 1);
+      while (ms.fill_queue.size() > 0) wait_cycles(1);
+      wait_cycles(4);
+      at.push_back(hn.request(core, 0, hn.fresh_line()));
+      below.push_back(hn.request(core + 1, 0, hn.fresh_line()));
+      wait_answer(below[$]);
+      expect_answer(at[$], OUT_DEFER, 1, "level at hold_high");
+      expect_answer(below[$], OUT_PUSH, 0, "level below hold_high");
+      core = (core + 2) % CORES;
+
+      config_write(REG_HOLD, {18'h0, 6'(values[v]), 2'b0, 6'd63});
+      ms.report_fill(core, 63);
+      ms.report_fill(core + 1, 63);
+      ms.report_fill(core, values[v]);
+      ms.report_fill(core + 1, values[v] - 1);
+      while (ms.fill_queue.size() > 0) wait_cycles(1);
+      wait_cycles(4);
+      at.push_back(hn.request(core, 0, hn.fresh_line()));
+      below.push_back(hn.request(core + 1, 0, hn.fresh_line()));
+      wait_answer(below[$]);
+      expect_answer(at[$], OUT_DEFER, 1, "level at hold_low");
+      expect_answer(below[$], OUT_PUSH, 0, "level below hold_low");
+      core = (core + 2) % CORES;
+    end
+
+    // Free the held cores
+    config_write(REG_HOLD, HOLD_RESET);
+    for (int q = 0; q < 4; q++) config_write(REG_THR0 + 12'(4 * q), THR_RESET);
+    report_every_core(0);
+    wait_idle();
+  endtask
+
+  // Every pending queue filled, drained in order, then filled to 8 with the tail wrapping and drained again
+  task automatic queue_sweep();
+    sac_hn_request records[$];
+    int depth[2];
+
+    note("pending queue sweep over every core");
+    wait_idle();
+    wait_tokens_full(1200);
+    config_write(REG_HOLD, 32'h0000_0408);
+    depth = '{3, QUEUE_SLOTS + 2};
+    foreach (depth[phase]) begin
+      report_every_core(10);
+      request_every_core(depth[phase], 0, records);
+      foreach (records[j]) begin
+        if (j < CORES) expect_answer(records[j], OUT_DEFER, 1, "first deferral");
+        else if (j < QUEUE_SLOTS * CORES) expect_answer(records[j], OUT_DEFER, 3, "deferral behind another");
+        else expect_answer(records[j], OUT_REDIRECT, 7, "full queue");
+      end
+      report_every_core(0);
+      foreach (records[j]) if (records[j].outcome == OUT_DEFER) wait_done(records[j], 3000);
+      foreach (records[j]) begin
+        if (records[j].outcome == OUT_DEFER) check(records[j].stashed, $sformatf("core %0d did not drain", records[j].req.core));
+      end
+      note($sformatf("%0d deferrals of every core drained", depth[phase] < QUEUE_SLOTS ? depth[phase] : QUEUE_SLOTS));
+    end
+    config_write(REG_HOLD, HOLD_RESET);
+  endtask
+
+  function automatic void shuffle(ref int items[$]);
+    int other;
+    int swap;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = rng.below(i + 1);
+      swap = items[i];
+      items[i] = items[other];
+      items[other] = swap;
+    end
+  endfunction
+
+  // Requests, drains and deferrals of cores whose ids differ in exactly one bit meet in stages P and A,
+  // so that every bit of the core compares in the token and count corrections decides an answer. Every
+  // core holds one token, and the later request of each pair must be pushed.
+  task automatic neighbour_sweep();
+    int pairs[$];
+    int early[64];
+    int late[64];
+    int offset[64];
+    int start;
+    int report_at[64];
+    sac_hn_request first[64];
+    sac_hn_request second[64];
+    sac_hn_request deferred[$];
+    string kind_name[3];
+
+    note("neighbour sweep over cores one bit apart");
+    kind_name = '{"push", "drain", "deferral"};
+    wait_idle();
+    config_write(REG_AGE, 32'h0);
+    config_write(REG_HOLD, 32'h0000_0408);
+    token_write(64, 1, 1);
+    for (int b = 0; b < 7; b++) begin
+      // Pair the cores one apart in bit b
+      pairs.delete();
+      for (int k = 0; k < CORES; k++) if (((k >> b) & 1) == 0) pairs.push_back(k);
+      shuffle(pairs);
+      foreach (pairs[i]) begin
+        early[i] = (i % 2 == 0) ? pairs[i] : pairs[i] | (1 << b);
+        late[i] = early[i] ^ (1 << b);
+        offset[i] = 1 + (i / 2) % 2;
+      end
+
+      for (int kind = 0; kind < 3; kind++) begin
+        // Hold the earlier cores
+        if (kind > 0) begin
+          for (int i = 0; i < 64; i++) ms.report_fill(early[i], 10);
+          while (ms.fill_queue.size() > 0) wait_cycles(1);
+          wait_cycles(4);
+        end
+        if (kind == 1) begin
+          for (int i = 0; i < 64; i++) first[i] = hn.request(early[i], 0, hn.fresh_line());
+          for (int i = 0; i < 64; i++) wait_answer(first[i]);
+          for (int i = 0; i < 64; i++) expect_answer(first[i], OUT_DEFER, 1, "held core before its drain");
+        end
+
+        // A push or deferral decided in cycle d, or a drain released by a report in cycle d - 3, meets
+        // the later request decided in cycle d + 1 or d + 2
+        start = cycle + 12;
+        for (int i = 0; i < 64; i++) begin
+          if (kind == 1) begin
+            report_at[i] = start + 5 * i;
+            ms.report_fill(early[i], 0, report_at[i]);
+            second[i] = hn.request(late[i], 0, hn.fresh_line(), report_at[i] + 1 + offset[i]);
+          end else begin
+            first[i] = hn.request(early[i], 0, hn.fresh_line(), start + 3 * i);
+            second[i] = hn.request(late[i], 0, hn.fresh_line(), start + 3 * i + offset[i]);
+          end
+        end
+        for (int i = 0; i < 64; i++) wait_answer(second[i]);
+        for (int i = 0; i < 64; i++) begin
+          if (kind == 1) begin
+            check(first[i].stash_cycle == report_at[i] + 5 && second[i].sent == report_at[i] + 1 + offset[i],
+                  $sformatf("drain of core %0d at %0d and request of core %0d at %0d, report at %0d", early[i],
+                            first[i].stash_cycle, late[i], second[i].sent, report_at[i]));
+          end else begin
+            check(second[i].sent == first[i].sent + offset[i],
+                  $sformatf("requests of cores %0d and %0d sent at %0d and %0d", early[i], late[i], first[i].sent,
+                            second[i].sent));
+            expect_answer(first[i], kind == 0 ? OUT_PUSH : OUT_DEFER, kind == 0 ? 0 : 1,
+                          $sformatf("core %0d", early[i]));
+          end
+          expect_answer(second[i], OUT_PUSH, 0, $sformatf("core %0d one %s after core %0d, bit %0d", late[i],
+                                                          kind_name[kind], early[i], b));
+        end
+
+        // Age out and free the held cores
+        if (kind == 2) begin
+          deferred.delete();
+          for (int i = 0; i < 64; i++) deferred.push_back(first[i]);
+          age_out(deferred);
+          for (int i = 0; i < 64; i++) ms.report_fill(early[i], 0);
+        end
+        wait_idle();
+        wait_refill(80);
+      end
+      note($sformatf("cores one apart in bit %0d", b));
+    end
+    config_write(REG_HOLD, HOLD_RESET);
+  endtask
+
   // Tests
 
   task automatic run_workload();
@@ -668,6 +1156,8 @@ module sac_tb;
     defer4 = hn.answers[OUT_DEFER][4];
     note($sformatf("%0d requests deferred for want of a tracker entry", defer4));
     check(defer4 >= 10, $sformatf("only %0d deferrals with reason 4 at a round trip of 30", defer4));
+
+    token_sweep();
   endtask
 
   task automatic run_notice();
@@ -741,6 +1231,68 @@ module sac_tb;
     check(same.done_cycle == crossing.sent + 2 && crossing.released == same.done_cycle + 1,
           $sformatf("notice sent %0d, stash complete %0d, notice released %0d", crossing.sent, same.done_cycle,
                     crossing.released));
+
+    notice_races();
+    queued_notices();
+  endtask
+
+  // Races of a request and a notice to one line, where the request is redirected or declined, so that the
+  // notice hits the request in the FIFO and in stages L, P and A and nothing else. Eight races with a line
+  // address and eight with its complement pass through every request FIFO entry.
+  task automatic notice_races();
+    sac_hn_request raced;
+    sac_hn_notice paired;
+    longint line;
+    int target;
+
+    note("request and notice races through every request FIFO entry");
+    ms.report_fill(10, 50);
+    ms.report_fill(11, 60);
+    wait_cycles(8);
+    for (int i = 0; i < 2 * REQUEST_BUFFERS; i++) begin
+      line = (i < REQUEST_BUFFERS) ? 46'h2AAA_AAAA_AAAA : 46'h1555_5555_5555;
+      target = cycle + 6;
+      raced = hn.request(10 + i % 2, 0, line, target);
+      paired = hn.notice(line, 1, target);
+      wait_answer(raced);
+      wait_cycles(4);
+      check(raced.sent == paired.sent && paired.released == paired.sent + 6,
+            $sformatf("request and notice sent at %0d and %0d, notice released at %0d", raced.sent, paired.sent,
+                      paired.released));
+      expect_answer(raced, (i % 2 == 0) ? OUT_REDIRECT : OUT_DECLINE, 1, "request racing a notice");
+    end
+    ms.report_fill(10, 0);
+    ms.report_fill(11, 0);
+    wait_idle();
+  endtask
+
+  // Two notices queued behind one that a stash holds, so that each release loads the next notice from the
+  // FIFO. Their snoop ids are a pattern and its complement, and the three notices of a round move the
+  // starting FIFO entry along by three.
+  task automatic queued_notices();
+    sac_hn_request stash;
+    sac_hn_notice queued[3];
+    longint line;
+
+    note("queued notices through every notice FIFO entry");
+    for (int round = 0; round < 2 * NOTICE_BUFFERS; round++) begin
+      ms.hold_responses = 1;
+      line = hn.fresh_line();
+      stash = hn.request(12, 0, line);
+      wait_answer(stash);
+      expect_answer(stash, OUT_PUSH, 0, "stash holding a notice");
+      queued[0] = hn.notice(line);
+      queued[1] = hn.notice(hn.fresh_line(), 0, 0, 12'hAAA);
+      queued[2] = hn.notice(hn.fresh_line(), 0, 0, 12'h555);
+      wait_cycles(10);
+      check(queued[0].released < 0 && queued[2].sent >= 0, "the notices are not queued behind a held one");
+      ms.release_responses(cycle);
+      wait_done(stash);
+      wait_idle();
+      check(queued[1].released == queued[0].released + 1 && queued[2].released == queued[1].released + 1,
+            $sformatf("queued notices released at %0d, %0d and %0d", queued[0].released, queued[1].released,
+                      queued[2].released));
+    end
   endtask
 
   task automatic run_back_to_back();
@@ -748,7 +1300,8 @@ module sac_tb;
     sac_hn_request burst[3];
     sac_hn_request filler[$];
     start_run();
-    config_write(REG_TOKEN, 32'h0000_1001);
+    // Refills that add no token change nothing, and the period stays at 64 for the later sweeps
+    config_write(REG_TOKEN, 32'h0040_1000);
     config_write(REG_AGE, 32'h0);
     ms.round_trip_min = 8;
     ms.round_trip_max = 8;
@@ -823,6 +1376,8 @@ module sac_tb;
 
     // Core 9 has no tokens left, so its deferrals leave by age
     config_write(REG_AGE, 32'h1);
+
+    neighbour_sweep();
   endtask
 
   task automatic run_drain();
@@ -835,7 +1390,8 @@ module sac_tb;
     int last;
     int drained;
     start_run();
-    config_write(REG_TOKEN, 32'h0000_1001);
+    // Refills that add no token change nothing, and the period stays at 64 for the later sweeps
+    config_write(REG_TOKEN, 32'h0040_1000);
     config_write(REG_AGE, 32'h0);
     ms.round_trip_min = TRACKER_DEPTH - 3;
     ms.round_trip_max = TRACKER_DEPTH - 3;
@@ -938,14 +1494,20 @@ module sac_tb;
       end
       last = starved[i].done_cycle;
     end
+
+    age_sweep();
+    drain_wait_sweep();
   endtask
 
   task automatic run_reset_core();
     sac_hn_request first;
+    sac_hn_request fresh[$];
     bit write_done;
     int write_cycle;
     start_run();
+    config_write(REG_TOKEN, 32'h0063_1001);
     config_write(REG_THR0, 32'h001E_140A);
+    config_write(REG_THR0 + 12'h4, 32'h003F_3E01);
     ms.round_trip_min = 30;
     ms.round_trip_max = 200;
     ms.decline_permille = 200;
@@ -973,10 +1535,24 @@ module sac_tb;
     while (cycle < release_at + 6) wait_cycles(1);
     ms.report_fill(1, 25);
     first = hn.request(1, 0, hn.fresh_line());
+
+    // Every other core right after the reset, with a push threshold of 1 for class 1. At the reset
+    // values (level 0, not held, 16 tokens) each is pushed, deferred with reason 4 in the quiet time, or
+    // deferred with reason 6 when a drain of a core deferred in the quiet time takes its slot.
+    for (int k = 0; k < CORES; k++) begin
+      if (k != 1) fresh.push_back(hn.request(k, 1, hn.fresh_line()));
+    end
     wait_answer(first);
     check(hn.first_credit >= 0 && first.sent == hn.first_credit + 1,
           $sformatf("first request sent at %0d, first credit at %0d", first.sent, hn.first_credit));
     expect_answer(first, OUT_REDIRECT, 1, "first request after the reset with thresholds programmed before it");
+    foreach (fresh[i]) wait_answer(fresh[i]);
+    foreach (fresh[i]) begin
+      check((fresh[i].outcome == OUT_PUSH && fresh[i].reason == 0) ||
+            (fresh[i].outcome == OUT_DEFER && (fresh[i].reason == 4 || fresh[i].reason == 6)),
+            $sformatf("core %0d after the reset answered %s reason %0d", fresh[i].req.core,
+                      outcome_name(fresh[i].outcome), fresh[i].reason));
+    end
     while (!write_done) wait_cycles(1);
     check(write_cycle > release_at, $sformatf("APB write during rst_n completed at %0d, reset released at %0d",
                                               write_cycle, release_at));
@@ -993,6 +1569,17 @@ module sac_tb;
     hn.stream_on = 1;
     wait_cycles(200);
     hn.stream_on = 0;
+
+    // The period of 99 counts from the first edge out of reset, because the transfer after the reset loads
+    // it before the refill counter reaches 63, the last count of the reset value's period.
+    note("refill at an odd token period");
+    check(hn.first_credit - release_at < 60, $sformatf("first credit %0d cycles after the reset", hn.first_credit - release_at));
+    wait_idle();
+    for (int i = 0; i <= lead_model().tokens[77]; i++) first = hn.request(77, 0, hn.fresh_line());
+    wait_answer(first);
+    expect_answer(first, OUT_DEFER, 2, "core 77 without tokens");
+    wait_done(first, 300);
+    check(first.stashed, "core 77 did not drain after a refill");
   endtask
 
   task automatic run_reset_apb();
@@ -1116,6 +1703,8 @@ module sac_tb;
 
     note("mesh credits at zero");
     burst_credit_check(80);
+
+    queue_sweep();
   endtask
 
   task automatic run_random();
@@ -1347,6 +1936,9 @@ module sac_tb;
       check(error === 1'b1, $sformatf("write of unmapped 0x%03h completes without pslverr", unmapped[i]));
     end
     for (int i = 0; i < 9; i++) expect_register(rw_addr[i], register_value(reset_config(), rw_addr[i]));
+
+    level_sweep();
+    threshold_sweep();
   endtask
 
   // Settle, check that every credit came home, and give the verdict
