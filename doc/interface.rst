@@ -239,7 +239,8 @@ fill level and held flag to 0 and the token count to 16.
 - A 16-bit refill counter starts at 0 at the first edge at which the block is out of reset, counts cycles and wraps.
   When ``token_period`` is not 0 and the counter equals ``token_period`` - 1, the next edge sets it to 0 and each
   core's count becomes min(count + ``token_add``, ``token_max``), taken after that edge's debit. A period of 0 stops
-  the refill, and after a change of the period the first refill can take up to 65,536 cycles.
+  the refill, and after a change of the period the first refill can take up to 65,536 cycles. A refill edge up to
+  three ``pclk`` cycles before a ``TOKEN`` write completes can already use the new values.
 - A fill report and a debit for one core at one edge both take effect.
 
 A core is *released* when it is not held and has at least one token. The table registers the 128 release bits in every
@@ -263,7 +264,8 @@ written at the next edge (a deferral of the previous decision cycle) starts no r
   in cycle d+2.
 - Otherwise a **drain** may start. A core is eligible when its queue is not empty, its release bit is set, and it was
   not drained in either of the two previous cycles. Each bank keeps a round-robin pointer over its cores and the
-  banks take turns in a second round robin, so an eligible core is drained within 32 drains of its bank. A drain
+  banks take turns in a second round robin, so an eligible core is passed over by at most 31 drains of its bank
+  and an eligible bank by at most 3 drains of other banks. A drain
   needs trk_ok and credit_ok, as a push does, and the stash slot: it takes the slot when no request is in its
   decision cycle, or when a drain has waited ``drain_wait`` consecutive cycles for the slot. A cycle that starts an
   age-out read restarts that count, and no drain is forced in it. In that case a request in its decision cycle that would have been pushed is deferred with
