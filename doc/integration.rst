@@ -1,0 +1,246 @@
+Umangite-SAC integration notes
+==============================
+
+The stash admission controller is handed over as one flat hard block, ``sac``, routed and filled on ASAP7 with the
+yield-approved cell list for a 900 MHz core clock. The routed block holds 54,085 cells and eight ``fakeram_256x64``
+SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports,
+flits and cycle timing that you connect to are defined in the Umangite-SAC interface.
+
+Hand-off views
+--------------
+
+``make gds views`` builds the layout and the views from the routed database. The netlist and parasitics come from
+the last layout stage (``make finish``).
+
+=============================  ======  ============================================================================
+File                           Target  Contents
+=============================  ======  ============================================================================
+``build/gds/sac.gds``          gds     Layout of the routed and filled block, top cell ``sac``, merged from the
+                                       routed DEF and the kit's standard-cell layouts. The eight SRAM instances
+                                       point to an empty ``fakeram_256x64`` cell, because the kit has no layout for
+                                       that SRAM. You must merge the SRAM layout at your level.
+``build/views/sac.lef``        views   Abstract, ``CLASS BLOCK``, 195.102 x 130.410 um. Signal pins and the VDD and
+                                       VSS pins are given as drawn. M1 to M6, M8, M9 and the threshold-voltage
+                                       implant layers are blocked over the whole die. M7 holds the exact shapes of
+                                       the block's wiring, so that the reserved tracks stay open to you.
+``build/views/sac_slow.lib``   views   Timing model of the routed block at SS, 0.63 V, 100 C (library ``sac_slow``,
+                                       cell ``sac``).
+``build/views/sac_fast.lib``   views   Timing model at FF, 0.77 V, 0 C (library ``sac_fast``).
+``build/views/sac.sdc``        views   Functional constraints as the slow-corner session read them, written back
+                                       port by port. It has no ``set_driving_cell``.
+``build/pnr/final.v``          finish  Routed netlist with the clock tree, repair buffers and stitched scan chains.
+                                       Fill cells and supply connections are left out.
+``build/pnr/final.spef``       finish  Parasitics of every signal net, extracted from the routed and filled layout
+                                       with the kit's extraction rules. One file serves both corners.
+=============================  ======  ============================================================================
+
+Each timing model is written in a session of its own that reads only that corner's Liberty files, the routed
+database and the SPEF. No delay of the other corner can reach it. The abstract is written in a session that first
+removes the M7 track reservation from the database, because the reservation would otherwise appear as blockages over
+the tracks that you are meant to use. It then writes one abstract with every used layer blocked and one with exact
+shapes, and replaces the M7 blockage of the first with the M7 shapes of the second. The session fails if any M7
+shape of the result lies on a reserved track.
+
+Outline and pins
+----------------
+
+The die is a rectangle of 195.102 x 130.410 um (25,443 um²) with its origin at the lower left corner. The core is
+inset by 0.54 um on each side. The SRAMs stand in two rows of four in the middle of the die, flush with the north
+and south core edges, between x = 49.1 and 146.0 um. Data flows from west to east.
+
+The 672 signal pins sit on the west, east and south edges. On the west and east edges the pins alternate between M4
+and M6 in edge order, and on the south edge between M5 and M3. Every bus is placed in ascending bit order, with bit
+0 nearest the north corner on the west and east edges and nearest the west on the south edge. The north edge has no
+pins.
+
+=========================================  ====  =====  ======  ==============================  ========
+Port group                                 Pins  Edge   Layers  Position (um)                   Pin step
+=========================================  ====  =====  ======  ==============================  ========
+``hn_req_*``                               146   west   M4, M6  y = 128.41 down to 76.94        0.355 um
+``hn_snp_*``                               66    west   M4, M6  y = 76.57 down to 53.46         0.355 um
+``hn_vrd_*``                               145   west   M4, M6  y = 53.15 down to 1.98          0.355 um
+``ms_stash_*``                             98    east   M4, M6  y = 128.41 down to 65.55        0.648 um
+``ms_rsp_*``                               65    east   M4, M6  y = 64.86 down to 23.39         0.648 um
+``ms_fill_*``                              33    east   M4, M6  y = 22.74 down to 2.00          0.648 um
+``apb_*``                                  81    south  M5, M3  x = 2.0 to 34.0                 0.4 um
+``clk``, ``rst_n``, ``pclk``, ``presetn``  4     south  M3, M5  x = 44.90, 45.28, 45.69, 46.09  0.4 um
+``scan_*``                                 34    south  M5, M3  x = 149.0 to 162.2              0.4 um
+``VDD``, ``VSS``                           9, 9  top    M9      straps over the whole die       21.6 um
+=========================================  ====  =====  ======  ==============================  ========
+
+The APB pins run in the order ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``. The scan pins run ``scan_en``, ``scan_mode``, ``scan_in``,
+``scan_out``.
+
+Power
+-----
+
+The block's supply pins are its M9 straps. Each net has nine vertical straps of 1.6 um that run the full height of
+the die at a pitch of 21.6 um, with their west edges at x = 1.74 + 21.6 k um (VSS) and 4.94 + 21.6 k um (VDD), for k
+= 0 to 8. Horizontal M8 straps of the same width and pitch lie below them, and M8 and M9 carry nothing else. The LEF
+pins also list short shapes on M5 to M8 where the block's inner straps meet the die edge. These are not feed points.
+
+Static IR drop was measured in the sign-off run of this build at the typical corner (0.7 V), with the block drawing
+20.9 mW in the testbench's workload run. The eight SRAMs account for 13.0 mW of that, each taken as its Liberty
+power plus 1.5 mW, and their figures are estimates because the SRAM has only a typical Liberty view. Every M9 pin
+shape of each net (27 per net, the nine straps and a short shape at each end) was held at an ideal supply.
+
+=====  ===================  ================  =========================
+Rail   Drop in the block    Limit per rail    Left to the level above
+=====  ===================  ================  =========================
+VDD    4.45 mV (0.64%)      21 mV (3%)        16.5 mV (2.36%)
+VSS    6.5 mV (0.93%)       21 mV (3%)        14.5 mV (2.07%)
+=====  ===================  ================  =========================
+
+Drops at the two levels add, so your grid from the bumps to the block's M9 pins may spend the rest of the 3% on each
+rail. The figures hold only when each strap is fed along its whole length, for example by your grid above it. If you
+feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 20.9 mW and
+0.7 V the block draws about 30 mA.
+
+M7 track reservation
+--------------------
+
+The block has 3,048 vertical M7 tracks at a pitch of 0.064 um, the first at x = 0.016 um. Every third track,
+starting with the first (x = 0.016 + 0.192 k um, k = 0 to 1,015), is left free over the full height of the die for
+your mesh wiring. The block routes its signals and its track-wide M7 power straps on the other two tracks of each
+group only.
+
+In ``sac.lef`` the M7 obstructions are the exact shapes of the block's M7 metal (2,467 rectangles), and none of them
+comes within half a wire width plus the layer's spacing of a reserved track. Because M6 and M8 are blocked over the
+whole die, a wire on a reserved track can only cross the block straight from the south edge to the north edge. The
+block was built in orientation R0. With the kit's track grid at your level, place it at an x that is a multiple of
+0.064 um, so that the reserved tracks fall on your tracks. A mirrored orientation moves the tracks off that grid and
+needs its own check.
+
+Clocks and resets
+-----------------
+
+=======  ========  ===========================================  ========================
+Clock    Period    Registers                                    Insertion delay
+=======  ========  ===========================================  ========================
+clk      1.111 ns  the SRAMs and all units except the APB side  120 to 300 ps
+pclk     10 ns     APB registers and the APB side of crossings  47 to 102 ps
+=======  ========  ===========================================  ========================
+
+``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
+synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. The insertion
+delays come from the final latency report of the layout. The SRAM clock pins are the earliest sinks of ``clk`` on
+purpose, to meet the SRAM's 50 ps input hold.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
+asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge
+of its clock after the release. The wire from ``rst_n`` to its synchronizer is constrained to one ``clk`` period and
+the wire from ``presetn`` to one ``pclk`` period. While ``rst_n`` is low, all ``clk``-domain outputs are 0 and the
+``clk``-domain inputs are ignored. A reset of one domain alone leaves the other running.
+
+``rst_n`` is the reset of the whole home-node slice. Connect the same reset to the home-node pipeline and to this
+slice's mesh-stop port, and release it so that all three leave reset within 12 ``clk`` cycles of each other. After
+each reset these rules hold (the Umangite-SAC interface gives them in its section Links and credits):
+
+- Every credited link restarts with no credit on either side.
+- The block grants 8 request credits and 4 snoop-notice credits, one per cycle on each link, once 16 cycles have
+  passed since it left reset and the configuration transfer has loaded the APB registers' values. The home node
+  sends a flit only while it holds a credit.
+- The mesh stop waits 16 cycles after its own reset before it grants its first stash-snoop credit, and it grants at
+  most 31.
+- Snoop responses and fill reports are not flow controlled. The block takes one of each in every cycle after the
+  reset and drops a response that matches no valid tracker entry by tag and address.
+- For ``QUIET`` cycles after the reset (64 at reset) the tracker allocates nothing. Program ``QUIET`` to at least
+  the longest time in which a response to a stash sent before the reset can still arrive.
+
+An APB write to a configuration register or to ``SNAP`` completes only after ``rst_n`` is released. An APB master
+can therefore stall for as long as the ``clk`` domain is held in reset.
+
+Scan
+----
+
+Every flop except the reset synchronizers is an SDFH scan flop, stitched into 16 chains by placement. Chains 0 to 14
+are clocked by ``clk`` and chain 15 by ``pclk``. No chain crosses a clock domain, and none needs a lockup latch.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so a chain inverts when it
+has an odd number of inversions in all. The lengths and polarities below were traced from ``final.v`` of this build.
+A later layout run can change them. Read them again from the netlist that you receive.
+
+========  =====  ===============  ========================
+Chains    Clock  Flops per chain  Output against input
+========  =====  ===============  ========================
+0         clk    626              true
+1 to 14   clk    627              inverted
+15        pclk   477              inverted
+========  =====  ===============  ========================
+
+In shift, drive ``scan_mode`` and ``scan_en`` high and run both clocks at 10 ns or slower. ``scan_mode`` bypasses
+the reset synchronizers, and ``rst_n`` and ``presetn`` then reach every register of their domain directly. Change
+them only between shift sequences. ``scan_en`` is also the test enable of the clock gates and opens all of them in
+shift. Switch ``scan_en`` only while the clocks are stopped. In functional operation both pins must be 0.
+
+Port timing budgets
+-------------------
+
+Each budget is the time that your level may spend outside the block, counted from the mean arrival of the port's
+clock at the block's registers. For an input it ends at the block's pin, and for an output it starts there. Inputs
+go straight into registers and outputs come straight from registers. The minimum delay is 0 on all ports. The block
+holds its outputs until the mean clock arrival and needs its inputs held until then.
+
+=====================================  =====  =============  =================  ====================
+Ports                                  Clock  Outside (max)  Left to the block  Mode
+=====================================  =====  =============  =================  ====================
+``hn_*``                               clk    450 ps         631 ps             functional
+``ms_*``                               clk    560 ps         521 ps             functional
+``apb_*``                              pclk   4,500 ps       5,470 ps           functional and shift
+``scan_in[14:0]``, ``scan_out[14:0]``  clk    444 ps         637 ps             functional
+``scan_in[14:0]``, ``scan_out[14:0]``  clk    4,000 ps       5,970 ps           shift (10 ns)
+``scan_in[15]``, ``scan_out[15]``      pclk   4,000 ps       5,970 ps           functional and shift
+=====================================  =====  =============  =================  ====================
+
+The part left to the block is the period less the outside budget and 30 ps of setup uncertainty. In shift the
+``hn_*`` and ``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was timed with a
+``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The constraints of the two modes are
+``constraints/sac_func.sdc`` and ``constraints/sac_shift.sdc``.
+
+In ``sac.sdc`` each port delay refers to the clock pin of the register whose latency lies nearest the mean of its
+clock at every corner (``u_occupancy.g_group[9].g_core[0].core_level[1]`` for ``clk`` and
+``u_apb_regs.apb_prdata[10]`` for ``pclk``). The file therefore applies to the block's netlist with its SPEF, and
+not to the abstract.
+
+Timing model caveats
+--------------------
+
+- The models were written from a copy of the functional constraints without ``set_driving_cell``. Their arcs leave
+  out the input driver, and your drivers count in full.
+- The layout tool warns that the models leave out path exceptions with ``-through`` or ``-to``. The bounds and hold
+  exceptions between ``clk`` and ``pclk`` are therefore not in them, and the tool notes that the models may be too
+  tight. ``rst_n`` and ``presetn`` appear as setup checks against their own clocks.
+- ``scan_en`` and ``scan_mode`` are held at 0. The models have no arcs for them and cover functional mode only. Time
+  scan shift with the block's netlist, its SPEF and the shift constraints.
+- The SRAM has only a typical Liberty view. Both models use it with a 10% derate, and paths through an SRAM are
+  estimates.
+- The ``area`` of the model cell is the area of its instances (13,523 um²). Take the footprint from the LEF.
+
+The sessions that wrote the models reported these worst slacks on the routed block.
+
+======  =====================  ====================
+Model   Worst setup slack      Worst hold slack
+======  =====================  ====================
+slow    57.0 ps                19.0 ps
+fast    370.7 ps               7.6 ps
+======  =====================  ====================
+
+What was not checked at this level
+----------------------------------
+
+- The SRAM has no layout in the kit. DRC and LVS take it as its LEF pins, and its timing and power rest on a typical
+  view only.
+- The kit has no LVS deck and no antenna rules. LVS traces the metal and vias of the GDS to the cell pins and
+  extracts no devices, and antennas are not checked.
+- IR drop is static only, with ideal supplies on the M9 pins. Dynamic drop and electromigration were not analysed,
+  and the power behind the drop leaves out glitch power.
+- One set of extraction rules serves both the slow and the fast corner.
+- Only scan shift is constrained. Capture with ``scan_mode`` high is not timed as a separate mode, and no test
+  patterns were generated.
+- The equivalence proof of the routed netlist against the RTL holds ``scan_en`` and ``scan_mode`` at 0 and leaves
+  out the scan outputs. The scan shift simulation covers the chains, and it was last run on an earlier layout of the
+  same RTL, not on this build.
+- The clock-domain crossing check does not search shift mode, and leaves the stability of the data behind each
+  handshake to the testbench.
+- These notes quote only the power-grid, power and IR-drop checks of this build's sign-off. The README gives the
+  status of the full sign-off.
