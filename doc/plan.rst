@@ -229,7 +229,15 @@ Power grid
 VDD and VSS run as followpin rails on M1 and M2, with straps on M5 and M6 where the signal routing allows, and a mesh
 of horizontal M8 and vertical M9 straps over the whole block. The block's supply pins are the M9 straps, which the top
 level feeds. M5 straps over each macro join its M4 supply pins. Via stacks between M6 and M8 take the cut pitches
-that the deck's via spacing needs.
+that the deck's via spacing needs. The M7 straps of the two supplies alternate, one between each pair of reserved
+tracks and half a pitch apart, so that each keeps the long-run spacing from the reserved tracks on both sides.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 53f39bc, at ``TRACKER_DEPTH`` = 24. The outline below is fixed from its synthesis, and
+coverage runs in CI from this commit on. A later change to the RTL goes in as an ECO with its own sign-off
+configuration.
 
 Sizes and margins
 -----------------
