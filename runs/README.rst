@@ -15,7 +15,7 @@ S2     timing changes, 24            synthesis         n/a       n/a       n/a  
 P2     timing changes, 24            placement repair  +49.3 ps  0         n/a       0         n/a    50,023  n/a
 R2     timing changes, 24            routed, filled    +60.0 ps  0         +12.6 ps  0         0      54,769  n/a
 R3     53f39bc (frozen), 24          routed, filled    +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
-R3     same, by sign-off             whole sign-off    +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
+R3     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
 =====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the

@@ -61,7 +61,8 @@ dynamic power.
 Sign-off of R3
 --------------
 
-The whole run on commit 2cda833 (``signoff run signoff/sac.toml -j 8``, 47 minutes) passed 28 checks and failed one:
+The first whole run on commit 2cda833 (``signoff run signoff/sac.toml -j 8``, 47 minutes) passed 28 checks and
+failed one:
 
 ::
 
@@ -76,9 +77,25 @@ The whole run on commit 2cda833 (``signoff run signoff/sac.toml -j 8``, 47 minut
              setup_slack_ns=0.071012 hold_slack_ns=0.012976
     SIGNOFF FAIL sac (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The one failure is the missing record of the main figures, which only a run with ``--record`` writes. Setup slack is
-+71.0 ps at SS in func and +840 ps in shift, hold +13.0 ps at FF in both modes; the worst func setup path at SS runs
-from a head age of bank 3 to the bank's state. The DRC deck ran on 56 of the die's 280 windows, and 24,163 markers in
+The one failure was the missing record of the main figures, which only a run with ``--record`` writes. A second
+whole run on the same commit and layout with ``--record`` (``-j 10``, 34 minutes) wrote ``runs/signoff.csv`` and
+ended:
+
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +71.0 ps at SS in func and +840 ps in shift, hold +13.0 ps at FF in both modes. The worst paths:
+
+==========  ==================================================  ==============================================
+Slack       Start                                               End
+==========  ==================================================  ==============================================
++71.0 ps    ``g_bank[3].u_bank...g_core[3].age[2]``             ``g_bank[3].u_bank.aged_found`` (setup, SS)
++73.9 ps    ``u_occupancy.refill_count[12]``                    ``u_occupancy...g_core[4].core_tokens[7]``
++77.0 ps    ``u_drain_arbiter.wait_count[3]``                   ``g_bank[3]...g_core[7].core_not_empty``
++13.0 ps    ``u_drain_arbiter.drained_last[114]``               ``g_bank[3]...g_core[0].core_head[0]`` (hold, FF)
+==========  ==================================================  ============================================== The DRC deck ran on 56 of the die's 280 windows, and 24,163 markers in
 11 rules that stock blocks also break were not judged. LVS traced metal and vias to the cells' pins, since the kit has
 no LVS deck, and took the SRAMs as black boxes. The crossing check verifies the reset in shift mode by its reason only.
 
