@@ -64,3 +64,9 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# outline fixed at RTL freeze: a 1.5:1 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25430
+max = 25456
