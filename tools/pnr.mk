@@ -20,3 +20,11 @@ define pnr_logged
 	@mkdir -p $(PNR_DIR)/logs
 	$(3) $(PNR_TOOL) -log $(PNR_DIR)/logs/$(2).log $(1)
 endef
+
+# Run a check script on one thread, so that several can run side by side, with its log at a given
+# path and extra environment settings if given
+PNR_CHECK_TOOL := laypnr -threads 1 -no_splash -exit
+define pnr_check
+	@mkdir -p $(dir $(2))
+	$(3) $(PNR_CHECK_TOOL) -log $(2) $(1)
+endef
