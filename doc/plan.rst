@@ -235,9 +235,9 @@ tracks and half a pitch apart, so that each keeps the long-run spacing from the 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 53f39bc, at ``TRACKER_DEPTH`` = 24. The outline below is fixed from its synthesis, and
-coverage runs in CI from this commit on. A later change to the RTL goes in as an ECO with its own sign-off
-configuration.
+The RTL is frozen at commit 53f39bc, at ``TRACKER_DEPTH`` = 24. The outline below was computed once from its
+synthesis and is fixed, and coverage runs in CI from this commit on. A later change to the RTL goes in as an ECO
+with its own sign-off configuration.
 
 Sizes and margins
 -----------------
@@ -255,8 +255,8 @@ the core:
    H = W / 1.5
 
 The plan's estimate (15,000 flops and 24,000 other cells at an assumed 0.13 um² each) gave a core of 202.4 x
-135.0 um. The outline is now frozen from the synthesis of the frozen RTL at ``TRACKER_DEPTH`` = 24, as the floorplan
-script computes it:
+135.0 um. At RTL freeze the formula was applied once to the synthesis of the frozen RTL at ``TRACKER_DEPTH`` = 24,
+with the height rounded to whole rows and the width to whole sites:
 
 ==================================================  ======================
 Term                                                Frozen RTL
@@ -264,10 +264,20 @@ Term                                                Frozen RTL
 standard cells, 9,881 flops at SDFH area            7,427.5 um²
 SRAMs, 8 x 16.72 x 42.0 um                          5,617.9 um²
 core area, 13,045.4 / 0.52                          25,092.9 um²
-core width and height                               194.02 x 129.33 um
-die width and height (0.54 um margin)               195.10 x 130.41 um
+core height, 479 rows of 0.27 um                    129.33 um
+core width, 3,593 sites of 0.054 um                 194.022 um
+die width and height (0.54 um margin)               195.102 x 130.41 um
 die area                                            25,443 um²
 ==================================================  ======================
+
+These figures are now fixed in the floorplan settings, and the floorplan no longer derives the outline from the
+netlist that it reads. A hard block's outline must not move after freeze, because an ECO or a new synthesis setting
+would otherwise move the die, every macro and every pin, and the abstract that chip integration holds would no
+longer fit. The floorplan prints the starting utilization that its netlist gives on the fixed outline (51.99% for
+the frozen netlist), and the floorplan check holds the outline to the fixed figures and the die area to the
+specification's goal of 25,430 to 25,456 um², the aspect to 1.5:1 within 0.01, and the starting utilization to 52%
+within half a point. Rounding to rows and sites moves utilization by less than 0.2 points, so a larger difference
+means that the netlist's area has moved by about 1% and should be looked at before it is laid out.
 
 Tracker round trip
 ~~~~~~~~~~~~~~~~~~

@@ -36,12 +36,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the outline from that area
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set width [expr {round($height * $core_aspect / $site_width) * $site_width}]
-puts [format "outline: %.2f x %.2f um, cells %.1f um2 (%d flops at scan area), macros %.1f um2" \
-  $width $height $cell_area $flops $macro_area]
+# Report the starting utilization that this netlist gives on the frozen outline
+set width $core_width
+set height $core_height
+if {abs($height / $row_height - round($height / $row_height)) > 1e-6
+    || abs($width / $site_width - round($width / $site_width)) > 1e-6} {
+  error "outline $width x $height um is not a whole number of rows and sites"
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "outline: %.3f x %.2f um (fixed), cells %.1f um2 (%d flops at scan area), macros %.1f um2, utilization %.2f%%" \
+  $width $height $cell_area $flops $macro_area $utilization]
 
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]

@@ -24,10 +24,14 @@ set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 set top_module sac
 
-# Floorplan: outline
+# Floorplan: outline, fixed at RTL freeze (479 rows of 0.27 um, 3,593 sites of 0.054 um)
+set core_width 194.022
+set core_height 129.33
+set core_margin 0.54
+
+# Floorplan: the outline's targets, which the floorplan check holds it to
 set core_utilization 0.52
 set core_aspect 1.5
-set core_margin 0.54
 
 # Floorplan: plain flops and the scan flops that replace them
 set scan_swap {

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-set utilization_tolerance 0.01
+# Rounding the outline to whole rows and sites moves utilization by under 0.2 points, so half a point
+# catches a netlist whose area moved by about 1% before it is laid out on the frozen outline
+set utilization_tolerance 0.005
 set placed_stage $::env(CHECK_STAGE)
 
 set passed 0
@@ -52,8 +54,25 @@ set utilization [expr {$cell_area / $core_area}]
 check utilization [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
   [format "%.1f%% at the floorplan, target %.1f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check aspect [expr {abs($aspect - $core_aspect) < 0.01}] [format "core %.2f x %.2f um, %.3f:1" \
+check aspect [expr {abs($aspect - $core_aspect) < 0.01}] [format "core %.3f x %.3f um, %.3f:1" \
   [microns [$core dx]] [microns [$core dy]] $aspect]
+
+# Outline: the frozen figures of the settings, and the die area goal of the limits
+set core_ok [expr {[$core dx] == [dbu $core_width] && [$core dy] == [dbu $core_height]
+  && [$core xMin] == [dbu $core_margin] && [$core yMin] == [dbu $core_margin]}]
+check "frozen outline" $core_ok [format "core %.3f x %.3f um at %.3f %.3f, frozen %.3f x %.3f um at %.3f" \
+  [microns [$core dx]] [microns [$core dy]] [microns [$core xMin]] [microns [$core yMin]] \
+  $core_width $core_height $core_margin]
+set limits [open [file join [file dirname $flow_dir] signoff sac.limits.toml]]
+set limits_text [read $limits]
+close $limits
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmin\s*=\s*([0-9.]+)\s*\nmax\s*=\s*([0-9.]+)} $limits_text -> area_min area_max]} {
+  error "floorplan check: no die_area_um2 goal with min and max in the limits"
+}
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+check "die area" [expr {$die_area >= $area_min && $die_area <= $area_max}] \
+  [format "%.3f x %.3f um, %.1f um2, goal %s to %s um2" [microns [$die dx]] [microns [$die dy]] $die_area \
+  $area_min $area_max]
 
 # SRAM rows, orientations and channels
 set banks [srams_by_bank]
@@ -254,9 +273,9 @@ check "scan chains" [expr {$chain_count == 16 && $unchained == 0}] \
   "$chain_count chains, [dict size $chain_of] flops stitched, $unchained scan flops left out"
 
 # Routing layers: the signal range ends at the limits' top layer, and M8 and M9 carry only supply
-set limits [open [file join [file dirname $flow_dir] signoff sac.limits.toml]]
-regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
-close $limits
+if {![regexp {top_layer\s*=\s*"(\w+)"} $limits_text -> top_layer]} {
+  error "floorplan check: no routing top layer in the limits"
+}
 lassign [split $signal_layers -] lowest highest
 check "signal layers" [expr {$highest eq $top_layer}] "$signal_layers, top layer $top_layer"
 set high_shapes 0
