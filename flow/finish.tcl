@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 11_detail_route
+load_corners 12_eco
 read_constraints_after_tree
 source_hook finish
 

@@ -146,6 +146,13 @@ set route_setup_floor -15
 set route_threads 8
 set route_seed 1
 
+# Post-route ECO: setup slack at the slow corner and hold slack at the fast one (ps), on extracted
+# wires, below which the ECO repairs and which its repair aims at
+set eco_setup_margin 5
+# A top level's flat timing can read hold inside a block 4 to 6 ps worse than the block alone, so that
+# much is kept
+set eco_hold_margin 6
+
 # Finish: fill cells of every threshold voltage, since each gap takes the implant of its
 # neighbours. Decap cells are left out, because after routing their metal can break spacing
 # to the wires.
