@@ -51,26 +51,43 @@ if {[dict size $approved] == 0} {
     fail "the approved list $approved_file is empty"
 }
 
-# Read the design text
+# Read the design: a DEF is read as a stream, a netlist whole
 set channel [open $design r]
 if {[string match *.gz $design]} {
     zlib push gunzip $channel
 }
-set text [read $channel]
-close $channel
+set is_def [regexp {\.def(\.gz)?$} $design]
+if {!$is_def} {
+    set text [read $channel]
+    close $channel
+}
 
-# Count the components of a DEF
-proc count_def {text} {
-    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> declared body]} {
+# Count the components of a DEF, line by line, since a routed DEF is too large for one pattern match
+proc count_def {channel} {
+    set declared ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^COMPONENTS\s+(\d+)\s*;} $line -> declared]} {
+            break
+        }
+    }
+    if {$declared eq ""} {
         fail "no COMPONENTS section in the DEF"
     }
     set counts [dict create]
     set found 0
-    foreach statement [split $body ";"] {
-        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> instance cell]} {
+    set ended 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "END COMPONENTS*" $line]} {
+            set ended 1
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> instance cell]} {
             dict incr counts $cell
             incr found
         }
+    }
+    if {!$ended} {
+        fail "the DEF's COMPONENTS section has no end"
     }
     if {$found != $declared} {
         fail "the DEF declares $declared components, but $found were read"
@@ -162,14 +179,15 @@ proc flatten {modules module} {
 }
 
 # Count instances by cell
-if {[regexp {\nCOMPONENTS\s+\d+\s*;} $text]} {
+if {$is_def} {
     puts "check_cells: reading $design as DEF"
-    set counts [count_def $text]
+    set counts [count_def $channel]
+    close $channel
 } else {
     puts "check_cells: reading $design as a Verilog netlist"
     set counts [count_verilog $text $top]
+    unset text
 }
-unset text
 
 # Sort instances into approved, outside, SLVT and physical
 set total 0
@@ -181,11 +199,10 @@ set outside_count 0
 foreach cell [lsort [dict keys $counts]] {
     set count [dict get $counts $cell]
     incr total $count
-    if {[string match *_ASAP7_75t_SL $cell]} {
-        incr slvt $count
-    }
     if {[regexp {^(FILLER|DECAP|TAPCELL)} $cell]} {
         incr physical $count
+    } elseif {[string match *_ASAP7_75t_SL $cell]} {
+        incr slvt $count
     }
     if {[string match fakeram* $cell]} {
         incr macros $count
@@ -210,9 +227,14 @@ if {$outside_count > 0} {
     puts "check_cells: every instance is of an approved cell"
 }
 
-# Report the SLVT share against its limit
-set share [expr {100.0 * $slvt / $total}]
-puts [format "check_cells: SLVT share %.2f%% (%d of %d instances, limit %.0f%%)" $share $slvt $total $slvt_limit_pct]
+# Report the SLVT share of logic instances against its limit, leaving out the fill, decap and tap cells
+# and the SRAMs, which would dilute it
+set logic [expr {$total - $physical - $macros}]
+if {$logic == 0} {
+    fail "no logic instance found in $design"
+}
+set share [expr {100.0 * $slvt / $logic}]
+puts [format "check_cells: SLVT share %.2f%% (%d of %d logic instances, limit %.0f%%)" $share $slvt $logic $slvt_limit_pct]
 
 if {$outside_count > 0} {
     fail "$outside_count instances outside the approved list"
