@@ -15,7 +15,7 @@ export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR
 
 include tools/tools.mk
 
-.PHONY: cells synth floorplan pdn swap place stitch dplace repair cts groute droute finish gds views ecos \
+.PHONY: cells synth floorplan pdn swap place stitch dplace repair cts groute droute eco finish gds views ecos \
 	picture check_floorplan clean FORCE ci signoff signoff-function signoff-early equiv-placed
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -30,6 +30,7 @@ repair: $(PNR_DIR)/7_repair.odb
 cts: $(PNR_DIR)/9_cts_repair.odb
 groute: $(PNR_DIR)/10_global_route.odb
 droute: $(PNR_DIR)/11_detail_route.odb
+eco: $(PNR_DIR)/12_eco.odb
 finish: $(PNR_DIR)/final.def
 gds: $(GDS_DIR)/sac.gds
 views: $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_fast.lib $(VIEW_DIR)/sac.lef
@@ -88,8 +89,12 @@ $(PNR_DIR)/11_detail_route.odb: $(FLOW) $(TIMING) $(CORNERS) \
 		$(call stamp,flow/detail_route.tcl $(PNR_DIR)/10_global_route.odb) $(call hook,detail_route)
 	$(call pnr_stage,detail_route)
 
+$(PNR_DIR)/12_eco.odb: $(FLOW) $(TIMING) $(CORNERS) \
+		$(call stamp,flow/eco.tcl $(PNR_DIR)/11_detail_route.odb) $(call hook,eco)
+	$(call pnr_stage,eco)
+
 $(PNR_DIR)/final.def $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(FLOW) $(TIMING) $(CORNERS) \
-		$(call stamp,flow/finish.tcl $(PNR_DIR)/11_detail_route.odb) $(call hook,finish)
+		$(call stamp,flow/finish.tcl $(PNR_DIR)/12_eco.odb) $(call hook,finish)
 	$(call pnr_stage,finish)
 
 # GDS of the block, merged with the kit's cell layouts
@@ -111,6 +116,62 @@ $(VIEW_DIR)/sac_fast.lib: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hoo
 $(VIEW_DIR)/sac.lef: $(FLOW) $(call stamp,flow/abstract.tcl $(PNR_DIR)/final.odb) $(call hook,abstract)
 	$(call pnr_logged,flow/abstract.tcl,abstract)
 
+# Checks of the hand-off views against the routed block, and its clock figures, with logs and
+# reports in VIEW_CHECK_DIR. MODEL_EDIT, ABSTRACT_EDIT or CLOCK_EDIT names a sed script that damages
+# a copy of the models, the abstract or the constraints first (tests/cases/model_hold_scaled.sed,
+# abstract_blocked_track.sed, clock_pclk_virtual.sed), so that the check is seen to fail.
+VIEW_CHECK_DIR ?= $(BUILD)/views_check
+MODEL_EDIT ?=
+ABSTRACT_EDIT ?=
+CLOCK_EDIT ?=
+export VIEW_CHECK_DIR
+
+.PHONY: check-views check-model-slow check-model-fast check-abstract clock-figures clock-figures-slow \
+	clock-figures-fast
+
+check-views: check-model-slow check-model-fast check-abstract
+
+# Copy a view through a sed script, and stop if the script changed nothing
+define edited_view
+	@sed -f $(2) $(1) > $(3)
+	@! cmp -s $(1) $(3) || { echo "$(2) changed nothing in $(1)"; exit 1; }
+	@echo "$(1) edited by $(2) into $(3)"
+endef
+
+# The slow corner's view session also writes the constraints without drivers, which every session
+# here reads
+check-model-slow check-model-fast: check-model-%: $(VIEW_DIR)/sac_%.lib $(VIEW_DIR)/sac_slow.lib \
+		$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	@rm -f $(VIEW_CHECK_DIR)/model_$*_flat.txt
+	$(call pnr_check,scripts/check_timing_model.tcl,$(VIEW_CHECK_DIR)/model_$*_flat.log,VIEW_CORNER=$* \
+		MODEL_CHECK_SESSION=flat)
+ifneq ($(MODEL_EDIT),)
+	$(call edited_view,$(VIEW_DIR)/sac_$*.lib,$(MODEL_EDIT),$(VIEW_CHECK_DIR)/sac_$*_edited.lib)
+endif
+	$(call pnr_check,scripts/check_timing_model.tcl,$(VIEW_CHECK_DIR)/model_$*.log,VIEW_CORNER=$* \
+		MODEL_CHECK_SESSION=model TIMING_MODEL=$(if $(MODEL_EDIT),$(VIEW_CHECK_DIR)/sac_$*_edited.lib,$(VIEW_DIR)/sac_$*.lib))
+
+check-abstract: $(VIEW_DIR)/sac.lef
+	@mkdir -p $(VIEW_CHECK_DIR)
+ifneq ($(ABSTRACT_EDIT),)
+	$(call edited_view,$(VIEW_DIR)/sac.lef,$(ABSTRACT_EDIT),$(VIEW_CHECK_DIR)/sac_edited.lef)
+endif
+	$(call pnr_check,scripts/check_abstract.tcl,$(VIEW_CHECK_DIR)/abstract.log, \
+		ABSTRACT_LEF=$(if $(ABSTRACT_EDIT),$(VIEW_CHECK_DIR)/sac_edited.lef,$(VIEW_DIR)/sac.lef))
+
+clock-figures: clock-figures-slow clock-figures-fast
+	cat $(VIEW_CHECK_DIR)/clock_figures_slow.rpt $(VIEW_CHECK_DIR)/clock_figures_fast.rpt \
+		> $(VIEW_CHECK_DIR)/clock_figures.rpt
+
+clock-figures-slow clock-figures-fast: clock-figures-%: $(VIEW_DIR)/sac_slow.lib $(PNR_DIR)/final.odb \
+		$(PNR_DIR)/final.spef
+	@mkdir -p $(VIEW_CHECK_DIR)
+ifneq ($(CLOCK_EDIT),)
+	$(call edited_view,$(VIEW_DIR)/sac_func_no_drivers.sdc,$(CLOCK_EDIT),$(VIEW_CHECK_DIR)/constraints_$*_edited.sdc)
+endif
+	$(call pnr_check,scripts/clock_figures.tcl,$(VIEW_CHECK_DIR)/clock_figures_$*.log,VIEW_CORNER=$* \
+		CLOCK_CONSTRAINTS=$(if $(CLOCK_EDIT),$(VIEW_CHECK_DIR)/constraints_$*_edited.sdc,$(VIEW_DIR)/sac_func_no_drivers.sdc))
+
 # ECOs on the final database, each eco/NAME.tcl with its results in $(ECO_DIR)/NAME
 ECO_SCRIPTS := $(wildcard eco/*.tcl)
 ecos: $(patsubst eco/%.tcl,$(ECO_DIR)/%/final.def,$(ECO_SCRIPTS))
@@ -119,9 +180,34 @@ $(ECO_DIR)/%/final.def: $(FLOW) $(TIMING) $(CORNERS) $(call stamp,$(PNR_DIR)/fin
 	@mkdir -p $(@D)
 	$(call pnr_logged,eco/$*.tcl,eco_$*,PNR_DIR=$(ECO_DIR)/$* ECO_BASE=$(PNR_DIR)/final.odb)
 
+# Cell-list check of every checkpoint, with one table of both figures
+PNR_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place 7_repair 8_cts 9_cts_repair \
+	10_global_route 11_detail_route 12_eco final
+CELL_STAGES ?= $(PNR_STAGES)
+CELL_CHECKPOINTS ?= $(NETLIST) $(patsubst %,$(PNR_DIR)/%.def,$(CELL_STAGES)) $(wildcard $(ECO_DIR)/*/final.def)
+CELL_TABLE ?= $(BUILD)/reports/cell_list.txt
+
+.PHONY: check-cells
+check-cells:
+	sh scripts/check_checkpoints.sh $(BUILD)/cells/approved.txt $(CELL_TABLE) $(CELL_CHECKPOINTS)
+
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_script,scripts/check_floorplan.tcl)
+
+# Damaged layout databases, for the own checks' faults. DB_EDIT names an edit script of tests/cases,
+# which reads EDIT_DB and writes EDITED_DB (EDIT_DB itself by default). The script writes a new file
+# that is then moved over the old one, so that a database that is a link is replaced, never written through.
+DB_EDIT ?=
+EDIT_DB ?=
+EDITED_DB ?= $(EDIT_DB)
+
+.PHONY: edit-db
+edit-db:
+	@test -f "$(DB_EDIT)" && test -f "$(EDIT_DB)" || { echo "edit-db: FAIL, DB_EDIT and EDIT_DB must name files"; exit 1; }
+	$(call pnr_check,$(DB_EDIT),$(BUILD)/cases/$(notdir $(basename $(DB_EDIT))).log,EDIT_DB=$(EDIT_DB) \
+		EDITED_DB=$(EDITED_DB).part)
+	mv -f $(EDITED_DB).part $(EDITED_DB)
 
 # Picture of the placed design
 $(PICTURE_DIR)/7_repair.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/7_repair.def)
@@ -132,6 +218,19 @@ $(PICTURE_DIR)/7_repair.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/
 $(PICTURE_DIR)/final.png: $(call stamp,scripts/layout_picture.tcl $(PNR_DIR)/final.def)
 	@mkdir -p $(@D)
 	PICTURE_STAGE=final PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Picture of the final placement by unit, drawn from the DEF without fill
+.PHONY: unit-picture
+unit-picture: $(PICTURE_DIR)/units.png
+$(PICTURE_DIR)/units.png: $(call stamp,scripts/unit_picture.py $(PNR_DIR)/final.def)
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/unit_picture.py -rd settings_file=flow/settings.tcl \
+		-rd def_file=$(PNR_DIR)/final.def -rd picture=$@ -rd width_pixels=1200
+
+# Growth of the cell count from synthesis to the final layout, by stage and cause
+.PHONY: cell-growth
+cell-growth:
+	python3 scripts/cell_growth.py --pnr-dir $(PNR_DIR) --netlist $(NETLIST) --out $(BUILD)/reports/cell_growth.txt
 
 # Netlist of the repaired placement, the last netlist that CI builds
 $(PNR_DIR)/7_repair.v: $(call stamp,scripts/write_netlist.tcl $(PNR_DIR)/7_repair.odb)
@@ -155,13 +254,14 @@ signoff-early: $(PNR_DIR)/7_repair.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_repair.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Continuous integration: the bench, coverage and mutants, the flow to the repaired placement with its
-# floorplan and scan check, equivalence of its netlist, and the early sign-off of its constraints
+# floorplan and scan check and the cell-list check of its checkpoints, equivalence of its netlist, and the early sign-off of its constraints
 ci:
 	@echo "ci: sign-off of the RTL and bench"
 	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=6
 	@echo "ci: flow to the repaired placement"
 	$(MAKE) --no-print-directory repair
 	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory check-cells CELL_STAGES="$(wordlist 1,7,$(PNR_STAGES))"
 	@echo "ci: equivalence of the placed netlist"
 	$(MAKE) --no-print-directory equiv-placed
 	@echo "ci: early sign-off of the placed design"
@@ -170,12 +270,32 @@ ci:
 	$(MAKE) --no-print-directory reset-x-rtl
 	@echo "ci: passed"
 
-# Every level from a clean checkout to GDS, ECOs included, then the whole sign-off and the own checks
+# Every level from a clean checkout to GDS, the ECO stage and ECOs included, then the own checks and the whole
+# sign-off. Each step runs even when an earlier one failed, and the target fails at the end if any did.
+SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures reset-x scan-shift-final equiv \
+	equiv-final picture unit-picture cell-growth signoff-run
+
 signoff: gds views ecos
-	$(MAKE) --no-print-directory reset-x
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run
+check-floorplan-final:
+	$(MAKE) --no-print-directory check_floorplan CHECK_STAGE=final
+
+scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(PNR_DIR)/final.odb
-	$(MAKE) --no-print-directory equiv
+
+equiv-final: $(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv_final
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
-	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS)
+	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS) \
+		$(BUILD)/reports $(VIEW_CHECK_DIR) $(BUILD)/equiv $(BUILD)/equiv_final
