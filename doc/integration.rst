@@ -41,6 +41,25 @@ the tracks that you are meant to use. It then writes one abstract with every use
 shapes, and replaces the M7 blockage of the first with the M7 shapes of the second. The session fails if any M7
 shape of the result lies on a reserved track.
 
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` shows that the views can be used, and ``make signoff`` runs it on every build.
+
+- Each timing model is read as a black box under ``sac_func_no_drivers.sdc``, the constraints it was written from,
+  and compared port by port with the routed block (its netlist and SPEF, that corner's Liberty only) under the same
+  constraints. At inputs the latest and earliest arrival that the registers accept are compared, and at outputs the
+  clock-to-output time, for setup and hold at both corners. The check fails above 3 ps. That covers the table
+  interpolation of the model (the ports sit between two load indices), and is a tenth of the setup uncertainty.
+- The abstract is read alone with the technology LEF. The check fails if a signal pin is off its edge, its layer or
+  its order, a pin is missing from the floorplan's lists, VDD or VSS lacks its nine full-height M9 straps, or any M7
+  shape blocks a reserved track.
+
+In run R4 the worst difference between model and block was 1.33 ps (``apb_pwdata[0]`` setup at SS), and under
+0.8 ps on every other group. The abstract passed all 12 items. Each check is planted with a damaged view as a fault
+of the sign-off configuration (hold arcs scaled in a model, one reserved track blocked in the abstract), and fails
+on it.
+
 Outline and pins
 ----------------
 
@@ -115,17 +134,46 @@ needs its own check.
 Clocks and resets
 -----------------
 
-=======  ========  ===========================================  ========================
-Clock    Period    Registers                                    Insertion delay
-=======  ========  ===========================================  ========================
-clk      1.111 ns  the SRAMs and all units except the APB side  120 to 300 ps
-pclk     10 ns     APB registers and the APB side of crossings  47 to 102 ps
-=======  ========  ===========================================  ========================
+=======  ========  ===========================================
+Clock    Period    Registers
+=======  ========  ===========================================
+clk      1.111 ns  the SRAMs and all units except the APB side
+pclk     10 ns     APB registers and the APB side of crossings
+=======  ========  ===========================================
+
+The insertion delay from the block's clock pin was measured on the final database of run R4 by ``make
+clock-figures``, one corner per session, with the constraints' derates. The figure is midway between early and late
+arrival, and the last column gives the earliest early and the latest late arrival. Your clock tree must balance
+against these figures.
+
+======================  =====  ======  ======  ======  ======  ===============
+Sinks                   Count  Corner  Min     Mean    Max     Early to late
+======================  =====  ======  ======  ======  ======  ===============
+``clk`` registers       9,406  SS      240.2   254.1   270.8   222.5 to 292.6
+``clk`` SRAMs           8      SS      210.0   239.7   253.9   196.5 to 272.4
+``pclk`` registers      479    SS      76.3    77.8    79.1    69.6 to 86.1
+``clk`` registers       9,406  FF      141.8   152.5   161.7   131.6 to 173.7
+``clk`` SRAMs           8      FF      125.3   141.5   150.6   117.0 to 161.7
+``pclk`` registers      479    FF      45.3    47.2    48.4    41.7 to 52.4
+======================  =====  ======  ======  ======  ======  ===============
+
+All figures are in ps. The skew among the registers behind each port group is small against the budgets.
+
+====================================  =====  ==========  =========  =========
+Registers                             Clock  Registers   Skew SS    Skew FF
+====================================  =====  ==========  =========  =========
+reached from ``hn_*`` inputs          clk    1,516       30.6 ps    18.3 ps
+driving ``hn_*`` outputs              clk    147         20.4 ps    9.7 ps
+reached from ``ms_*`` inputs          clk    179         16.1 ps    7.2 ps
+driving ``ms_*`` outputs              clk    97          6.7 ps     3.4 ps
+reached from ``apb_*`` inputs         pclk   211         2.2 ps     2.8 ps
+driving ``apb_*`` outputs             pclk   34          1.9 ps     2.8 ps
+scan chain heads and tails            clk    15 and 15   14.0 ps    10.7 ps
+====================================  =====  ==========  =========  =========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
-synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. The insertion
-delays come from the final latency report of the layout. The SRAM clock pins are the earliest sinks of ``clk`` on
-purpose, to meet the SRAM's 50 ps input hold.
+synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. The SRAM clock pins
+are the earliest sinks of ``clk`` on purpose, to meet the SRAM's 50 ps input hold.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge
@@ -215,6 +263,15 @@ Timing model caveats
 - The SRAM has only a typical Liberty view. Both models use it with a 10% derate, and paths through an SRAM are
   estimates.
 - The ``area`` of the model cell is the area of its instances (13,523 um²). Take the footprint from the LEF.
+- The models' setup and hold arcs at inputs include the block's 5% derates, but their clock-to-output arcs do not.
+  Apply the same cell-delay derates (0.95 early, 1.05 late) to the model at your level, or its outputs read about
+  5% early (``hn_vrd_flit[52]`` at SS: 681.05 ps without the derates, 715.10 ps with them and in the block).
+- The reset inputs are bounded inside the block by ``set_max_delay -ignore_clock_latency``. The model turns that into
+  a setup check against the clock with the insertion delay counted, so it accepts ``rst_n`` 244 ps later at SS
+  (1,272.7 against 1,028.8 ps) and ``presetn`` 104 ps later than the block does, and it has no arc for the
+  asserting edge. Time the reset wires with the block's netlist and SPEF, or keep 250 ps of margin on them.
+- 36 input bits have no path to a register in either view, because the block ignores them:
+  ``hn_snp_flit[63:58]``, ``ms_fill_flit[31:13]``, ``ms_rsp_flit[52:46]`` and ``ms_rsp_flit[63:60]``.
 
 The sessions that wrote the models reported these worst slacks on the routed block.
 
@@ -224,6 +281,50 @@ Model   Worst setup slack      Worst hold slack
 slow    57.0 ps                19.0 ps
 fast    370.7 ps               7.6 ps
 ======  =====================  ====================
+
+Cell list
+---------
+
+Every instance of the block is of a cell on the yield-approved list, and the SLVT share of its logic instances is far
+under the 32% limit. ``make check-cells`` checks the synthesized netlist and every saved layout checkpoint, and
+writes ``build/reports/cell_list.txt``. The list itself is derived from the installed Liberty by
+``scripts/cell_list.tcl`` (``make cells``), and you can check your own netlist against it with
+``tclsh scripts/check_cells.tcl -approved build/cells/approved.txt NETLIST``. The SLVT share counts logic instances
+only, since fill, decap and tap cells and the SRAMs would dilute it.
+
+====================  ===============  ===================  ==========
+Checkpoint (run R4)   Logic instances  Outside the list     SLVT
+====================  ===============  ===================  ==========
+synthesis             47,746           0                    1.72%
+final layout          54,085           0                    1.25%
+====================  ===============  ===================  ==========
+
+What your level must supply
+---------------------------
+
+- Power on the nine VDD and nine VSS M9 straps of the block, fed along their whole length, with at most the drop
+  that the Power section leaves to you.
+- Every third M7 track over the block kept for your wiring, at an x that puts the block's tracks on yours.
+- ``clk`` and ``pclk`` balanced against the insertion delays above, with the reset wires timed against the block's
+  netlist.
+- Drivers no weaker than ``BUFx4_ASAP7_75t_R`` on the inputs and at most 10 fF on each output, within the port
+  budgets.
+- ``scan_mode`` and ``scan_en`` at 0 in functional operation, and the scan rules of the Scan section in test.
+- The SRAM layout for the eight ``fakeram_256x64`` instances.
+
+Known weaknesses
+----------------
+
+- The block holds 54,085 placed cells against the planned 50,000 (8% over), at the smallest allowed tracker depth.
+  About half of the growth from synthesis comes from scan (hold buffers on shift paths and the scan-enable tree).
+- Units do not all sit where the floorplan intended. The occupancy table fills the band between the SRAM rows, and
+  the tracker lies east of them. Timing closes with this placement.
+- Every SRAM figure (timing, power, IR drop) rests on a typical-only Liberty view, and the GDS holds empty SRAM
+  cells.
+- The crossing check verifies the reset crossing in shift mode by its written reason only, and does not check the
+  ``gated_by`` entries of qualified crossings.
+- The DRC deck samples 56 of 280 windows, and LVS is a metal trace without device extraction.
+- The timing models leave out the crossing bounds and are optimistic on the reset inputs (Timing model caveats).
 
 What was not checked at this level
 ----------------------------------
@@ -238,8 +339,7 @@ What was not checked at this level
 - Only scan shift is constrained. Capture with ``scan_mode`` high is not timed as a separate mode, and no test
   patterns were generated.
 - The equivalence proof of the routed netlist against the RTL holds ``scan_en`` and ``scan_mode`` at 0 and leaves
-  out the scan outputs. The scan shift simulation covers the chains, and it was last run on an earlier layout of the
-  same RTL, not on this build.
+  out the scan outputs. The scan shift simulation on the final database covers the chains.
 - The clock-domain crossing check does not search shift mode, and leaves the stability of the data behind each
   handshake to the testbench.
 - These notes quote only the power-grid, power and IR-drop checks of this build's sign-off. The README gives the

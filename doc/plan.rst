@@ -200,6 +200,43 @@ FIFOs it stalls, and the east edge, from which responses arrive. The round-robin
 between the channel mouths. The occupancy table lies next to the policy stage and sends 32 registered release bits to
 each bank, so that the drain path does not cross the die.
 
+Where the units landed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The placement of the routed block by unit is drawn in ``runs/sac_units.png`` (``make unit-picture``). The table
+gives each unit's cells, their area as a share of the 25,093 um² core, their centroid and the box that holds the
+middle 90% of them, in um from the die's lower left corner (release build of run R4 in the runs table).
+
+=================  ======  =====  ===============  ==============================
+Unit               Cells   Core   Centroid x, y    Middle 90%, x1 y1 to x2 y2
+=================  ======  =====  ===============  ==============================
+ingress            3,651   3.2%   72.6, 94.9       3.4 74.4 to 148.1 119.7
+occupancy          13,980  8.4%   89.9, 64.3       51.7 41.7 to 140.5 87.1
+policy             861     0.7%   61.7, 84.8       3.1 26.4 to 141.0 116.0
+bank 0             3,915   2.1%   33.4, 87.8       20.0 72.0 to 46.0 106.0
+bank 1             3,855   2.1%   170.0, 42.5      156.7 26.9 to 184.5 57.1
+bank 2             3,918   2.1%   27.2, 52.6       13.7 39.0 to 42.1 67.1
+bank 3             3,893   2.1%   132.2, 38.3      117.8 16.1 to 152.4 53.9
+drain arbiter      1,042   0.7%   93.9, 58.9       36.9 8.5 to 166.6 96.8
+tracker            6,449   4.6%   169.7, 87.9      153.2 64.9 to 189.4 111.1
+APB registers      4,066   2.6%   25.6, 20.1       10.1 3.6 to 42.4 34.7
+verdict            431     0.3%   43.9, 41.2       1.1 3.9 to 155.1 69.4
+mesh output        263     0.2%   153.2, 95.1      116.0 59.5 to 188.9 128.1
+buffers and tree   7,761   2.6%   89.1, 72.1       4.0 20.4 to 183.1 111.4
+=================  ======  =====  ===============  ==============================
+
+The APB registers lie in the south-west corner above their pins and the mesh output in the north-east beside the
+stash-snoop pins, as planned, and most verdict registers lie within 10 um of the west edge next to the verdict
+pins. The rest of the placement differs from the intent above. The occupancy table, the largest unit, fills the band
+between the SRAM rows that was meant for the tracker, because it fans out to the policy stage and to all four
+banks. The tracker lies in the north-east corner, east of the SRAM rows. The ingress stage is split between the
+north of the west edge and bank 1's channel. Only bank 3 keeps its logic at its channel mouth. Banks 0 and 2 sit at
+the west edge, 40 to 47 um west of their mouths, and bank 1 sits in the south-east, about 65 um from its channel.
+The policy stage and the drain arbiter spread over most of the die width. The flow gives no unit a placement
+region, so global placement follows connectivity alone. Timing closes with this placement (setup +57 ps after
+routing), so the difference is left as it is. The longest wires are the snoop stall from the tracker to the west
+half of the ingress stage, about 150 um.
+
 Pins
 ~~~~
 

@@ -16,6 +16,8 @@ P2     timing changes, 24            placement repair  +49.3 ps  0         n/a  
 R2     timing changes, 24            routed, filled    +60.0 ps  0         +12.6 ps  0         0      54,769  n/a
 R3     53f39bc (frozen), 24          routed, filled    +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
 R3     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
+R4     53f39bc, flow 169f9a4         ECO, filled       +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
+R4     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
 =====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
@@ -27,3 +29,8 @@ Records:
 - ``layout_tree_to_gds.rst``: the clock tree of the SRAM clocks, and every stage from the tree to GDS (R1).
 - ``first_signoff.rst``: the rebuild at depth 24 with the timing changes, the ground-grid fault that the first whole
   sign-off found, and the whole sign-off of the mended layout (S2, P2, R2, R3).
+- ``clean_signoff.rst``: ``make signoff`` from a clean clone with the fixed outline, the ECO stage and the cell-list
+  check of every checkpoint, and the growth of the cell count by stage and cause (R4).
+
+The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
+(the placement by unit, ``make unit-picture``) are generated from run R4's final DEF.
