@@ -18,6 +18,8 @@ R3     53f39bc (frozen), 24          routed, filled    +57.0 ps  0         +12.7
 R3     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
 R4     53f39bc, flow 169f9a4         ECO, filled       +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
 R4     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
+R5     53f39bc, release f778903      ECO, filled       +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
+R5     same, by sign-off --release   SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
 =====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
@@ -31,6 +33,8 @@ Records:
   sign-off found, and the whole sign-off of the mended layout (S2, P2, R2, R3).
 - ``clean_signoff.rst``: ``make signoff`` from a clean clone with the fixed outline, the ECO stage and the cell-list
   check of every checkpoint, and the growth of the cell count by stage and cause (R4).
+- ``release.rst``: release 1.0, ``make signoff`` with the planted faults, the release run and the view checks in a
+  clean clone of the release commit (R5).
 
 The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
 (the placement by unit, ``make unit-picture``) are generated from run R4's final DEF.
