@@ -97,7 +97,7 @@ Bits       Width  Field        Use
 =========  =====  ===========  ===============================================================
 [0]        1      ans_valid    answer section valid
 [2:1]      2      outcome      0 push, 1 defer, 2 redirect, 3 decline
-[5:3]      3      reason       reason code, see `Policy`_
+[5:3]      3      reason       reason code, see `Outcome of a request`_
 [17:6]     12     txn          request's transaction id
 [24:18]    7      core         request's target core
 [40:25]    16     ctx          request's ctx field

@@ -95,7 +95,9 @@ Slack       Start                                               End
 +73.9 ps    ``u_occupancy.refill_count[12]``                    ``u_occupancy...g_core[4].core_tokens[7]``
 +77.0 ps    ``u_drain_arbiter.wait_count[3]``                   ``g_bank[3]...g_core[7].core_not_empty``
 +13.0 ps    ``u_drain_arbiter.drained_last[114]``               ``g_bank[3]...g_core[0].core_head[0]`` (hold, FF)
-==========  ==================================================  ============================================== The DRC deck ran on 56 of the die's 280 windows, and 24,163 markers in
+==========  ==================================================  ==============================================
+
+The DRC deck ran on 56 of the die's 280 windows, and 24,163 markers in
 11 rules that stock blocks also break were not judged. LVS traced metal and vias to the cells' pins, since the kit has
 no LVS deck, and took the SRAMs as black boxes. The crossing check verifies the reset in shift mode by its reason only.
 
