@@ -254,7 +254,8 @@ signoff-early: $(PNR_DIR)/7_repair.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_repair.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Continuous integration: the bench, coverage and mutants, the flow to the repaired placement with its
-# floorplan and scan check and the cell-list check of its checkpoints, equivalence of its netlist, and the early sign-off of its constraints
+# floorplan and scan check and the cell-list check of its checkpoints, equivalence of its netlist, and the
+# early sign-off of its constraints
 ci:
 	@echo "ci: sign-off of the RTL and bench"
 	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=6

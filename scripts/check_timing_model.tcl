@@ -1,6 +1,7 @@
 # Timing model against the routed block
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] port_groups.tcl]
 
 set corner $::env(VIEW_CORNER)
 set session $::env(MODEL_CHECK_SESSION)
@@ -21,20 +22,12 @@ set constraints $::env(VIEW_DIR)/sac_func_no_drivers.sdc
 # for that and stays a tenth of the 30 ps setup uncertainty.
 set tolerance 3.0
 
-# Port groups in report order, as {name direction pattern}
-set groups {
-  hn_inputs    input  hn_*
-  hn_outputs   output hn_*
-  ms_inputs    input  ms_*
-  ms_outputs   output ms_*
-  apb_inputs   input  apb_*
-  apb_outputs  output apb_*
-  scan_inputs  input  scan_in*
-  scan_outputs output scan_out*
+# Port groups in report order, with those left out of the comparison after them
+set groups [concat $port_groups {
   scan_control input  {scan_en scan_mode}
   clocks       input  {clk pclk}
   resets       input  {rst_n presetn}
-}
+}]
 
 # Groups left out of the comparison, each with its reason
 set not_compared {

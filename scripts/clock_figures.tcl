@@ -1,6 +1,7 @@
 # Clock figures of the routed block
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] port_groups.tcl]
 
 set corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_CHECK_DIR)
@@ -106,16 +107,7 @@ foreach clock {clk pclk} {
 
 # Find the registers of each port group: those whose data pins its inputs reach, and those that
 # drive its outputs
-set groups {
-  hn_inputs    input  hn_*
-  hn_outputs   output hn_*
-  ms_inputs    input  ms_*
-  ms_outputs   output ms_*
-  apb_inputs   input  apb_*
-  apb_outputs  output apb_*
-  scan_inputs  input  scan_in*
-  scan_outputs output scan_out*
-}
+set groups $port_groups
 say ""
 say "Skew at the registers of each port group"
 say [format "%-13s %-5s %9s %8s %8s %8s" group clock registers min max skew]
