@@ -62,19 +62,39 @@ module sac_verdict
   end
 
   // Register the verdict
-  sac_verdict_t verdict_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hn_vrd_valid <= 1'b0;
-      verdict_q <= '0;
     end else begin
       hn_vrd_valid <= a_valid || done_valid || aged_p || release_valid;
-      verdict_q <= verdict;
     end
   end
 
-  assign hn_vrd_flit = verdict_q;
+  // Reserved fields get no flop and are tied to 0, because synthesis keeps every register as written.
+  localparam sac_verdict_t USED_BITS = '{reserved_top: '0, reserved_rel: '0, reserved_pnd: '0, reserved_trk: '0,
+                                         default: '1};
+
+  for (genvar i = 0; i < VRD_W; i++) begin : g_bit
+    if (USED_BITS[i]) begin : g_used
+      logic bit_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          bit_q <= 1'b0;
+        end else begin
+          bit_q <= verdict[i];
+        end
+      end
+
+      assign hn_vrd_flit[i] = bit_q;
+    end else begin : g_reserved
+      assign hn_vrd_flit[i] = 1'b0;
+    end
+  end
+
+  sac_verdict_t verdict_q;
+
+  assign verdict_q = hn_vrd_flit;
 
   // Strobe the outcome counters
   logic answer_push;

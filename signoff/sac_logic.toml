@@ -73,3 +73,9 @@ reason = "a response is matched by tag and line address alone, so the responding
 what = "unread_input"
 names = ["ms_fill_flit[13]", "ms_fill_flit[14]", "ms_fill_flit[15]", "ms_fill_flit[16]", "ms_fill_flit[17]", "ms_fill_flit[18]", "ms_fill_flit[19]", "ms_fill_flit[20]", "ms_fill_flit[21]", "ms_fill_flit[22]", "ms_fill_flit[23]", "ms_fill_flit[24]", "ms_fill_flit[25]", "ms_fill_flit[26]", "ms_fill_flit[27]", "ms_fill_flit[28]", "ms_fill_flit[29]", "ms_fill_flit[30]", "ms_fill_flit[31]"]
 reason = "bits 31 to 13 of a fill report are reserved"
+
+# Reserved verdict bits
+[[allow]]
+what = "constant_output"
+names = ["hn_vrd_flit[41]", "hn_vrd_flit[42]", "hn_vrd_flit[43]", "hn_vrd_flit[44]", "hn_vrd_flit[45]", "hn_vrd_flit[46]", "hn_vrd_flit[47]", "hn_vrd_flit[72]", "hn_vrd_flit[73]", "hn_vrd_flit[74]", "hn_vrd_flit[75]", "hn_vrd_flit[76]", "hn_vrd_flit[77]", "hn_vrd_flit[78]", "hn_vrd_flit[79]", "hn_vrd_flit[103]", "hn_vrd_flit[104]", "hn_vrd_flit[105]", "hn_vrd_flit[106]", "hn_vrd_flit[107]", "hn_vrd_flit[108]", "hn_vrd_flit[109]", "hn_vrd_flit[110]", "hn_vrd_flit[111]", "hn_vrd_flit[125]", "hn_vrd_flit[126]", "hn_vrd_flit[127]", "hn_vrd_flit[128]", "hn_vrd_flit[129]", "hn_vrd_flit[130]", "hn_vrd_flit[131]", "hn_vrd_flit[132]", "hn_vrd_flit[133]", "hn_vrd_flit[134]", "hn_vrd_flit[135]", "hn_vrd_flit[136]", "hn_vrd_flit[137]", "hn_vrd_flit[138]", "hn_vrd_flit[139]", "hn_vrd_flit[140]", "hn_vrd_flit[141]", "hn_vrd_flit[142]", "hn_vrd_flit[143]"]
+reason = "the reserved fields of a verdict (bits 47 to 41, 79 to 72, 111 to 103 and 143 to 125) are always zero, so they are tied low and have no register"
