@@ -58,7 +58,7 @@ define reset_x_runs
 	done; exit $$status_all
 endef
 
-.PHONY: reset-x reset-x-rtl reset-x-netlist scan-shift
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-final scan-shift
 
 reset-x: reset-x-rtl reset-x-netlist
 
@@ -77,6 +77,14 @@ reset-x-netlist: $(RESET_X_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(RESET_X_DIR)
 	@echo "reset x: netlist $(RESET_X_NETLIST)"
 	$(call reset_x_runs,netlist,$(CELL_MODELS) rtl/sac_pkg.sv $(RESET_X_NETLIST),-nospecify)
+
+# Routed netlist, with its scan flops, taps, tie cells and tree buffers
+RESET_X_FINAL ?= $(PNR_DIR)/final.v
+
+reset-x-final: $(RESET_X_FINAL) $(CELL_MODELS)
+	@mkdir -p $(RESET_X_DIR)
+	@echo "reset x: final netlist $(RESET_X_FINAL)"
+	$(call reset_x_runs,final,$(CELL_MODELS) rtl/sac_pkg.sv $(RESET_X_FINAL),-nospecify)
 
 # Scan shift simulation on the netlist of the last layout database, or of SCAN_DB
 SCAN_DIR := $(CHECKS_DIR)/scan
