@@ -273,8 +273,8 @@ ci:
 
 # Every level from a clean checkout to GDS, the ECO stage and ECOs included, then the own checks and the whole
 # sign-off. Each step runs even when an earlier one failed, and the target fails at the end if any did.
-SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures reset-x scan-shift-final equiv \
-	equiv-final picture unit-picture cell-growth signoff-run
+SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final scan-shift-final \
+	equiv equiv-final picture unit-picture cell-growth signoff-run
 
 signoff: gds views ecos
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -111,6 +111,13 @@ patch = "tests/cases/reset_x_tracker_valid.patch"
 command = "make reset-x-rtl"
 says = "reset x rtl seed 1: FAIL"
 
+[[fault]]
+name = "reset_x_final_valid"
+build = "tclsh tests/cases/reset_x_final_valid.tcl build/pnr/final.v"
+command = "make reset-x-final -o build/pnr/final.v"
+says = "reset x final seed 1: FAIL"
+needs = ["build/pnr/final.v"]
+
 # Hand-off views
 [[fault]]
 name = "model_hold_scaled_slow"

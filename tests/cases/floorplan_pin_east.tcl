@@ -1,19 +1,32 @@
-# Deliberate test bug: request flit pin hn_req_flit[5] is moved from the west edge to the east edge, at the same height and on the same layer, for the floorplan check.
+# Deliberate test bug: the lowest bit of the request flit bus that has its pin on the west edge is moved to the east edge, at the same height and on the same layer, for the floorplan check.
 
-set port {hn_req_flit[5]}
+set bus hn_req_flit
 
 # Read the database
 read_db $::env(EDIT_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-# Find the pin's shape
-set bterm [$block findBTerm $port]
-if {$bterm eq "NULL"} {
-  error "pin edit: no port $port"
+# Find the bus's lowest bit with a pin against the west edge
+set port ""
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base bit] || $base ne $bus} {
+    continue
+  }
+  foreach west_pin [$bterm getBPins] {
+    set west_box [lindex [$west_pin getBoxes] 0]
+    if {[$west_box xMin] == [$die xMin] && ($port eq "" || $bit < $lowest_bit)} {
+      set port [$bterm getName]
+      set lowest_bit $bit
+      set pin $west_pin
+      set box $west_box
+    }
+  }
 }
-set pin [lindex [$bterm getBPins] 0]
-set box [lindex [$pin getBoxes] 0]
+if {$port eq ""} {
+  error "pin edit: no pin of $bus on the west edge"
+}
+set bterm [$block findBTerm $port]
 set layer [$box getTechLayer]
 set width [$box dx]
 set y_low [$box yMin]
