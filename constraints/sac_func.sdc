@@ -92,10 +92,14 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # Scan enable in the layout flow
-# It switches while the tester holds the clocks, so it gets the whole core period for its buffer tree.
+# scan_en launches no functional path: it is 0 throughout functional operation, as sign-off's
+# functional mode holds it. It changes only in test, where every clock runs at the 10 ns shift
+# period and the tester takes 40% of it, and sign-off's shift mode times it there. Bound its tree
+# to the remaining 6 ns, so that repair does not build it for the core period.
 if {$scan_en_free} {
     set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_max_delay 6000 -from [get_ports scan_en]
 }
 
 # Clock-domain crossings

@@ -28,9 +28,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Hold the reset bypass on, so that rst_n and presetn control every register directly
 set_case_analysis 1 [get_ports scan_mode]
 
-# Hold every flop in shift and every clock gate open through its test enable
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 # A neighbouring block or the tester drives each input from a BUFx4 and each output sees about
 # 10 fF, a short top-level wire and one buffer input.
@@ -59,6 +56,20 @@ set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable, south edge
+# The tester switches it between shift and capture with the same 40% of the shift period, and it
+# reaches the flops and clock gates of both clocks.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+
+# Time the scan enable's loads of each clock from that clock's edge only
+# The tester drives scan_en in step with both shift clocks, so a load of one clock launched from the
+# other clock's delay is no real path, and the crossing bounds below would time it at one core period.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Functional ports keep their functional budgets at the shift clocks
 set hn_inputs [get_ports -filter "direction == input" hn_*]
