@@ -54,6 +54,22 @@ proc corner_slack {corner path_delay} {
   return $worst
 }
 
+# Repair hold at the fast corner to a margin, without the repair's own padding against crosstalk
+# Sign-off times hold on extracted wires without crosstalk, and no limit asks for that padding: on
+# global routes it put 473 buffers on endpoints that met the margin (RSZ-9495). The margin goes into
+# the hold uncertainty instead, and repair aims just under zero, which leaves the padding out.
+proc repair_hold {margin args} {
+  set channel [open $::env(FUNC_SDC)]
+  set constraints [read $channel]
+  close $channel
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $constraints -> uncertainty]} {
+    error "no hold uncertainty for all clocks in $::env(FUNC_SDC)"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.001 {*}$args
+  set_clock_uncertainty -hold $uncertainty [all_clocks]
+}
+
 # Write one line of figures for a stage, and the worst paths of both corners
 proc report_stage {stage {overflow "n/a"} {drc "n/a"}} {
   global pnr_dir report_paths barred_cells stage_start

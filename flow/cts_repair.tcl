@@ -11,7 +11,7 @@ source_hook cts_repair
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize what moved
 detailed_placement

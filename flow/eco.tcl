@@ -3,9 +3,12 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 load_corners 11_detail_route
-read_constraints_after_tree
 source_hook eco
+
+# Read the constraints once the wires are extracted, so that the port budgets count from the register that
+# sign-off takes as the mean clock arrival on these wires
 read_corner_parasitics $pnr_dir/11_detail_route.spef
+read_constraints_after_tree
 set block [ord::get_db_block]
 
 # Take the margins from the environment where given, which forces a repair on a closed database
@@ -80,7 +83,7 @@ if {!$repair} {
   set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+  repair_hold $eco_hold_margin -skip_cell_moves -skip_placing_again
 
   # Lock the cells that repair left alone, so that only new and resized cells are legalized
   set locked [dict create]

@@ -28,6 +28,7 @@ puts "saved $pnr_dir/final.odb, final.def and final.v"
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $pnr_dir/final.spef
 read_corner_parasitics $pnr_dir/final.spef
+read_constraints_after_tree
 report_stage final 0 $violations
 report_clock_skew > $pnr_dir/reports/final_clock_skew.txt
 report_clock_latency > $pnr_dir/reports/final_clock_latency.txt

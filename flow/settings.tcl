@@ -97,6 +97,14 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk 15 pclk 1}
 set scan_band 10.0
+
+# Scan: the enable's tree, as tiles of loads (um) each under leaves of one fanout, and trunk
+# buffers over the leaves
+set scan_enable_tile 16.0
+set scan_enable_leaf_fanout 96
+set scan_enable_leaf_cell BUFx12f_ASAP7_75t_R
+set scan_enable_trunk_fanout 12
+set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R
 set sync_first_stage_pattern {*first_stage*}
 
 # Global placement
@@ -131,15 +139,23 @@ set clock_max_slew 50
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_clock_lead 80
 
-# Timing repair after the tree: hold at the fast corner, setup at the slow one (ps)
-set hold_margin 15
-set cts_setup_margin 10
+# Timing repair after the tree: hold margin at the fast corner (ps), the same as the post-route ECO's
+set hold_margin 6
+
+# Hold buffers that global routing finds unneeded are removed while they keep this much beyond the
+# hold margin (ps), which covers the 1.9 ps that extraction took from hold estimates on 95% of paths
+set hold_recovery_guard 2
+
+# Setup margin after the tree and on global routes (ps)
+# Sign-off at SS must keep 40 ps. With 10 and 5 here, repair on global routes gave 30 ps of slack
+# away for area and resized 635 cells, on which hold repair then spent 473 buffers.
+set cts_setup_margin 30
 
 # Global routing: capacity kept back for detailed routing, and the setup slack (ps) that
 # repair aims at and below which detailed routing is not started
 set route_layer_adjustment 0.25
 set route_congestion_iterations 100
-set route_setup_margin 5
+set route_setup_margin 25
 set route_setup_floor -15
 
 # Detailed routing
