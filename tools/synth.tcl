@@ -83,8 +83,9 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Build the netlist
 # The proof of unknown values covers neither kept modules nor clock gates, so high effort would build
-# once more under the plain rule. Ask for that rule at once.
-synthesize -effort high -unknowns keep -stages $out_dir/stages
+# once more under the plain rule. Ask for that rule at once. The area goal gave 224 fewer cells than
+# the balanced one at the frozen RTL, and a worst slack 14 ps better by synthesis's own estimate.
+synthesize -effort high -goal area -unknowns keep -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
