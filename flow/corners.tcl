@@ -70,6 +70,36 @@ proc repair_hold {margin args} {
   set_clock_uncertainty -hold $uncertainty [all_clocks]
 }
 
+# Remove the hold buffers whose hold slack, less their own delay, still keeps the margin and a guard,
+# most spare first, each judged again after the removals before it. With apart, a buffer that shares
+# a net with one already removed is kept, because extracted wires no longer describe that net.
+proc remove_spare_hold_buffers {margin guard {apart 0}} {
+  set spares [lmap inst [get_cells hold*] {
+    if {![string match BUF* [get_property $inst ref_name]]} continue
+    list [hold_spare $inst] [get_full_name $inst]
+  }]
+  set removed 0
+  set merged {}
+  foreach entry [lsort -real -decreasing -index 0 $spares] {
+    set name [lindex $entry 1]
+    set nets [lmap pin {A Y} {get_full_name [get_nets -of_objects [get_pins $name/$pin]]}]
+    if {$apart && ([lindex $nets 0] in $merged || [lindex $nets 1] in $merged)} {
+      continue
+    }
+    if {[hold_spare [get_cells $name]] >= $margin + $guard} {
+      remove_buffers [get_cells $name]
+      lappend merged {*}$nets
+      incr removed
+    }
+  }
+  return [list $removed [llength $spares]]
+}
+proc hold_spare {inst} {
+  set name [get_full_name $inst]
+  set delay [expr {[get_property [get_pins $name/Y] arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+  return [expr {[get_property [get_pins $name/Y] slack_min] - $delay}]
+}
+
 # Write one line of figures for a stage, and the worst paths of both corners
 proc report_stage {stage {overflow "n/a"} {drc "n/a"}} {
   global pnr_dir report_paths barred_cells stage_start

@@ -47,7 +47,7 @@ proc add_buffer {master name input_net members} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net
   foreach member $members {

@@ -36,10 +36,20 @@ puts [format "eco: before, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d 
   [dict get $before setup] [dict get $before tns] [dict get $before hold] [dict get $before drc]]
 
 set repair [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin}]
+
+# Count the hold buffers that the extracted wires show to be unneeded
+set spare_buffers 0
+foreach inst [get_cells hold*] {
+  if {[string match BUF* [get_property $inst ref_name]] && [hold_spare $inst] >= $eco_hold_margin + $hold_recovery_guard} {
+    incr spare_buffers
+  }
+}
+puts "eco: $spare_buffers hold buffers keep the hold margin and guard without their own delay"
+set repair [expr {$repair || $spare_buffers > 0}]
 set changes [dict create added 0 resized 0 removed 0 moved 0 nets 0 wires 0 neighbours 0]
 if {!$repair} {
   # Save the routed database as it was read
-  puts "eco: setup and hold meet their margins, nothing to repair"
+  puts "eco: setup and hold meet their margins and every hold buffer is needed, nothing to repair"
   save_stage 12_eco
   file copy -force $pnr_dir/11_detail_route.spef $pnr_dir/12_eco.spef
   set after $before
@@ -84,6 +94,8 @@ if {!$repair} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
   repair_hold $eco_hold_margin -skip_cell_moves -skip_placing_again
+  lassign [remove_spare_hold_buffers $eco_hold_margin $hold_recovery_guard 1] removed count
+  puts "eco: removed $removed of $count hold buffers"
 
   # Lock the cells that repair left alone, so that only new and resized cells are legalized
   set locked [dict create]
@@ -180,9 +192,9 @@ set report [open $pnr_dir/reports/eco.txt w]
 puts $report "Post-route ECO on 11_detail_route"
 puts $report "Margins: setup $eco_setup_margin ps at slow, hold $eco_hold_margin ps at fast"
 if {$repair} {
-  puts $report "Repair: setup at slow, then hold at fast"
+  puts $report "Repair: setup at slow, then hold at fast, then removal of unneeded hold buffers"
 } else {
-  puts $report "Repair: none, since setup and hold meet their margins, so 12_eco is the routed database"
+  puts $report "Repair: none, since setup and hold meet their margins and every hold buffer is needed, so 12_eco is the routed database"
 }
 puts $report ""
 puts $report [format "%-24s %12s %12s" Figure Before After]

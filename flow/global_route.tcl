@@ -22,26 +22,9 @@ repair_hold $hold_margin
 
 # Remove the hold buffers that the routes' wires and the setup repair since the tree left unneeded
 # Hold repair after the tree worked on placement estimates, before setup repair resized the cells
-# around its buffers. A buffer goes when the hold slack through it, less its own delay, still keeps
-# the hold margin and the guard for extraction.
-proc hold_spare {inst} {
-  set name [get_full_name $inst]
-  set delay [expr {[get_property [get_pins $name/Y] arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
-  return [expr {[get_property [get_pins $name/Y] slack_min] - $delay}]
-}
-set hold_buffers [lmap inst [get_cells hold*] {
-  if {![string match BUF* [get_property $inst ref_name]]} continue
-  list [hold_spare $inst] [get_full_name $inst]
-}]
-set removed 0
-foreach entry [lsort -real -decreasing -index 0 $hold_buffers] {
-  set inst [get_cells [lindex $entry 1]]
-  if {[hold_spare $inst] >= $hold_margin + $hold_recovery_guard} {
-    remove_buffers $inst
-    incr removed
-  }
-}
-puts "global route: removed $removed of [llength $hold_buffers] hold buffers"
+# around its buffers.
+lassign [remove_spare_hold_buffers $hold_margin $hold_recovery_guard] removed count
+puts "global route: removed $removed of $count hold buffers"
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestion_repair.rpt
