@@ -44,6 +44,31 @@ proc stripe_order {insts band} {
   return $order
 }
 
+# Visit the flops of one clock gate together, in the order of their mean place along the stripe
+# A shift hop between flops of two clock gates carries the 5% derate of both unshared clock branches
+# in its hold check, about 10 ps at the fast corner. Plain stripes crossed gates on most hops.
+proc group_by_gate {order} {
+  set gates [dict create]
+  set index 0
+  foreach inst $order {
+    dict lappend gates [[[$inst findITerm CLK] getNet] getName] [list $inst $index]
+    incr index
+  }
+  set keyed {}
+  dict for {gate members} $gates {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] [lmap member $members {lindex $member 0}]]
+  }
+  set grouped {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend grouped {*}[lindex $entry 1]
+  }
+  return $grouped
+}
+
 # Split each clock's flops into stripes of equal count, west to east, one chain each
 set chains {}
 foreach {port count} $scan_chains {
@@ -56,7 +81,7 @@ foreach {port count} $scan_chains {
     set first [expr {$stripe * $total / $count}]
     set last [expr {($stripe + 1) * $total / $count - 1}]
     set members [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
-    lappend chains $port [stripe_order $members [dbu $scan_band]]
+    lappend chains $port [group_by_gate [stripe_order $members [dbu $scan_band]]]
   }
 }
 
