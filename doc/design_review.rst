@@ -4,8 +4,9 @@ Umangite-SAC design review
 The plan of the stash admission controller was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show with a failing case. Rows R1 to R9 come
 from that review and rows S1 to S5 from a second review of the same kind. Every fix is now in the plan or in the
-Umangite-SAC interface. The last column names the testbench runs, layout runs (recorded in ``runs/``) and protocol
-model runs (``make model``) that cover each row.
+Umangite-SAC interface. Rows M1 and M2 are the two mutants that survive the sign-off's mutation check in its
+default draw, with the reason why the testbench does not observe them. The last column names the testbench runs,
+layout runs (recorded in ``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +128,21 @@ model runs (``make model``) that cover each row.
        its one token several times.
      - A core drained in either of the two previous cycles is masked.
      - Bench run drain. ``sac_pipeline`` and ``sac_pipeline_no_mask``.
+   * - M1
+     - none
+     - Mutant: the test enable of the clock gate of bank 1, group 2 (``g_bank[1].u_bank.g_group[2].u_gate.u_icg``,
+       pin SE) is stuck at 1, so that its flops are clocked in every cycle.
+     - No fix is needed, because the mutant changes no port in any cycle. The gate opens for every cycle in which the
+       group's head, count or age can change (a write or read of the group, an age tick, or reset). In all other
+       cycles the D input of each flop behind it equals its output, so an extra edge reloads the value it holds.
+       Only the clock power differs, which no port shows, so this is not a weakness of the testbench.
+     - The mutation check (``mutants``) reports it as surviving.
+   * - M2
+     - none
+     - Mutant: bit 110 of the ingress head request (``u_ingress.head_request``) is stuck at 0. The bit lies in the
+       36-bit user field of the request record.
+     - No fix is needed, because no port returns the user field. The record is written to the pending queue whole
+       (bits 127 to 0 of the request), but a drained record leaves the block only as a stash snoop, which carries the
+       address, transaction, data buffer, core, opcode, attributes and tag, and never the user field. No port could
+       show this mutant, so it is not a weakness of the testbench.
+     - The mutation check (``mutants``) reports it as surviving.

@@ -45,8 +45,9 @@ The first synthesis came out larger than the estimate, mainly in the occupancy t
 and the pending banks (a head age for each core): 45,338 cells at a depth of 32, and 44,124 at 24 (record S1 in
 ``runs/``). Each tracker entry costs about 210 cells. The first routed layout at a depth of 32 held 52,169 cells, and
 the changes that shortened the paths setting the clock then added about 4,300 cells, so every allowed depth places
-above 50,000 and the smallest, 24, comes nearest. At ``TRACKER_DEPTH`` = 24 the frozen RTL synthesizes to 47,754
-cells and routes to 54,769 (record R2).
+above 50,000 and the smallest, 24, comes nearest. At ``TRACKER_DEPTH`` = 24 the frozen RTL synthesized to 47,754
+cells and routed to 54,769 (record R2). Release 1.1 took the layout's scan and repair overhead apart and removed
+the verdict's constant registers: its RTL synthesizes to 47,306 cells for area and routes to 49,977 (run A15).
 
 Request pipeline
 ----------------
@@ -150,8 +151,17 @@ Chains   Clock    Flops                   Length (estimate)
 
 Each chain has one clock, so no chain needs a lockup latch. SDFH has only an inverted output, so the chains invert
 and the shift test must expect it. No chain ends on a synchronizer's first stage. With ``scan_mode`` high the reset
-synchronizers are bypassed, so that the reset pins control reset directly. ``scan_en`` is the test enable of every
-clock gate and gets its own buffer tree.
+synchronizers are bypassed, so that the reset pins control reset directly.
+
+Within each stripe, a chain visits the flops of one clock gate together, in the order of their mean place along the
+stripe. A shift hop between flops of two clock gates carries the 5% derate of both unshared clock branches in its
+hold check, about 10 ps at the fast corner, while flops of one gate share most of their clock path. Plain stripes
+crossed gates on about half of all hops, which took 2,225 hold buffers in release 1.0.
+
+``scan_en`` is the test enable of every flop and clock gate. It is 0 in functional operation and changes only in test,
+where both clocks run at the 10 ns shift period, so it is timed in shift mode with the tester's 40% of the period,
+as the other scan ports are. Its tree is built for slew alone at detailed placement: a leaf buffer for up to 96
+loads in each 16 um tile, under trunk buffers of up to 12 leaves each, and later repairs leave it as built.
 
 Floorplan
 ---------
@@ -272,9 +282,10 @@ tracks and half a pitch apart, so that each keeps the long-run spacing from the 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 53f39bc, at ``TRACKER_DEPTH`` = 24. The outline below was computed once from its
-synthesis and is fixed, and coverage runs in CI from this commit on. A later change to the RTL goes in as an ECO
-with its own sign-off configuration.
+The RTL was frozen at commit 53f39bc, at ``TRACKER_DEPTH`` = 24. The outline below was computed once from its
+synthesis and is fixed, and coverage runs in CI from this commit on. One change followed for release 1.1, asked for
+by its area review: the verdict gives its reserved bits no register (commit ea22b14). A later change to the RTL goes
+in as an ECO with its own sign-off configuration.
 
 Sizes and margins
 -----------------
@@ -315,6 +326,35 @@ the frozen netlist), and the floorplan check holds the outline to the fixed figu
 specification's goal of 25,430 to 25,456 um², the aspect to 1.5:1 within 0.01, and the starting utilization to 52%
 within half a point. Rounding to rows and sites moves utilization by less than 0.2 points, so a larger difference
 means that the netlist's area has moved by about 1% and should be looked at before it is laid out.
+
+Release 1.1 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 met every limit of the specification but routed 54,085 cells, 8% over the planned 50,000, and more than
+half of the growth from synthesis served no function (the record Area and power recovery for release 1.1 in
+``runs/``). Release 1.1 recovers that area at the fixed outline, with these targets of its own. They are measured
+in the release run and are not limits of the specification.
+
+=====================================  ===========================  ==================================================
+Target                                 Release 1.1                  Derivation
+=====================================  ===========================  ==================================================
+placed cells, taps and fill left out   at most 50,000 at            the planned size of the block, with the same
+                                       ``TRACKER_DEPTH`` = 24       function: the locked testbench, mutants, coverage
+                                                                    and equivalence with the RTL still pass
+power at the testbench's workload      under 20.89 mW               release 1.0's figure, split into internal,
+                                                                    switching, leakage and SRAM power
+setup slack at SS, func mode           at least +40 ps              3.6% of the period, above the 30 ps setup
+                                                                    uncertainty, for the top level's flat timing and
+                                                                    the SRAM paths, whose Liberty is typical only
+hold slack at FF, both modes           above 0 with 8 ps            the specification's uncertainty, with the flow's
+                                       uncertainty                  own 6 ps margin on top
+IR drop, SLVT share, outline           the specification's limits   3% per rail, 32% SLVT, die area 25,430 to
+                                                                    25,456 um² on the unchanged outline
+=====================================  ===========================  ==================================================
+
+The outline stays as it is, so synthesis's and the layout's own choices carry the recovery. The RTL changed once
+after freeze for it: the verdict's 43 reserved bits, always zero, had registers only because synthesis keeps every
+register as written, and now have none.
 
 Tracker round trip
 ~~~~~~~~~~~~~~~~~~
