@@ -12,6 +12,9 @@ buffer_ports
 # Gather the scan enable's loads behind its port buffer
 set block [ord::get_db_block]
 set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "scan enable tree: $scan_enable_port has no port buffer"
+}
 set trunk_net [[$port_buffer findITerm Y] getNet]
 set loads {}
 foreach iterm [$trunk_net getITerms] {
@@ -70,7 +73,6 @@ foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $tiles]
     lappend leaves [add_buffer $leaf_master scan_enable_leaf[llength $leaves] $trunk_net [lrange $members $first $last]]
   }
 }
-set trunks 0
 set leaves [lsort -integer -index 2 $leaves]
 set count [expr {([llength $leaves] + $scan_enable_trunk_fanout - 1) / $scan_enable_trunk_fanout}]
 for {set part 0} {$part < $count} {incr part} {
