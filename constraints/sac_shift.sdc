@@ -58,18 +58,13 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # Scan enable, south edge
-# The tester switches it between shift and capture with the same 40% of the shift period, and it
-# reaches the flops and clock gates of both clocks.
+# The tester switches it between shift and capture with the same 40% of the shift period, in step
+# with both shift clocks.
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-
-# Time the scan enable's loads of each clock from that clock's edge only
-# The tester drives scan_en in step with both shift clocks, so a load of one clock launched from the
-# other clock's delay is no real path, and the crossing bounds below would time it at one core period.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Bound scan_en to the flops and clock gates of both clocks by one shift period from the tester's edge,
+# since its loads on pclk would otherwise take the one-core-period bound of the crossings below.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 
 # Functional ports keep their functional budgets at the shift clocks
 set hn_inputs [get_ports -filter "direction == input" hn_*]
