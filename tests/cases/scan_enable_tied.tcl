@@ -54,7 +54,9 @@ set tie_net [odb::dbNet_create $block scan_edit_tie_low]
 [$tie findITerm L] connect $tie_net
 
 # Move the scan enable pin onto the tie-low net
+# The layout keeps the enable's tree as built, so its nets are marked dont_touch and must be freed first
 puts "scan edit: $flop_name SE on [[$enable getNet] getName]"
+[$enable getNet] setDoNotTouch 0
 $enable disconnect
 $enable connect $tie_net
 puts "scan edit: $flop_name SE on [$tie_net getName]"
