@@ -2,9 +2,24 @@ Umangite-SAC integration notes
 ==============================
 
 The stash admission controller is handed over as one flat hard block, ``sac``, routed and filled on ASAP7 with the
-yield-approved cell list for a 900 MHz core clock. The routed block holds 54,085 cells and eight ``fakeram_256x64``
+yield-approved cell list for a 900 MHz core clock. The routed block holds 49,888 cells and eight ``fakeram_256x64``
 SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports,
 flits and cycle timing that you connect to are defined in the Umangite-SAC interface.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 recovers area inside the block. What your level sees of it:
+
+- The outline, the pins, the power pins and the M7 reservation are unchanged, and the abstract passes the same checks.
+  The floorplan check holds every pin to the same edge, layer and order as in release 1.0.
+- The 43 reserved verdict bits were always 0 and still are, but they are now tied low inside the block instead of
+  coming from registers, so the timing models have no arcs for them.
+- ``scan_en`` is now timed in shift like the other scan ports, at 40% of the shift period, and bounded to one shift
+  period to the flops and clock gates of both clocks, instead of being held at 1 (Scan and Port timing budgets).
+- The scan chains are ordered anew: their lengths and polarities differ from release 1.0 (Scan).
+- The clock insertion delays, the port-group skews and the timing models were measured again on the release build
+  (Clocks and resets, Timing model caveats). Balance your tree against the new figures.
 
 Hand-off views
 --------------
@@ -55,8 +70,8 @@ Checks of the views
   its order, a pin is missing from the floorplan's lists, VDD or VSS lacks its nine full-height M9 straps, or any M7
   shape blocks a reserved track.
 
-In run R4 the worst difference between model and block was 1.33 ps (``apb_pwdata[0]`` setup at SS), and under
-0.8 ps on every other group. The abstract passed all 12 items. Each check is planted with a damaged view as a fault
+In run R6 the worst difference between model and block was 1.28 ps (``apb_pwdata[0]`` setup at SS), and under
+0.7 ps on every other group. The abstract passed all 12 items. Each check is planted with a damaged view as a fault
 of the sign-off configuration (hold arcs scaled in a model, one reserved track blocked in the abstract), and fails
 on it.
 
@@ -100,21 +115,21 @@ the die at a pitch of 21.6 um, with their west edges at x = 1.74 + 21.6 k um (VS
 pins also list short shapes on M5 to M8 where the block's inner straps meet the die edge. These are not feed points.
 
 Static IR drop was measured in the sign-off run of this build at the typical corner (0.7 V), with the block drawing
-20.9 mW in the testbench's workload run. The eight SRAMs account for 13.0 mW of that, each taken as its Liberty
+20.5 mW in the testbench's workload run. The eight SRAMs account for 13.0 mW of that, each taken as its Liberty
 power plus 1.5 mW, and their figures are estimates because the SRAM has only a typical Liberty view. Every M9 pin
 shape of each net (27 per net, the nine straps and a short shape at each end) was held at an ideal supply.
 
 =====  ===================  ================  =========================
 Rail   Drop in the block    Limit per rail    Left to the level above
 =====  ===================  ================  =========================
-VDD    4.45 mV (0.64%)      21 mV (3%)        16.5 mV (2.36%)
-VSS    6.5 mV (0.93%)       21 mV (3%)        14.5 mV (2.07%)
+VDD    4.77 mV (0.68%)      21 mV (3%)        16.2 mV (2.32%)
+VSS    6.88 mV (0.98%)      21 mV (3%)        14.1 mV (2.02%)
 =====  ===================  ================  =========================
 
 Drops at the two levels add, so your grid from the bumps to the block's M9 pins may spend the rest of the 3% on each
 rail. The figures hold only when each strap is fed along its whole length, for example by your grid above it. If you
-feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 20.9 mW and
-0.7 V the block draws about 30 mA.
+feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 20.5 mW and
+0.7 V the block draws about 29 mA.
 
 M7 track reservation
 --------------------
@@ -141,7 +156,7 @@ clk      1.111 ns  the SRAMs and all units except the APB side
 pclk     10 ns     APB registers and the APB side of crossings
 =======  ========  ===========================================
 
-The insertion delay from the block's clock pin was measured on the final database of run R4 by ``make
+The insertion delay from the block's clock pin was measured on the final database of run R6 by ``make
 clock-figures``, one corner per session, with the constraints' derates. The figure is midway between early and late
 arrival, and the last column gives the earliest early and the latest late arrival. Your clock tree must balance
 against these figures.
@@ -149,12 +164,12 @@ against these figures.
 ======================  =====  ======  ======  ======  ======  ===============
 Sinks                   Count  Corner  Min     Mean    Max     Early to late
 ======================  =====  ======  ======  ======  ======  ===============
-``clk`` registers       9,406  SS      240.2   254.1   270.8   222.5 to 292.6
-``clk`` SRAMs           8      SS      210.0   239.7   253.9   196.5 to 272.4
-``pclk`` registers      479    SS      76.3    77.8    79.1    69.6 to 86.1
-``clk`` registers       9,406  FF      141.8   152.5   161.7   131.6 to 173.7
-``clk`` SRAMs           8      FF      125.3   141.5   150.6   117.0 to 161.7
-``pclk`` registers      479    FF      45.3    47.2    48.4    41.7 to 52.4
+``clk`` registers       9,363  SS      240.2   258.9   274.0   223.3 to 294.7
+``clk`` SRAMs           8      SS      215.3   231.8   251.5   201.4 to 270.2
+``pclk`` registers      479    SS      75.9    78.0    79.2    69.4 to 86.3
+``clk`` registers       9,363  FF      141.7   155.0   165.2   131.9 to 177.2
+``clk`` SRAMs           8      FF      124.9   137.0   147.7   117.1 to 158.3
+``pclk`` registers      479    FF      45.5    47.5    48.9    41.9 to 52.9
 ======================  =====  ======  ======  ======  ======  ===============
 
 All figures are in ps. The skew among the registers behind each port group is small against the budgets.
@@ -162,13 +177,13 @@ All figures are in ps. The skew among the registers behind each port group is sm
 ====================================  =====  ==========  =========  =========
 Registers                             Clock  Registers   Skew SS    Skew FF
 ====================================  =====  ==========  =========  =========
-reached from ``hn_*`` inputs          clk    1,516       30.6 ps    18.3 ps
-driving ``hn_*`` outputs              clk    147         20.4 ps    9.7 ps
-reached from ``ms_*`` inputs          clk    179         16.1 ps    7.2 ps
-driving ``ms_*`` outputs              clk    97          6.7 ps     3.4 ps
-reached from ``apb_*`` inputs         pclk   211         2.2 ps     2.8 ps
-driving ``apb_*`` outputs             pclk   34          1.9 ps     2.8 ps
-scan chain heads and tails            clk    15 and 15   14.0 ps    10.7 ps
+reached from ``hn_*`` inputs          clk    1,516       25.5 ps    20.6 ps
+driving ``hn_*`` outputs              clk    104         16.4 ps    10.5 ps
+reached from ``ms_*`` inputs          clk    179         27.7 ps    18.4 ps
+driving ``ms_*`` outputs              clk    97          21.1 ps    17.2 ps
+reached from ``apb_*`` inputs         pclk   211         3.1 ps     2.9 ps
+driving ``apb_*`` outputs             pclk   34          1.6 ps     2.5 ps
+scan chain heads and tails            clk    15 and 15   20.7 ps    13.7 ps
 ====================================  =====  ==========  =========  =========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
@@ -211,15 +226,17 @@ A later layout run can change them. Read them again from the netlist that you re
 ========  =====  ===============  ========================
 Chains    Clock  Flops per chain  Output against input
 ========  =====  ===============  ========================
-0         clk    626              true
-1 to 14   clk    627              inverted
+0 to 13   clk    624              true
+14        clk    625              inverted
 15        pclk   477              inverted
 ========  =====  ===============  ========================
 
 In shift, drive ``scan_mode`` and ``scan_en`` high and run both clocks at 10 ns or slower. ``scan_mode`` bypasses
 the reset synchronizers, and ``rst_n`` and ``presetn`` then reach every register of their domain directly. Change
 them only between shift sequences. ``scan_en`` is also the test enable of the clock gates and opens all of them in
-shift. Switch ``scan_en`` only while the clocks are stopped. In functional operation both pins must be 0.
+shift. It is timed like the scan data ports: it may change up to 4 ns after the mean arrival of ``clk`` and must
+hold until then, and it reaches the loads of both clocks within the shift period, which assumes that the tester runs
+both clocks in step. In functional operation both pins must be 0.
 
 Port timing budgets
 -------------------
@@ -238,10 +255,12 @@ Ports                                  Clock  Outside (max)  Left to the block  
 ``scan_in[14:0]``, ``scan_out[14:0]``  clk    444 ps         637 ps             functional
 ``scan_in[14:0]``, ``scan_out[14:0]``  clk    4,000 ps       5,970 ps           shift (10 ns)
 ``scan_in[15]``, ``scan_out[15]``      pclk   4,000 ps       5,970 ps           functional and shift
+``scan_en``                            clk    4,000 ps       6,000 ps           shift (10 ns)
 =====================================  =====  =============  =================  ====================
 
-The part left to the block is the period less the outside budget and 30 ps of setup uncertainty. In shift the
-``hn_*`` and ``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was timed with a
+The part left to the block is the period less the outside budget and 30 ps of setup uncertainty. ``scan_en`` is
+bounded instead by one shift period from the tester's edge, without clock latency, which leaves its tree 6 ns. In
+shift the ``hn_*`` and ``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was timed with a
 ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The constraints of the two modes are
 ``constraints/sac_func.sdc`` and ``constraints/sac_shift.sdc``.
 
@@ -260,9 +279,11 @@ Timing model caveats
   tight. ``rst_n`` and ``presetn`` appear as setup checks against their own clocks.
 - ``scan_en`` and ``scan_mode`` are held at 0. The models have no arcs for them and cover functional mode only. Time
   scan shift with the block's netlist, its SPEF and the shift constraints.
+- The 43 reserved verdict bits (``hn_vrd_flit`` 47 to 41, 79 to 72, 111 to 103 and 143 to 125) are tied low inside
+  the block and have no arcs in the models.
 - The SRAM has only a typical Liberty view. Both models use it with a 10% derate, and paths through an SRAM are
   estimates.
-- The ``area`` of the model cell is the area of its instances (13,523 um²). Take the footprint from the LEF.
+- The ``area`` of the model cell is the area of its instances (13,239 um²). Take the footprint from the LEF.
 - The models' setup and hold arcs at inputs include the block's 5% derates, but their clock-to-output arcs do not.
   Apply the same cell-delay derates (0.95 early, 1.05 late) to the model at your level, or its outputs read about
   5% early (``hn_vrd_flit[52]`` at SS: 681.05 ps without the derates, 715.10 ps with them and in the block).
@@ -278,8 +299,8 @@ The sessions that wrote the models reported these worst slacks on the routed blo
 ======  =====================  ====================
 Model   Worst setup slack      Worst hold slack
 ======  =====================  ====================
-slow    57.0 ps                19.0 ps
-fast    370.7 ps               7.6 ps
+slow    59.5 ps                10.5 ps
+fast    363.4 ps               6.1 ps
 ======  =====================  ====================
 
 Cell list
@@ -293,10 +314,10 @@ writes ``build/reports/cell_list.txt``. The list itself is derived from the inst
 only, since fill, decap and tap cells and the SRAMs would dilute it.
 
 ====================  ===============  ===================  ==========
-Checkpoint (run R4)   Logic instances  Outside the list     SLVT
+Checkpoint (run R6)   Logic instances  Outside the list     SLVT
 ====================  ===============  ===================  ==========
-synthesis             47,746           0                    1.72%
-final layout          54,085           0                    1.25%
+synthesis             47,298           0                    1.69%
+final layout          49,888           0                    1.25%
 ====================  ===============  ===================  ==========
 
 What your level must supply
@@ -315,10 +336,9 @@ What your level must supply
 Known weaknesses
 ----------------
 
-- The block holds 54,085 placed cells against the planned 50,000 (8% over), at the smallest allowed tracker depth.
-  About half of the growth from synthesis comes from scan (hold buffers on shift paths and the scan-enable tree).
 - Units do not all sit where the floorplan intended. The occupancy table fills the band between the SRAM rows, and
-  the tracker lies east of them. Timing closes with this placement.
+  the tracker lies east of them. Timing closes with this placement, and guides toward the intended places cost wire
+  and gained nothing (record Area and power recovery for release 1.1).
 - Every SRAM figure (timing, power, IR drop) rests on a typical-only Liberty view, and the GDS holds empty SRAM
   cells.
 - The crossing check verifies the reset crossing in shift mode by its written reason only, and does not check the

@@ -47,7 +47,7 @@ and the pending banks (a head age for each core): 45,338 cells at a depth of 32,
 the changes that shortened the paths setting the clock then added about 4,300 cells, so every allowed depth places
 above 50,000 and the smallest, 24, comes nearest. At ``TRACKER_DEPTH`` = 24 the frozen RTL synthesized to 47,754
 cells and routed to 54,769 (record R2). Release 1.1 took the layout's scan and repair overhead apart and removed
-the verdict's constant registers: its RTL synthesizes to 47,306 cells for area and routes to 49,977 (run A15).
+the verdict's constant registers: its RTL synthesizes to 47,306 cells for area and routes to 49,888 (run R6).
 
 Request pipeline
 ----------------
@@ -215,37 +215,36 @@ Where the units landed
 
 The placement of the routed block by unit is drawn in ``runs/sac_units.png`` (``make unit-picture``). The table
 gives each unit's cells, their area as a share of the 25,093 um² core, their centroid and the box that holds the
-middle 90% of them, in um from the die's lower left corner (release build of run R4 in the runs table).
+middle 90% of them, in um from the die's lower left corner (release build of run R6 in the runs table).
 
 =================  ======  =====  ===============  ==============================
 Unit               Cells   Core   Centroid x, y    Middle 90%, x1 y1 to x2 y2
 =================  ======  =====  ===============  ==============================
-ingress            3,651   3.2%   72.6, 94.9       3.4 74.4 to 148.1 119.7
-occupancy          13,980  8.4%   89.9, 64.3       51.7 41.7 to 140.5 87.1
-policy             861     0.7%   61.7, 84.8       3.1 26.4 to 141.0 116.0
-bank 0             3,915   2.1%   33.4, 87.8       20.0 72.0 to 46.0 106.0
-bank 1             3,855   2.1%   170.0, 42.5      156.7 26.9 to 184.5 57.1
-bank 2             3,918   2.1%   27.2, 52.6       13.7 39.0 to 42.1 67.1
-bank 3             3,893   2.1%   132.2, 38.3      117.8 16.1 to 152.4 53.9
-drain arbiter      1,042   0.7%   93.9, 58.9       36.9 8.5 to 166.6 96.8
-tracker            6,449   4.6%   169.7, 87.9      153.2 64.9 to 189.4 111.1
-APB registers      4,066   2.6%   25.6, 20.1       10.1 3.6 to 42.4 34.7
-verdict            431     0.3%   43.9, 41.2       1.1 3.9 to 155.1 69.4
-mesh output        263     0.2%   153.2, 95.1      116.0 59.5 to 188.9 128.1
-buffers and tree   7,761   2.6%   89.1, 72.1       4.0 20.4 to 183.1 111.4
+ingress            3,671   3.3%   74.8, 96.0       3.6 78.7 to 131.9 122.2
+occupancy          13,984  8.4%   63.5, 59.7       27.1 31.5 to 96.4 84.1
+policy             896     0.7%   64.1, 85.8       3.2 24.9 to 126.9 116.3
+bank 0             3,793   2.1%   152.4, 63.1      139.5 49.8 to 169.9 78.4
+bank 1             3,802   2.1%   33.3, 90.1       20.2 74.9 to 45.7 106.5
+bank 2             3,840   2.1%   164.3, 37.3      150.2 23.4 to 179.0 50.6
+bank 3             3,814   2.1%   123.0, 37.0      112.9 8.8 to 134.5 58.5
+drain arbiter      1,062   0.7%   110.9, 58.5      41.5 8.3 to 154.1 89.5
+tracker            6,309   4.5%   156.9, 84.1      115.5 64.7 to 183.6 107.1
+APB registers      4,100   2.7%   25.3, 20.1       10.8 3.4 to 41.8 34.7
+verdict            306     0.2%   55.7, 56.3       1.3 40.2 to 114.9 73.8
+mesh output        327     0.2%   142.8, 92.5      110.3 58.3 to 182.9 126.2
+buffers and tree   3,984   1.7%   93.7, 68.0       3.3 11.5 to 178.8 107.9
 =================  ======  =====  ===============  ==============================
 
 The APB registers lie in the south-west corner above their pins and the mesh output in the north-east beside the
-stash-snoop pins, as planned, and most verdict registers lie within 10 um of the west edge next to the verdict
-pins. The rest of the placement differs from the intent above. The occupancy table, the largest unit, fills the band
-between the SRAM rows that was meant for the tracker, because it fans out to the policy stage and to all four
-banks. The tracker lies in the north-east corner, east of the SRAM rows. The ingress stage is split between the
-north of the west edge and bank 1's channel. Only bank 3 keeps its logic at its channel mouth. Banks 0 and 2 sit at
-the west edge, 40 to 47 um west of their mouths, and bank 1 sits in the south-east, about 65 um from its channel.
-The policy stage and the drain arbiter spread over most of the die width. The flow gives no unit a placement
-region, so global placement follows connectivity alone. Timing closes with this placement (setup +57 ps after
-routing), so the difference is left as it is. The longest wires are the snoop stall from the tracker to the west
-half of the ingress stage, about 150 um.
+stash-snoop pins, as planned. The rest of the placement differs from the intent above. The occupancy table, the
+largest unit, fills the west half of the band between the SRAM rows, because it fans out to the policy stage and to
+all four banks. The tracker lies in the north-east, east of the SRAM rows. The ingress stage is split between the
+north of the west edge and bank 1's channel. Bank 3 keeps its logic next to its channel; the logic of each other
+bank lies 60 to 135 um from the centres of its two SRAMs. Global placement follows connectivity alone: a bank
+reaches its SRAMs through about ten nets, while most of its nets go to the occupancy table, the drain arbiter and
+the policy stage. Placement guides toward the intended places were tried for release 1.1 and cost 3 to 4% of wire
+and up to 9 points of routing congestion for no gain in cells or slack (record Area and power recovery for release
+1.1), so the difference is left as it is. Timing closes with this placement.
 
 Pins
 ~~~~

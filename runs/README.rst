@@ -20,10 +20,32 @@ R4     53f39bc, flow 169f9a4         ECO, filled       +57.0 ps  0         +12.7
 R4     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
 R5     53f39bc, release f778903      ECO, filled       +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
 R5     same, by sign-off --release   SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
+A1     53f39bc, 24                   ECO, filled       +68.4 ps  0         +8.4 ps   0         0      51,418  n/a
+A2     53f39bc, 24                   ECO, filled       +41.7 ps  0         +10.1 ps  0         0      51,519  n/a
+A3     ea22b14, 24                   ECO, filled       +30.1 ps  0         +9.3 ps   0         0      50,656  n/a
+A4     ea22b14, 24                   ECO, filled       +36.6 ps  0         +9.7 ps   0         0      50,786  n/a
+A5     ea22b14, 24                   ECO, filled       +20.8 ps  0         +9.9 ps   0         0      50,740  n/a
+A6     ea22b14, 24                   ECO, filled       +61.3 ps  0         +7.1 ps   0         0      50,448  n/a
+A7     ea22b14, 24                   ECO, filled       +61.2 ps  0         +9.8 ps   0         0      50,599  n/a
+A8     ea22b14, 24                   ECO, filled       +61.8 ps  0         +8.0 ps   0         0      50,559  n/a
+A9     ea22b14, 24                   ECO, filled       +57.9 ps  0         +8.5 ps   0         0      50,726  n/a
+A10    ea22b14, 24                   ECO, filled       +67.8 ps  0         +10.5 ps  0         0      50,807  n/a
+A11    ea22b14, 24                   ECO, filled       +61.8 ps  0         +9.4 ps   0         0      50,380  n/a
+A11b   ea22b14, 24                   ECO, filled       +37.5 ps  0         +9.7 ps   0         0      50,618  n/a
+A12    ea22b14, 24                   ECO, filled       +62.4 ps  0         +8.2 ps   0         0      50,168  n/a
+A13    ea22b14, 24                   ECO, filled       +59.1 ps  0         +8.6 ps   0         0      50,020  n/a
+A14    ea22b14, 24                   ECO, filled       +38.1 ps  0         +7.9 ps   0         0      49,838  n/a
+A15    ea22b14, 24                   ECO, filled       +59.1 ps  0         +6.8 ps   0         0      49,977  n/a
+A16    ea22b14, 24                   ECO, filled       +59.5 ps  0         +8.4 ps   0         0      49,888  n/a
+R6     ea22b14, release ac241ee      ECO, filled       +59.5 ps  0         +8.4 ps   0         0      49,888  n/a
+R6     same, by sign-off --release   SIGNOFF PASS      +68.9 ps  0         +7.2 ps   n/a       0      49,888  n/a
 =====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
-mended power grid.
+mended power grid. Runs A1 to A16 are the area-recovery trials of release 1.1, each with the changes of the rows
+above it that were kept; A14 is A13 at a second placement seed, and A15's routed netlist was not equivalent to the
+RTL. From A3 on, the RTL is ea22b14 (the verdict without reserved registers), and A9 and the runs from A13 on
+synthesize it for area.
 
 Records:
 
@@ -35,6 +57,10 @@ Records:
   check of every checkpoint, and the growth of the cell count by stage and cause (R4).
 - ``release.rst``: release 1.0, ``make signoff`` with the planted faults, the release run and the view checks in a
   clean clone of the release commit (R5).
+- ``area_recovery.rst``: the area and power recovery of release 1.1, cause by cause, with the trials that were not
+  kept and the placement guides in ``trials/`` (A1 to A16).
+- ``release_1_1.rst``: release 1.1, ``make signoff``, the whole sign-off that recorded its figures, the release run
+  and the view checks in a clean clone of the release commit (R6).
 
 The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
-(the placement by unit, ``make unit-picture``) are generated from run R4's final DEF.
+(the placement by unit, ``make unit-picture``) are generated from run R6's final DEF.

@@ -5,7 +5,21 @@ Release 1.0 (run R5) routed 54,085 cells where synthesis gave 47,746 and the pla
 runs took the overhead apart cause by cause, at the fixed outline and with the locked testbench. Every layout
 figure below is the flow's own (setup at SS and hold at FF on its extraction, after the ECO stage) unless a row
 names sign-off, and cells leave out taps and fill. Power and wire length were measured by sign-off for release
-1.0 and for the release build only (run A16), not for each trial.
+1.0 and for the release build only (run R6, the layout of run A16), not for each trial.
+
+=========================================  ==========================  ==========================
+Sign-off figure                            Release 1.0 (R5)            Release 1.1 (R6)
+=========================================  ==========================  ==========================
+placed cells                               54,085                      49,888
+power at the workload, TT                  20.89 mW                    20.52 mW
+internal, switching, leakage               4.80, 3.04, 1.05 mW         4.47, 3.00, 1.05 mW
+SRAMs                                      13.03 mW                    13.03 mW
+clock network                              1.88 mW                     1.72 mW
+setup slack, func, SS                      +71.0 ps                    +68.9 ps
+hold slack, both modes, FF                 +13.0 ps                    +7.2 ps
+wire length                                364.8 mm                    372.0 mm
+utilization (cells, taps, SRAMs)           54.8%                       53.7%
+=========================================  ==========================  ==========================
 
 The runs depend on each other: each row holds every change of the rows above it that was kept.
 
