@@ -74,13 +74,10 @@ proc repair_hold {margin args} {
 # most spare first, each judged again after the removals before it. With apart, a buffer that shares
 # a net with one already removed is kept, because extracted wires no longer describe that net.
 proc remove_spare_hold_buffers {margin guard {apart 0}} {
-  set spares [lmap inst [get_cells hold*] {
-    if {![string match BUF* [get_property $inst ref_name]]} continue
-    list [hold_spare $inst] [get_full_name $inst]
-  }]
+  set spares [hold_buffer_spares]
   set removed 0
   set merged {}
-  foreach entry [lsort -real -decreasing -index 0 $spares] {
+  foreach entry $spares {
     set name [lindex $entry 1]
     set nets [lmap pin {A Y} {get_full_name [get_nets -of_objects [get_pins $name/$pin]]}]
     if {$apart && ([lindex $nets 0] in $merged || [lindex $nets 1] in $merged)} {
@@ -93,6 +90,13 @@ proc remove_spare_hold_buffers {margin guard {apart 0}} {
     }
   }
   return [list $removed [llength $spares]]
+}
+proc hold_buffer_spares {} {
+  set spares [lmap inst [get_cells hold*] {
+    if {![string match BUF* [get_property $inst ref_name]]} continue
+    list [hold_spare $inst] [get_full_name $inst]
+  }]
+  return [lsort -real -decreasing -index 0 $spares]
 }
 proc hold_spare {inst} {
   set name [get_full_name $inst]

@@ -39,8 +39,8 @@ set repair [expr {[dict get $before setup] < $eco_setup_margin || [dict get $bef
 
 # Count the hold buffers that the extracted wires show to be unneeded
 set spare_buffers 0
-foreach inst [get_cells hold*] {
-  if {[string match BUF* [get_property $inst ref_name]] && [hold_spare $inst] >= $eco_hold_margin + $hold_recovery_guard} {
+foreach entry [hold_buffer_spares] {
+  if {[lindex $entry 0] >= $eco_hold_margin + $hold_recovery_guard} {
     incr spare_buffers
   }
 }
