@@ -44,6 +44,7 @@ RESET_X_CYCLES ?= 1200
 RESET_X_NETLIST ?= build/synth/sac.v
 RESET_X_PATCH ?=
 RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
+RESET_X_PACKAGE ?= rtl/sac_pkg.sv
 RESET_X_RTL = $(shell sed -e 's@//.*@@' -e '/^ *$$/d' rtl/files.f)
 RESET_X_RTL_DIR := $(if $(RESET_X_PATCH),$(RESET_X_DIR)/patched/,)
 
@@ -76,7 +77,7 @@ endif
 reset-x-netlist: $(RESET_X_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(RESET_X_DIR)
 	@echo "reset x: netlist $(RESET_X_NETLIST)"
-	$(call reset_x_runs,netlist,$(CELL_MODELS) rtl/sac_pkg.sv $(RESET_X_NETLIST),-nospecify)
+	$(call reset_x_runs,netlist,$(CELL_MODELS) $(RESET_X_PACKAGE) $(RESET_X_NETLIST),-nospecify)
 
 # Routed netlist, with its scan flops, taps, tie cells and tree buffers
 RESET_X_FINAL ?= $(PNR_DIR)/final.v
@@ -84,7 +85,7 @@ RESET_X_FINAL ?= $(PNR_DIR)/final.v
 reset-x-final: $(RESET_X_FINAL) $(CELL_MODELS)
 	@mkdir -p $(RESET_X_DIR)
 	@echo "reset x: final netlist $(RESET_X_FINAL)"
-	$(call reset_x_runs,final,$(CELL_MODELS) rtl/sac_pkg.sv $(RESET_X_FINAL),-nospecify)
+	$(call reset_x_runs,final,$(CELL_MODELS) $(RESET_X_PACKAGE) $(RESET_X_FINAL),-nospecify)
 
 # Scan shift simulation on the netlist of the last layout database, or of SCAN_DB
 SCAN_DIR := $(CHECKS_DIR)/scan
