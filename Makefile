@@ -68,7 +68,7 @@ $(PNR_DIR)/4_place.odb: $(FLOW) $(TIMING) $(call stamp,flow/place.tcl $(PNR_DIR)
 $(PNR_DIR)/5_scan_stitch.odb: $(FLOW) $(call stamp,flow/scan_stitch.tcl $(PNR_DIR)/4_place.odb) $(call hook,scan_stitch)
 	$(call pnr_stage,scan_stitch)
 
-$(PNR_DIR)/6_detail_place.odb: $(FLOW) $(TIMING) $(call stamp,flow/detail_place.tcl $(PNR_DIR)/5_scan_stitch.odb) $(call hook,detail_place)
+$(PNR_DIR)/6_detail_place.odb: $(FLOW) $(TIMING) $(call stamp,flow/detail_place.tcl flow/spare_cells.tcl $(PNR_DIR)/5_scan_stitch.odb) $(call hook,detail_place)
 	$(call pnr_stage,detail_place)
 
 $(PNR_DIR)/7_repair.odb: $(FLOW) $(TIMING) $(call stamp,flow/repair.tcl $(PNR_DIR)/6_detail_place.odb) $(call hook,repair)

@@ -106,11 +106,12 @@ proc hold_spare {inst} {
 
 # Write one line of figures for a stage, and the worst paths of both corners
 proc report_stage {stage {overflow "n/a"} {drc "n/a"}} {
-  global pnr_dir report_paths barred_cells stage_start
+  global pnr_dir report_paths barred_cells stage_start spare_prefix
   set block [ord::get_db_block]
 
-  # Count cells, area and cells outside the approved list
+  # Count cells, spare cells apart, area and cells outside the approved list
   set cells 0
+  set spares 0
   set slvt 0
   set area 0.0
   set barred 0
@@ -129,7 +130,11 @@ proc report_stage {stage {overflow "n/a"} {drc "n/a"}} {
     if {$type eq "CORE_WELLTAP"} {
       continue
     }
-    incr cells
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+      incr spares
+    } else {
+      incr cells
+    }
     if {[string match "*_SL" [$master getName]]} {
       incr slvt
     }
@@ -149,9 +154,9 @@ proc report_stage {stage {overflow "n/a"} {drc "n/a"}} {
   set hold_wns [corner_slack fast min]
   set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 
-  set line [format "%s: setup WNS %.1f ps (slow), TNS %.1f ps, hold WNS %.1f ps (fast), overflow %s, DRC %s, cells %d (%.1f%% SLVT), utilization %.1f%%, outside the approved list %d, scan_en port loads %d, %d s" \
+  set line [format "%s: setup WNS %.1f ps (slow), TNS %.1f ps, hold WNS %.1f ps (fast), overflow %s, DRC %s, cells %d and %d spare (%.1f%% SLVT), utilization %.1f%%, outside the approved list %d, scan_en port loads %d, %d s" \
     $stage $setup_wns [sta::time_sta_ui $setup_tns] $hold_wns \
-    $overflow $drc $cells [expr {100.0 * $slvt / $cells}] $utilization $barred $scan_enable_loads \
+    $overflow $drc $cells $spares [expr {100.0 * $slvt / ($cells + $spares)}] $utilization $barred $scan_enable_loads \
     [expr {[clock seconds] - $stage_start}]]
   puts $line
   set summary [open $pnr_dir/reports/stages.txt a]

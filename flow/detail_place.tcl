@@ -99,6 +99,10 @@ repair_design
 # Legalize and refine
 detailed_placement
 improve_placement
+
+# Add the spare clusters on the free sites that the legal placement leaves
+source [file join [file dirname [info script]] spare_cells.tcl]
+place_spare_clusters
 check_placement
 
 save_stage 6_detail_place

@@ -110,6 +110,25 @@ set sync_first_stage_pattern {*first_stage*}
 # Global placement
 set place_density 0.60
 
+# Detailed placement: spare cells for metal-only changes, one cluster in each tile of the core that
+# holds logic, no logic cell farther than the distance (um, along x and y) from a cluster's centre
+set spare_prefix spare_
+set spare_tile 28.0
+set spare_max_distance 25.0
+set spare_cells {
+  INVx1_ASAP7_75t_L   2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L  2
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L  1
+  XNOR2x1_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L   1
+  TIEHIx1_ASAP7_75t_L 1
+}
+
 # Timing repair (times in the Liberty's unit, ps)
 set setup_margin 10
 

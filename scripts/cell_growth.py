@@ -128,6 +128,8 @@ families = [
 
 
 def cause(name, master, synthesized):
+    if name.startswith("spare_"):
+        return "spare cells"
     if kind(master) != "cell":
         return {"tie": "tie cells", "tap": "tap cells", "macro": "macros", "fill": "fill"}[kind(master)]
     for pattern, label in families:
@@ -307,9 +309,9 @@ stage_lines = os.path.join(arguments.pnr_dir, "reports", "stages.txt")
 if os.path.exists(stage_lines):
     with open(stage_lines) as source:
         for line in source:
-            match = re.match(r"^\S+ (\S+): .*\bcells (\d+)\b", line)
+            match = re.match(r"^\S+ (\S+): .*\bcells (\d+)(?: and (\d+) spare)?\b", line)
             if match:
-                reported[match.group(1)] = int(match.group(2))
+                reported[match.group(1)] = int(match.group(2)) + int(match.group(3) or 0)
 checked = []
 for stage, _, _, counts in stages:
     if stage in reported:

@@ -21,6 +21,7 @@ units = [
     ("u_apb_regs", "APB registers", 0xe377c2),
     ("u_verdict", "verdict", 0xff9896),
     ("u_mesh_out", "mesh output", 0x393b79),
+    ("spare_", "spare cells", 0x000000),
 ]
 other = ("other", "buffers, clock tree, top level", 0x909090)
 pin_groups = [
@@ -113,7 +114,7 @@ for fields in statements(text, "COMPONENTS"):
         cell_width, cell_height = cell_height, cell_width
     extent = (x, y, x + cell_width, y + cell_height)
     name = name.replace("\\", "")
-    unit = prefixes.get(name.split(".")[0], len(units))
+    unit = prefixes.get("spare_" if name.startswith("spare_") else name.split(".")[0], len(units))
     if master == sram_master:
         macros.append((name, unit, extent))
     else:
@@ -184,7 +185,8 @@ def box(x1, y1, x2, y2):
 
 
 layer(0xf2f2f2, frame=0x404040, width=1).insert(box(*die))
-cell_layers = [layer(colour) for _, _, colour in [*units, other]]
+cell_layers = [layer(colour, frame=0x000000 if prefix == "spare_" else None, width=2 if prefix == "spare_" else 0)
+               for prefix, _, colour in [*units, other]]
 for index, extents in placed.items():
     for extent in extents:
         cell_layers[index].insert(box(*extent))
