@@ -34,8 +34,9 @@ set data_net [dict get $pins D]
 set output_net [dict get $pins QN]
 
 # Feed the flop's D input from its own output
+# An escaped name ends at white space, so the space before the closing parenthesis must stay.
 set pattern "\\.D\\(\\s*[regsub -all {[][\\$.()*+?^{}|]} $data_net {\\&}]\\s*\\)"
-if {[regsub $pattern $old_statement ".D($output_net)" new_statement] != 1} {
+if {[regsub $pattern $old_statement ".D($output_net )" new_statement] != 1} {
   error "netlist edit: could not rewrite pin D of $name"
 }
 set start [string first $old_statement $text]
