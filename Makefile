@@ -43,6 +43,9 @@ $(STAMPS)/%.sha256: % FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+# Keep the stamps that pattern rules name, which make would otherwise delete as intermediate files
+.PRECIOUS: $(STAMPS)/%.sha256
 hook = $(call stamp,$(wildcard tools/pnr_$(1).tcl))
 FLOW := $(call stamp,flow/common.tcl flow/settings.tcl)
 TIMING := $(call stamp,$(FUNC_SDC) $(DONT_USE_LIST)) $(call hook,setup)
@@ -176,9 +179,37 @@ endif
 ECO_SCRIPTS := $(wildcard eco/*.tcl)
 ecos: $(patsubst eco/%.tcl,$(ECO_DIR)/%/final.def,$(ECO_SCRIPTS))
 
-$(ECO_DIR)/%/final.def: $(FLOW) $(TIMING) $(CORNERS) $(call stamp,$(PNR_DIR)/final.odb) eco/%.tcl
-	@mkdir -p $(@D)
+$(ECO_DIR)/%/final.def: $(FLOW) $(TIMING) $(CORNERS) $(call stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef eco/%.tcl)
+	@mkdir -p $(@D)/reports
 	$(call pnr_logged,eco/$*.tcl,eco_$*,PNR_DIR=$(ECO_DIR)/$* ECO_BASE=$(PNR_DIR)/final.odb)
+
+# Sources, synthesis and own checks of the functional ECO
+include eco/eco.mk
+
+# GDS and hand-off views of the ECO's layout
+# The sub-make takes the ECO's database as given, since the base's flow rules would rebuild it in place.
+ECO_GDS := $(ECO_DIR)/gds/sac.gds
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_KEEP := -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.spef -o $(ECO_LAYOUT)/final.def
+
+.PHONY: eco-gds eco-views eco-check-views eco-picture
+
+eco-gds: $(ECO_GDS)
+$(ECO_GDS): $(FLOW) $(call stamp,scripts/merge_gds.py $(ECO_LAYOUT)/final.def)
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/merge_gds.py -rd settings_file=flow/settings.tcl \
+		-rd def_file=$(ECO_LAYOUT)/final.def -rd out_file=$@
+
+eco-views: $(ECO_LAYOUT)/final.def
+	$(MAKE) --no-print-directory views $(ECO_KEEP) PNR_DIR=$(ECO_LAYOUT) VIEW_DIR=$(ECO_VIEW_DIR)
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views $(ECO_KEEP) PNR_DIR=$(ECO_LAYOUT) VIEW_DIR=$(ECO_VIEW_DIR) \
+		VIEW_CHECK_DIR=$(ECO_DIR)/views_check
+
+eco-picture: $(ECO_LAYOUT)/final.def
+	$(MAKE) --no-print-directory $(ECO_DIR)/pictures/final.png $(ECO_KEEP) PNR_DIR=$(ECO_LAYOUT) \
+		PICTURE_DIR=$(ECO_DIR)/pictures
 
 # Cell-list check of every checkpoint, with one table of both figures
 PNR_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place 7_repair 8_cts 9_cts_repair \
@@ -244,6 +275,7 @@ include model/murphi/model.mk
 
 # Sign-off, by the machine's sign-off command
 SIGNOFF_CONFIG := signoff/sac.toml
+ECO_SIGNOFF_CONFIG := signoff/sac_eco.toml
 SIGNOFF_JOBS ?= 8
 
 signoff-function:
@@ -274,9 +306,10 @@ ci:
 # Every level from a clean checkout to GDS, the ECO stage and ECOs included, then the own checks and the whole
 # sign-off. Each step runs even when an earlier one failed, and the target fails at the end if any did.
 SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final scan-shift-final \
-	equiv equiv-final picture unit-picture cell-growth signoff-run
+	equiv equiv-final picture unit-picture cell-growth eco-equiv-synth eco-equiv-final eco-reset-x-final \
+	eco-scan-shift-final eco-check-views eco-picture signoff-run signoff-run-eco
 
-signoff: gds views ecos
+signoff: gds views ecos eco-gds
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -284,7 +317,7 @@ signoff: gds views ecos
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run
+.PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run signoff-run-eco
 check-floorplan-final:
 	$(MAKE) --no-print-directory check_floorplan CHECK_STAGE=final
 
@@ -296,6 +329,9 @@ equiv-final: $(PNR_DIR)/final.v
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-run-eco: eco-source eco-synth
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS) \
