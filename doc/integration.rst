@@ -356,8 +356,10 @@ What was not checked at this level
 - IR drop is static only, with ideal supplies on the M9 pins. Dynamic drop and electromigration were not analysed,
   and the power behind the drop leaves out glitch power.
 - One set of extraction rules serves both the slow and the fast corner.
-- Only scan shift is constrained. Capture with ``scan_mode`` high is not timed as a separate mode, and no test
-  patterns were generated.
+- Test mode is constrained as one mode, shift, with ``scan_mode`` at 1 and ``scan_en`` free, so it covers shift and
+  capture at 10 ns. Capture at the core clock rate with ``scan_mode`` high is not timed. Hold from ``scan_en`` to the
+  flops of chain 15 (``pclk``) is not checked, because ``scan_en`` is timed against ``clk`` and hold between the two
+  clocks is dropped. No test patterns were generated.
 - The equivalence proof of the routed netlist against the RTL holds ``scan_en`` and ``scan_mode`` at 0 and leaves
   out the scan outputs. The scan shift simulation on the final database covers the chains.
 - The clock-domain crossing check does not search shift mode, and leaves the stability of the data behind each

@@ -189,4 +189,8 @@ Not run
 
 - The protocol models (``make model``) are not part of ``make signoff`` and were not run again.
 - The four-state reset check of the routed netlist was not run. It covers the RTL and the synthesized netlist.
-- No test patterns were generated, and capture with ``scan_mode`` high is not timed.
+- Capture at the shift rate is timed in shift mode, which holds only ``scan_mode`` at 1 and leaves ``scan_en``
+  free. Every D, SI and SE pin of the scan flops is checked there against both 10 ns clocks, setup at SS and hold
+  at FF (one such path in ``runs/release_1_1_shift_capture.txt``). Capture at the core clock rate with
+  ``scan_mode`` high is not timed, and no test patterns were generated.
+  This line was corrected for release 1.2. It said before that capture with ``scan_mode`` high is not timed.

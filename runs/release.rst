@@ -146,4 +146,8 @@ Not run
 - The protocol models are outside ``make signoff`` and were not run for the release.
 - The four-state reset check of the routed netlist and a fault of the reset check on a netlist were not run. The
   reset check covers the RTL and the synthesized netlist, and its fault is planted in the RTL.
-- Capture with ``scan_mode`` high is not timed, and no test patterns were generated.
+- Capture at the shift rate is timed in shift mode, which holds only ``scan_mode`` at 1 and leaves ``scan_en``
+  free. Every D, SI and SE pin of the scan flops is checked there against both 10 ns clocks, setup at SS and hold
+  at FF (one such path in ``runs/release_1_1_shift_capture.txt``). Capture at the core clock rate with
+  ``scan_mode`` high is not timed, and no test patterns were generated.
+  This line was corrected for release 1.2. It said before that capture with ``scan_mode`` high is not timed.
