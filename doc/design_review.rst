@@ -5,7 +5,9 @@ The plan of the stash admission controller was reviewed before design work by re
 requirements and the plan, and who reported only faults that they could show with a failing case. Rows R1 to R9 come
 from that review and rows S1 to S5 from a second review of the same kind. Every fix is now in the plan or in the
 Umangite-SAC interface. Rows M1 and M2 are the two mutants that survive the sign-off's mutation check in its
-default draw, with the reason why the testbench does not observe them. The last column names the testbench runs,
+default draw, with the reason why the testbench does not observe them. Rows E1 to E3 come from the review of the
+release 1.2 change (class 3 redirected), by a reviewer who had only the requirements, the plan and the change, and
+row E4 is a weakness that was found while its testbench patch was written. The last column names the testbench runs,
 layout runs (recorded in ``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
@@ -146,3 +148,36 @@ layout runs (recorded in ``runs/``) and protocol model runs (``make model``) tha
        address, transaction, data buffer, core, opcode, attributes and tag, and never the user field. No port could
        show this mutant, so it is not a weakness of the testbench.
      - The mutation check (``mutants``) reports it as surviving.
+   * - E1
+     - high
+     - The change came without a testbench patch. With THR3 at reset (redirect 56), a fill of 56 and a class 3
+       request, the patched RTL answers redirect with reason 1 and counts it in ``CNT_REDIR``. A bench that follows
+       the frozen outcome table fails there, and a bench that never reaches the case leaves the new logic untested.
+     - The reference model gets the new row, and the registers run gets directed checks: class 3 at its redirect
+       threshold and above (fills 40, 41 and 63 at a threshold of 40) is redirected with reason 1, classes 0 to 2 at
+       the same fills are still declined, and ``CNT_REDIR`` and ``CNT_DECL`` read back over APB after a ``SNAP``
+       rise by exactly 3 and 9. Run against the base RTL, the patched bench fails (10 errors in Verilator and Poppy).
+     - Bench run registers of the patched copy, in the sign-off of ``signoff/sac_eco.toml``.
+   * - E2
+     - low
+     - The first wording, "class 3 is never declined", is false in the interface's own terms: a pushed class 3 stash
+       that the core refuses gets ``trk_llc`` = 1, which ``CNT_LLC`` counts as declined.
+     - The interface now says that a class 3 request is never answered decline, and the paragraph is wrapped.
+     - The patched interface specification (no behaviour changes).
+   * - E3
+     - none
+     - With the reset thresholds (defer 48, redirect 56) the THR3 redirect field has no visible effect, because rows
+       1 and 2 of the table now give class 3 the same answer, so class 3 is redirected from the lower of its defer
+       and redirect thresholds.
+     - No fix: that is the change as asked for. The field still matters when it is set below the defer threshold.
+     - Bench runs random.1 and random.2 of the patched copy, which draw thresholds and compare every answer with the
+       reference model.
+   * - E4
+     - none
+     - The RTL turns every decline of a class 3 request at stage A into a redirect, not the first row's condition
+       itself. The two are the same while that row is the only one that declines, but a later row that declines
+       would be turned into a redirect without notice.
+     - No fix, because the netlist change must sit where the RTL changes, and stage A has the slack for it (+936 ps
+       against +169 ps at stage P). The plan (Release 1.2 change) states the equivalence that this rests on.
+     - Equivalence of the routed ECO netlist with the patched RTL (``make eco-equiv-final`` and the sign-off's
+       equiv and rtl checks), and bench run registers.

@@ -2,9 +2,26 @@ Umangite-SAC integration notes
 ==============================
 
 The stash admission controller is handed over as one flat hard block, ``sac``, routed and filled on ASAP7 with the
-yield-approved cell list for a 900 MHz core clock. The routed block holds 49,888 cells and eight ``fakeram_256x64``
-SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports,
+yield-approved cell list for a 900 MHz core clock. The routed block holds 49,791 logic cells, 690 spare cells and
+eight ``fakeram_256x64`` SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports,
 flits and cycle timing that you connect to are defined in the Umangite-SAC interface.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes one answer. A request of QoS class 3 at or above its redirect threshold is now answered redirect
+(outcome 2, reason 1) instead of decline, and ``CNT_REDIR`` counts it. Classes 0 to 2, every other row of the
+outcome table, the latency and the credit rules are unchanged (Umangite-SAC interface, Outcome of a request, as
+patched by ``eco/qos3_redirect/spec.patch``). What your level sees of it:
+
+- The change is a metal-only ECO on the base layout: no cell was added, removed, resized or moved, and only M1 to
+  M4 and the vias V1 to V3 changed. The outline, the pins, the power pins and the M7 reservation are unchanged, and
+  the abstract passes the same checks.
+- The base layout was laid out again with 46 clusters of spare cells, so the clock insertion delays moved: ``clk``
+  registers now arrive 35 ps earlier at SS than in release 1.1 (Clocks and resets). Balance your tree against the
+  new figures.
+- The hand-off views are those of the ECO's database (Hand-off views). The timing models were written and checked
+  again on it.
 
 Changes in release 1.1
 ----------------------
@@ -24,8 +41,9 @@ Release 1.1 recovers area inside the block. What your level sees of it:
 Hand-off views
 --------------
 
-``make gds views`` builds the layout and the views from the routed database. The netlist and parasitics come from
-the last layout stage (``make finish``).
+The hand-off of release 1.2 is the ECO's database. ``make ecos eco-gds eco-views`` builds it and its views, under
+``build/eco/``, from the base that ``make gds views`` builds under ``build/``. The table gives the base's paths; the
+ECO's are ``build/eco/gds/sac.gds``, ``build/eco/views/`` and ``build/eco/qos3_redirect/final.v`` and ``final.spef``.
 
 =============================  ======  ============================================================================
 File                           Target  Contents
@@ -70,8 +88,8 @@ Checks of the views
   its order, a pin is missing from the floorplan's lists, VDD or VSS lacks its nine full-height M9 straps, or any M7
   shape blocks a reserved track.
 
-In run R6 the worst difference between model and block was 1.28 ps (``apb_pwdata[0]`` setup at SS), and under
-0.7 ps on every other group. The abstract passed all 12 items. Each check is planted with a damaged view as a fault
+On the ECO's database of release 1.2 the worst difference between model and block was 1.33 ps (``apb_pwdata[0]``
+setup at SS) and 0.99 ps at FF (the same port), and under 0.7 ps on every other group. The abstract passed all 12 items. Each check is planted with a damaged view as a fault
 of the sign-off configuration (hold arcs scaled in a model, one reserved track blocked in the abstract), and fails
 on it.
 
@@ -156,7 +174,7 @@ clk      1.111 ns  the SRAMs and all units except the APB side
 pclk     10 ns     APB registers and the APB side of crossings
 =======  ========  ===========================================
 
-The insertion delay from the block's clock pin was measured on the final database of run R6 by ``make
+The insertion delay from the block's clock pin was measured on the ECO's final database of release 1.2 by ``make
 clock-figures``, one corner per session, with the constraints' derates. The figure is midway between early and late
 arrival, and the last column gives the earliest early and the latest late arrival. Your clock tree must balance
 against these figures.
@@ -164,12 +182,12 @@ against these figures.
 ======================  =====  ======  ======  ======  ======  ===============
 Sinks                   Count  Corner  Min     Mean    Max     Early to late
 ======================  =====  ======  ======  ======  ======  ===============
-``clk`` registers       9,363  SS      240.2   258.9   274.0   223.3 to 294.7
-``clk`` SRAMs           8      SS      215.3   231.8   251.5   201.4 to 270.2
-``pclk`` registers      479    SS      75.9    78.0    79.2    69.4 to 86.3
-``clk`` registers       9,363  FF      141.7   155.0   165.2   131.9 to 177.2
-``clk`` SRAMs           8      FF      124.9   137.0   147.7   117.1 to 158.3
-``pclk`` registers      479    FF      45.5    47.5    48.9    41.9 to 52.9
+``clk`` registers       9,363  SS      205.1   223.3   246.8   189.0 to 266.2
+``clk`` SRAMs           8      SS      187.0   193.1   201.4   174.2 to 215.7
+``pclk`` registers      479    SS      78.7    80.5    81.9    72.0 to 89.1
+``clk`` registers       9,363  FF      124.7   135.5   150.0   115.4 to 161.4
+``clk`` SRAMs           8      FF      109.6   115.1   123.7   102.0 to 132.7
+``pclk`` registers      479    FF      46.3    48.1    50.1    42.6 to 54.1
 ======================  =====  ======  ======  ======  ======  ===============
 
 All figures are in ps. The skew among the registers behind each port group is small against the budgets.
@@ -177,13 +195,13 @@ All figures are in ps. The skew among the registers behind each port group is sm
 ====================================  =====  ==========  =========  =========
 Registers                             Clock  Registers   Skew SS    Skew FF
 ====================================  =====  ==========  =========  =========
-reached from ``hn_*`` inputs          clk    1,516       25.5 ps    20.6 ps
-driving ``hn_*`` outputs              clk    104         16.4 ps    10.5 ps
-reached from ``ms_*`` inputs          clk    179         27.7 ps    18.4 ps
-driving ``ms_*`` outputs              clk    97          21.1 ps    17.2 ps
+reached from ``hn_*`` inputs          clk    1,516       34.9 ps    17.7 ps
+driving ``hn_*`` outputs              clk    104         23.3 ps    13.7 ps
+reached from ``ms_*`` inputs          clk    179         21.4 ps    10.3 ps
+driving ``ms_*`` outputs              clk    97          15.2 ps    9.1 ps
 reached from ``apb_*`` inputs         pclk   211         3.1 ps     2.9 ps
-driving ``apb_*`` outputs             pclk   34          1.6 ps     2.5 ps
-scan chain heads and tails            clk    15 and 15   20.7 ps    13.7 ps
+driving ``apb_*`` outputs             pclk   34          3.0 ps     2.7 ps
+scan chain heads and tails            clk    15 and 15   27.8 ps    15.6 ps
 ====================================  =====  ==========  =========  =========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop

@@ -355,6 +355,78 @@ The outline stays as it is, so synthesis's and the layout's own choices carry th
 after freeze for it: the verdict's 43 reserved bits, always zero, had registers only because synthesis keeps every
 register as written, and now have none.
 
+Release 1.2 spare cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gives the base layout spare cells, so that a late change of function can be made in metal alone, and
+makes one such change (class 3 redirected, see `Release 1.2 change`_). A late change in this logic adds a term to
+a decision, inverts or qualifies a condition, compares a field, or drives a longer wire. Each cluster therefore
+holds these cells, all LVT at drive 1, the smallest approved drive:
+
+==============================  =====  =============================================================
+Cell                            Count  Use
+==============================  =====  =============================================================
+INVx1                           2      polarity of a tapped register output (the flops give QN only)
+NAND2x1, NOR2x1                 2, 2   and or or of two terms in either polarity
+AOI21x1, OAI21x1                1, 1   a term added to or taken from a condition
+AOI22x1, OAI22x1                1, 1   a two-way select
+XOR2x1, XNOR2x1                 1, 1   one bit of a compare
+BUFx2                           1      a longer wire
+TIEHIx1                         1      a constant 1 for a changed input
+TIELOx1                         1      ties every input of the cluster low while it is unused
+==============================  =====  =============================================================
+
+The 15 cells are 5.45 um wide and take 1.47 um² a cluster. LVT is the fastest flavor that the approved list
+allows for logic (SLVT is left to the synthesis and repair steps, under the 32% cap).
+
+The spacing comes from the decision paths. In the base layout every D input of a stage P register has at least
++101 ps of setup slack at SS on the flow's timer. A change inserts one or two gates, about 25 ps each for an LVT gate
+of drive 1 at SS with a light load (the change below measured 36 ps for its AOI21 and 41 ps for a NOR2 behind a slow
+slew). It also adds a branch from the tapped net to the cluster and one back, each about 0.5 ps a micron on a drive-1
+output at SS (0.17 fF/um of M2 and M3). Two gates and two branches of 25 um cost about 50 + 25 = 75 ps, which leaves
+26 ps on the worst decision path. Every logic cell must therefore have a cluster within 25 um (along x and y).
+
+Detailed placement adds the clusters once the placement is legal, so that repair, the clock tree and routing work
+round them. Each 28 um tile of the core that holds logic gets one cluster, on the free row span nearest the logic cell
+closest to the tile's centre, and further clusters go to the logic cell farthest from any cluster until every logic
+cell is within 25 um. A cluster stays in one span where one lies within 12.5 um of its target, and otherwise takes
+the nearest gap for each cell, as in the ingress channel between the SRAMs. The cells are fixed and dont_touch,
+their inputs are tied low through the cluster's TIELO, and their outputs are left open. In the base build this gave
+46 clusters, 690 cells.
+
+There are no spare flops. Connecting one adds a sink to the clock tree, which the ECO's sign-off holds unchanged,
+and either a scan chain edit or a flop outside every chain. A change that needs a register therefore goes through a
+new layout.
+
+Release 1.2 targets
+~~~~~~~~~~~~~~~~~~~
+
+The base of release 1.2 is release 1.1 with the spare clusters. Its targets are not limits of the specification:
+
+=====================================  ===========================  ==================================================
+Target                                 Base of release 1.2          Derivation
+=====================================  ===========================  ==================================================
+logic cells, taps, fill and spares     at most 50,000               the planned size, as for release 1.1
+left out
+setup slack at SS, func mode           at least +40 ps              as for release 1.1
+hold slack at FF, both modes           above 0 with 8 ps            as for release 1.1
+outline, pins, abstract                unchanged                    chip integration holds release 1.1's abstract
+every limit of the specification       met                          ``signoff/sac.toml`` ends in SIGNOFF PASS
+=====================================  ===========================  ==================================================
+
+The change is signed off with ``signoff/sac_eco.toml``, whose goals are no cell added, removed, resized or moved,
+and whose frozen table holds ports, pins, pin order, outline, base layers, the clock tree, placement and every layer
+above M4 to the base's final layout.
+
+Release 1.2 change
+~~~~~~~~~~~~~~~~~~
+
+A request of class 3 at or above its redirect threshold is answered redirect (outcome 2, reason 1) where the base
+declines it. In stage P the outcome is already decline exactly when the first row of the outcome table applies, so
+the change is made one stage later: stage A loads redirect in place of decline when the request's class is 3. The
+verdict and the counters follow from stage A unchanged. The patch of the RTL changes that register alone, so that the
+routed netlist, with three spare cells connected, is equivalent to the patched RTL register by register.
+
 Tracker round trip
 ~~~~~~~~~~~~~~~~~~
 
