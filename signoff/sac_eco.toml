@@ -31,3 +31,14 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Faults of the ECO's own checks. The copy keeps the work tree's file dates, so a command names its
+# target's built prerequisites with make -o, and needs lists the large built files that it reads.
+
+# Equivalence of the routed netlist with the patched RTL: the base's netlist in place of the ECO's
+[[fault]]
+name = "eco_equiv_base_netlist"
+build = "cp --remove-destination build/pnr/final.v build/eco/qos3_redirect/final.v"
+command = "make eco-equiv-final -o build/eco/qos3_redirect/final.v -o build/eco/qos3_redirect/final.def -o build/eco/synth/sac.v"
+says = "equiv: FAIL, expected equivalent"
+needs = ["build/pnr/final.v", "build/eco/qos3_redirect/final.v", "build/eco/synth/sac.v", "build/eco/synth/stages"]
