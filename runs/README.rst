@@ -39,13 +39,18 @@ A15    ea22b14, 24                   ECO, filled       +59.1 ps  0         +6.8 
 A16    ea22b14, 24                   ECO, filled       +59.5 ps  0         +8.4 ps   0         0      49,888  n/a
 R6     ea22b14, release ac241ee      ECO, filled       +59.5 ps  0         +8.4 ps   0         0      49,888  n/a
 R6     same, by sign-off --release   SIGNOFF PASS      +68.9 ps  0         +7.2 ps   n/a       0      49,888  n/a
+B1     ea22b14, spares 810           ECO, filled       +62.5 ps  0         +7.6 ps   0         0      50,102  n/a
+B2     ea22b14, spares 690           ECO, filled       +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
+B2     same, by sign-off --record    SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
+E1     class 3 ECO on B2             metal ECO         +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
 =====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
 mended power grid. Runs A1 to A16 are the area-recovery trials of release 1.1, each with the changes of the rows
 above it that were kept; A14 is A13 at a second placement seed, and A15's routed netlist was not equivalent to the
 RTL. From A3 on, the RTL is ea22b14 (the verdict without reserved registers), and A9 and the runs from A13 on
-synthesize it for area.
+synthesize it for area. B1 and B2 add spare cells, which the cell column leaves out, and E1 is the metal-only change
+of release 1.2 on B2's final database (its RTL is ea22b14 with the patches of ``eco/qos3_redirect``).
 
 Records:
 
@@ -60,7 +65,11 @@ Records:
 - ``area_recovery.rst``: the area and power recovery of release 1.1, cause by cause, with the trials that were not
   kept and the placement guides in ``trials/`` (A1 to A16).
 - ``release_1_1.rst``: release 1.1, ``make signoff``, the whole sign-off that recorded its figures, the release run
-  and the view checks in a clean clone of the release commit (R6).
+  and the view checks in a clean clone of the release commit (R6). ``release_1_1_shift_capture.txt`` is one
+  functional capture path of that build in shift mode.
+- ``spare_cells.rst``: the spare clusters of the base of release 1.2, with the figures before and after (B1, B2).
+- ``eco_qos3_redirect.rst``: the class 3 redirect as a metal-only ECO, its point of change, spares, nets and layers,
+  with the attempts that came first (E1).
 
 The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
 (the placement by unit, ``make unit-picture``) are generated from run R6's final DEF.
