@@ -3,8 +3,8 @@ Umangite-SAC integration notes
 
 The stash admission controller is handed over as one flat hard block, ``sac``, routed and filled on ASAP7 with the
 yield-approved cell list for a 900 MHz core clock. The routed block holds 49,791 logic cells, 690 spare cells and
-eight ``fakeram_256x64`` SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports,
-flits and cycle timing that you connect to are defined in the Umangite-SAC interface.
+eight ``fakeram_256x64`` SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the
+power grid. The ports, flits and cycle timing that you connect to are defined in the Umangite-SAC interface.
 
 Changes in release 1.2
 ----------------------
@@ -89,9 +89,9 @@ Checks of the views
   shape blocks a reserved track.
 
 On the ECO's database of release 1.2 the worst difference between model and block was 1.33 ps (``apb_pwdata[0]``
-setup at SS) and 0.99 ps at FF (the same port), and under 0.7 ps on every other group. The abstract passed all 12 items. Each check is planted with a damaged view as a fault
-of the sign-off configuration (hold arcs scaled in a model, one reserved track blocked in the abstract), and fails
-on it.
+setup at SS) and 0.99 ps at FF (the same port), and under 0.7 ps on every other group. The abstract passed all 12
+items. Each check is planted with a damaged view as a fault of the sign-off configuration (hold arcs scaled in a
+model, one reserved track blocked in the abstract), and fails on it.
 
 Outline and pins
 ----------------
@@ -132,7 +132,7 @@ the die at a pitch of 21.6 um, with their west edges at x = 1.74 + 21.6 k um (VS
 = 0 to 8. Horizontal M8 straps of the same width and pitch lie below them, and M8 and M9 carry nothing else. The LEF
 pins also list short shapes on M5 to M8 where the block's inner straps meet the die edge. These are not feed points.
 
-Static IR drop was measured in the sign-off run of this build at the typical corner (0.7 V), with the block drawing
+Static IR drop was measured by the ECO's sign-off in run R8 at the typical corner (0.7 V), with the block drawing
 20.5 mW in the testbench's workload run. The eight SRAMs account for 13.0 mW of that, each taken as its Liberty
 power plus 1.5 mW, and their figures are estimates because the SRAM has only a typical Liberty view. Every M9 pin
 shape of each net (27 per net, the nine straps and a short shape at each end) was held at an ideal supply.
@@ -140,8 +140,8 @@ shape of each net (27 per net, the nine straps and a short shape at each end) wa
 =====  ===================  ================  =========================
 Rail   Drop in the block    Limit per rail    Left to the level above
 =====  ===================  ================  =========================
-VDD    4.77 mV (0.68%)      21 mV (3%)        16.2 mV (2.32%)
-VSS    6.88 mV (0.98%)      21 mV (3%)        14.1 mV (2.02%)
+VDD    5.32 mV (0.76%)      21 mV (3%)        15.7 mV (2.24%)
+VSS    7.59 mV (1.08%)      21 mV (3%)        13.4 mV (1.92%)
 =====  ===================  ================  =========================
 
 Drops at the two levels add, so your grid from the bumps to the block's M9 pins may spend the rest of the 3% on each
@@ -174,8 +174,9 @@ clk      1.111 ns  the SRAMs and all units except the APB side
 pclk     10 ns     APB registers and the APB side of crossings
 =======  ========  ===========================================
 
-The insertion delay from the block's clock pin was measured on the ECO's final database of release 1.2 by ``make
-clock-figures``, one corner per session, with the constraints' derates. The figure is midway between early and late
+The insertion delay from the block's clock pin was measured on the ECO's final database of release 1.2 (run R7,
+whose ECO netlist, DEF and SPEF are byte-identical to those of the release run R8) by ``make clock-figures``, one
+corner per run of the layout tool, with the constraints' derates. The figure is midway between early and late
 arrival, and the last column gives the earliest early and the latest late arrival. Your clock tree must balance
 against these figures.
 
@@ -301,24 +302,27 @@ Timing model caveats
   the block and have no arcs in the models.
 - The SRAM has only a typical Liberty view. Both models use it with a 10% derate, and paths through an SRAM are
   estimates.
-- The ``area`` of the model cell is the area of its instances (13,239 um²). Take the footprint from the LEF.
+- The ``area`` of the model cell is the area of its instances (13,320.5 um² in release 1.2). Take the footprint from
+  the LEF.
 - The models' setup and hold arcs at inputs include the block's 5% derates, but their clock-to-output arcs do not.
   Apply the same cell-delay derates (0.95 early, 1.05 late) to the model at your level, or its outputs read about
-  5% early (``hn_vrd_flit[52]`` at SS: 681.05 ps without the derates, 715.10 ps with them and in the block).
+  5% early (``hn_vrd_flit[85]`` rising at SS: 610.27 ps without the derates, 640.78 ps with them, as the model check
+  of the ECO's views in run R8 printed).
 - The reset inputs are bounded inside the block by ``set_max_delay -ignore_clock_latency``. The model turns that into
-  a setup check against the clock with the insertion delay counted, so it accepts ``rst_n`` 244 ps later at SS
-  (1,272.7 against 1,028.8 ps) and ``presetn`` 104 ps later than the block does, and it has no arc for the
+  a setup check against the clock with the insertion delay counted, so it accepts ``rst_n`` 248 ps later at SS
+  (1,312.7 against 1,064.4 ps, run R8) and ``presetn`` 110 ps later than the block does, and it has no arc for the
   asserting edge. Time the reset wires with the block's netlist and SPEF, or keep 250 ps of margin on them.
 - 36 input bits have no path to a register in either view, because the block ignores them:
   ``hn_snp_flit[63:58]``, ``ms_fill_flit[31:13]``, ``ms_rsp_flit[52:46]`` and ``ms_rsp_flit[63:60]``.
 
-The sessions that wrote the models reported these worst slacks on the routed block.
+The layout tool's runs that wrote the ECO's models in run R8 reported these worst slacks on the routed block, under
+the models' constraints.
 
 ======  =====================  ====================
 Model   Worst setup slack      Worst hold slack
 ======  =====================  ====================
-slow    59.5 ps                10.5 ps
-fast    363.4 ps               6.1 ps
+slow    56.1 ps                5.4 ps
+fast    373.7 ps               5.8 ps
 ======  =====================  ====================
 
 Cell list
@@ -331,12 +335,17 @@ writes ``build/reports/cell_list.txt``. The list itself is derived from the inst
 ``tclsh scripts/check_cells.tcl -approved build/cells/approved.txt NETLIST``. The SLVT share counts logic instances
 only, since fill, decap and tap cells and the SRAMs would dilute it.
 
-====================  ===============  ===================  ==========
-Checkpoint (run R6)   Logic instances  Outside the list     SLVT
-====================  ===============  ===================  ==========
-synthesis             47,298           0                    1.69%
-final layout          49,888           0                    1.25%
-====================  ===============  ===================  ==========
+==========================  ===============  ===================  ==========
+Checkpoint (run R8)         Logic instances  Outside the list     SLVT
+==========================  ===============  ===================  ==========
+synthesis                   47,298           0                    1.69%
+final layout of the base    50,481           0                    1.62%
+synthesis of the ECO's RTL  47,255           0                    1.36%
+==========================  ===============  ===================  ==========
+
+The final layout's count holds the 690 spare cells. The ECO's layout has the base's cells, as its frozen check shows
+(no cell added, removed, resized or moved), so its share is the base's. The synthesis of the patched RTL is checked
+because the ECO's sign-off compares the layout with it; it is not laid out.
 
 What your level must supply
 ---------------------------

@@ -43,6 +43,12 @@ B1     ea22b14, spares 810           ECO, filled       +62.5 ps  0         +7.6 
 B2     ea22b14, spares 690           ECO, filled       +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
 B2     same, by sign-off --record    SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
 E1     class 3 ECO on B2             metal ECO         +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
+R7     clone of f096cea              metal ECO         +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
+R7     base, by sign-off --release   SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
+R7     ECO, by sign-off --record     SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
+R8     release 1.2, clone 51e0e8c    metal ECO         +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
+R8     base, by sign-off --release   SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
+R8     ECO, by sign-off --release    SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
 =====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
@@ -50,7 +56,10 @@ mended power grid. Runs A1 to A16 are the area-recovery trials of release 1.1, e
 above it that were kept; A14 is A13 at a second placement seed, and A15's routed netlist was not equivalent to the
 RTL. From A3 on, the RTL is ea22b14 (the verdict without reserved registers), and A9 and the runs from A13 on
 synthesize it for area. B1 and B2 add spare cells, which the cell column leaves out, and E1 is the metal-only change
-of release 1.2 on B2's final database (its RTL is ea22b14 with the patches of ``eco/qos3_redirect``).
+of release 1.2 on B2's final database (its RTL is ea22b14 with the patches of ``eco/qos3_redirect``). R7 and R8 are
+clean clones that built the base and the ECO with ``make signoff``; their rows give the ECO's database by the flow's
+timer, then each configuration by the sign-off command. R7's ECO sign-off failed only its record check, which had no
+figures for it yet, and its record run wrote them; R8 is release 1.2.
 
 Records:
 
@@ -70,6 +79,9 @@ Records:
 - ``spare_cells.rst``: the spare clusters of the base of release 1.2, with the figures before and after (B1, B2).
 - ``eco_qos3_redirect.rst``: the class 3 redirect as a metal-only ECO, its point of change, spares, nets and layers,
   with the attempts that came first (E1).
+- ``release_1_2.rst``: release 1.2, ``make signoff`` of the base and the ECO, the record run of the ECO and the
+  release runs of both configurations in clean clones (R7, R8).
 
 The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
-(the placement by unit, ``make unit-picture``) are generated from run R6's final DEF.
+(the placement by unit, ``make unit-picture``, spare clusters in black) are generated from run R8: the layout
+from the ECO's final DEF and the units from the base's, whose placement the ECO keeps.
