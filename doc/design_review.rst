@@ -156,7 +156,8 @@ layout runs (recorded in ``runs/``) and protocol model runs (``make model``) tha
      - The reference model gets the new row, and the registers run gets directed checks: class 3 at its redirect
        threshold and above (fills 40, 41 and 63 at a threshold of 40) is redirected with reason 1, classes 0 to 2 at
        the same fills are still declined, and ``CNT_REDIR`` and ``CNT_DECL`` read back over APB after a ``SNAP``
-       rise by exactly 3 and 9. Run against the base RTL, the patched bench fails (10 errors in Verilator and Poppy).
+       rise by exactly 3 and 9. Run against the base RTL, the patched bench fails in both simulators (10
+       errors).
      - Bench run registers of the patched copy, in the sign-off of ``signoff/sac_eco.toml``.
    * - E2
      - low
