@@ -82,6 +82,6 @@ Records:
 - ``release_1_2.rst``: release 1.2, ``make signoff`` of the base and the ECO, the record run of the ECO and the
   release runs of both configurations in clean clones (R7, R8).
 
-The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
-(the placement by unit, ``make unit-picture``, spare clusters in black) are generated from run R8: the layout
-from the ECO's final DEF and the units from the base's, whose placement the ECO keeps.
+The pictures ``sac_layout.png`` (the ECO's final layout without the power grid, ``make eco-picture``) and
+``sac_units.png`` (the base's placement by unit, ``make unit-picture``, spare clusters in black) are generated from
+run R8. The ECO keeps the base's placement, so the units picture holds for both.
