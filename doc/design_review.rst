@@ -7,7 +7,8 @@ from that review and rows S1 to S5 from a second review of the same kind. Every 
 Umangite-SAC interface. Rows M1 and M2 are the two mutants that survive the sign-off's mutation check in its
 default draw, with the reason why the testbench does not observe them. Rows E1 to E3 come from the review of the
 release 1.2 change (class 3 redirected), by a reviewer who had only the requirements, the plan and the change, and
-row E4 is a weakness that was found while its testbench patch was written. The last column names the testbench runs,
+row E4 is a weakness that was found while its testbench patch was written. Since release 2.0 the change is part of
+the RTL, and its bench checks are part of the bench. The last column names the testbench runs,
 layout runs (recorded in ``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
@@ -158,7 +159,8 @@ layout runs (recorded in ``runs/``) and protocol model runs (``make model``) tha
        the same fills are still declined, and ``CNT_REDIR`` and ``CNT_DECL`` read back over APB after a ``SNAP``
        rise by exactly 3 and 9. Run against the base RTL, the patched bench fails in both simulators (10
        errors).
-     - Bench run registers of the patched copy, in the sign-off of ``signoff/sac_eco.toml``.
+     - Bench run registers, in the sign-offs of ``signoff/sac.toml`` and ``signoff/sac_1ghz.toml`` (release 1.2:
+       the patched copy, in the ECO's sign-off).
    * - E2
      - low
      - The first wording, "class 3 is never declined", is false in the interface's own terms: a pushed class 3 stash
@@ -171,14 +173,16 @@ layout runs (recorded in ``runs/``) and protocol model runs (``make model``) tha
        1 and 2 of the table now give class 3 the same answer, so class 3 is redirected from the lower of its defer
        and redirect thresholds.
      - No fix: that is the change as asked for. The field still matters when it is set below the defer threshold.
-     - Bench runs random.1 and random.2 of the patched copy, which draw thresholds and compare every answer with the
-       reference model.
+     - Bench runs random.1 and random.2, which draw thresholds and compare every answer with the reference model
+       (release 1.2: of the patched copy).
    * - E4
      - none
      - The RTL turns every decline of a class 3 request at stage A into a redirect, not the first row's condition
        itself. The two are the same while that row is the only one that declines, but a later row that declines
        would be turned into a redirect without notice.
-     - No fix, because the netlist change must sit where the RTL changes, and stage A has the slack for it (+936 ps
-       against +169 ps at stage P). The plan (Release 1.2 change) states the equivalence that this rests on.
-     - Equivalence of the routed ECO netlist with the patched RTL (``make eco-equiv-final`` and the sign-off's
-       equiv and rtl checks), and bench run registers.
+     - No fix. In release 1.2 the netlist change had to sit where the RTL changed, and stage A had the slack for
+       it (+936 ps against +169 ps at stage P). Release 2.0 keeps the same RTL, now part of the base, at the same
+       register, where it costs no timing. The plan (Class 3 redirect in the RTL) states the equivalence that
+       this rests on.
+     - Equivalence of the routed netlist with the RTL (``make equiv-final`` and the sign-off's equiv and rtl
+       checks), bench runs registers, random.1 and random.2 (release 1.2: ``make eco-equiv-final``).
