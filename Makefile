@@ -10,12 +10,15 @@ PICTURE_DIR ?= $(BUILD)/pictures
 CHECK_STAGE ?= 7_repair
 GDS_DIR ?= $(BUILD)/gds
 VIEW_DIR ?= $(BUILD)/views
-ECO_DIR ?= $(BUILD)/eco
-export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR
+# The constraints read the core clock period (ps) from SAC_CLK_PERIOD. Synthesis, the layout and the
+# views are made for the 1 GHz grade (the layout's stages set it themselves from flow/settings.tcl);
+# checks that time the 900 MHz grade take their own variable.
+SAC_CLK_PERIOD := 1000
+export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR SAC_CLK_PERIOD
 
 include tools/tools.mk
 
-.PHONY: cells synth floorplan pdn swap place stitch dplace repair cts groute droute eco finish gds views ecos \
+.PHONY: cells synth floorplan pdn swap place stitch dplace repair cts groute droute eco finish gds views \
 	picture check_floorplan clean FORCE ci signoff signoff-function signoff-early equiv-placed
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -33,7 +36,7 @@ droute: $(PNR_DIR)/11_detail_route.odb
 eco: $(PNR_DIR)/12_eco.odb
 finish: $(PNR_DIR)/final.def
 gds: $(GDS_DIR)/sac.gds
-views: $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_fast.lib $(VIEW_DIR)/sac.lef
+views: $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_fast.lib $(VIEW_DIR)/sac.lef $(VIEW_DIR)/sac_900mhz.sdc
 picture: $(PICTURE_DIR)/7_repair.png $(PICTURE_DIR)/final.png
 
 # Content stamps, rewritten only when a file's content changes, so that a stage reruns on new
@@ -106,15 +109,18 @@ $(GDS_DIR)/sac.gds: $(FLOW) $(call stamp,scripts/merge_gds.py $(PNR_DIR)/final.d
 	klayout -zz -r scripts/merge_gds.py -rd settings_file=flow/settings.tcl \
 		-rd def_file=$(PNR_DIR)/final.def -rd out_file=$@
 
-# Hand-off views, one session for each corner's timing model and one for the abstract
+# Hand-off views, one session for each corner's timing model and one for the abstract. The models serve
+# both grades; the slow session writes the 1 GHz grade's constraints, and one more session the 900 MHz
+# grade's.
 VIEW_INPUTS := $(FLOW) $(call stamp,$(FUNC_SDC) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef)
-$(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac.sdc &: export VIEW_CORNER := slow
-$(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac.sdc &: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
-	$(call pnr_logged,flow/views.tcl,views_slow)
+$(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_1ghz.sdc &: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
+	$(call pnr_logged,flow/views.tcl,views_slow,VIEW_CORNER=slow SAC_CLK_PERIOD=1000)
 
-$(VIEW_DIR)/sac_fast.lib: export VIEW_CORNER := fast
 $(VIEW_DIR)/sac_fast.lib: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
-	$(call pnr_logged,flow/views.tcl,views_fast)
+	$(call pnr_logged,flow/views.tcl,views_fast,VIEW_CORNER=fast SAC_CLK_PERIOD=1000)
+
+$(VIEW_DIR)/sac_900mhz.sdc: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
+	$(call pnr_logged,flow/views.tcl,views_900mhz,VIEW_CORNER=slow VIEW_SDC_ONLY=1 SAC_CLK_PERIOD=1111)
 
 $(VIEW_DIR)/sac.lef: $(FLOW) $(call stamp,flow/abstract.tcl $(PNR_DIR)/final.odb) $(call hook,abstract)
 	$(call pnr_logged,flow/abstract.tcl,abstract)
@@ -132,7 +138,15 @@ export VIEW_CHECK_DIR
 .PHONY: check-views check-model-slow check-model-fast check-abstract clock-figures clock-figures-slow \
 	clock-figures-fast
 
-check-views: check-model-slow check-model-fast check-abstract
+# The models are checked against the routed block at each grade's period
+VIEW_CHECK_PERIOD ?= 1000
+
+check-views: check-model-slow check-model-fast check-abstract check-models-900mhz
+
+.PHONY: check-models-900mhz
+check-models-900mhz:
+	$(MAKE) --no-print-directory check-model-slow check-model-fast VIEW_CHECK_PERIOD=1111 \
+		VIEW_CHECK_DIR=$(BUILD)/views_check_900mhz
 
 # Copy a view through a sed script, and stop if the script changed nothing
 define edited_view
@@ -147,12 +161,12 @@ check-model-slow check-model-fast: check-model-%: $(VIEW_DIR)/sac_%.lib $(VIEW_D
 		$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 	@rm -f $(VIEW_CHECK_DIR)/model_$*_flat.txt
 	$(call pnr_check,scripts/check_timing_model.tcl,$(VIEW_CHECK_DIR)/model_$*_flat.log,VIEW_CORNER=$* \
-		MODEL_CHECK_SESSION=flat)
+		MODEL_CHECK_SESSION=flat SAC_CLK_PERIOD=$(VIEW_CHECK_PERIOD))
 ifneq ($(MODEL_EDIT),)
 	$(call edited_view,$(VIEW_DIR)/sac_$*.lib,$(MODEL_EDIT),$(VIEW_CHECK_DIR)/sac_$*_edited.lib)
 endif
 	$(call pnr_check,scripts/check_timing_model.tcl,$(VIEW_CHECK_DIR)/model_$*.log,VIEW_CORNER=$* \
-		MODEL_CHECK_SESSION=model TIMING_MODEL=$(if $(MODEL_EDIT),$(VIEW_CHECK_DIR)/sac_$*_edited.lib,$(VIEW_DIR)/sac_$*.lib))
+		MODEL_CHECK_SESSION=model SAC_CLK_PERIOD=$(VIEW_CHECK_PERIOD) TIMING_MODEL=$(if $(MODEL_EDIT),$(VIEW_CHECK_DIR)/sac_$*_edited.lib,$(VIEW_DIR)/sac_$*.lib))
 
 check-abstract: $(VIEW_DIR)/sac.lef
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -175,47 +189,15 @@ endif
 	$(call pnr_check,scripts/clock_figures.tcl,$(VIEW_CHECK_DIR)/clock_figures_$*.log,VIEW_CORNER=$* \
 		CLOCK_CONSTRAINTS=$(if $(CLOCK_EDIT),$(VIEW_CHECK_DIR)/constraints_$*_edited.sdc,$(VIEW_DIR)/sac_func_no_drivers.sdc))
 
-# ECOs on the final database, each eco/NAME.tcl with its results in $(ECO_DIR)/NAME
-ECO_SCRIPTS := $(wildcard eco/*.tcl)
-ecos: $(patsubst eco/%.tcl,$(ECO_DIR)/%/final.def,$(ECO_SCRIPTS))
-
-$(ECO_DIR)/%/final.def: $(FLOW) $(TIMING) $(CORNERS) $(call stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef eco/%.tcl)
-	@mkdir -p $(@D)/reports
-	$(call pnr_logged,eco/$*.tcl,eco_$*,PNR_DIR=$(ECO_DIR)/$* ECO_BASE=$(PNR_DIR)/final.odb)
-
-# Sources, synthesis and own checks of the functional ECO
+# Functional ECOs on the final database (eco/), their views and checks
 include eco/eco.mk
-
-# GDS and hand-off views of the ECO's layout
-# The sub-make takes the ECO's database as given, since the base's flow rules would rebuild it in place.
-ECO_GDS := $(ECO_DIR)/gds/sac.gds
-ECO_VIEW_DIR := $(ECO_DIR)/views
-ECO_KEEP := -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.spef -o $(ECO_LAYOUT)/final.def
-
-.PHONY: eco-gds eco-views eco-check-views eco-picture
-
-eco-gds: $(ECO_GDS)
-$(ECO_GDS): $(FLOW) $(call stamp,scripts/merge_gds.py $(ECO_LAYOUT)/final.def)
-	@mkdir -p $(@D)
-	klayout -zz -r scripts/merge_gds.py -rd settings_file=flow/settings.tcl \
-		-rd def_file=$(ECO_LAYOUT)/final.def -rd out_file=$@
-
-eco-views: $(ECO_LAYOUT)/final.def
-	$(MAKE) --no-print-directory views $(ECO_KEEP) PNR_DIR=$(ECO_LAYOUT) VIEW_DIR=$(ECO_VIEW_DIR)
-
-eco-check-views: eco-views
-	$(MAKE) --no-print-directory check-views $(ECO_KEEP) PNR_DIR=$(ECO_LAYOUT) VIEW_DIR=$(ECO_VIEW_DIR) \
-		VIEW_CHECK_DIR=$(ECO_DIR)/views_check
-
-eco-picture: $(ECO_LAYOUT)/final.def
-	$(MAKE) --no-print-directory $(ECO_DIR)/pictures/final.png $(ECO_KEEP) PNR_DIR=$(ECO_LAYOUT) \
-		PICTURE_DIR=$(ECO_DIR)/pictures
 
 # Cell-list check of every checkpoint, with one table of both figures
 PNR_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place 7_repair 8_cts 9_cts_repair \
 	10_global_route 11_detail_route 12_eco final
 CELL_STAGES ?= $(PNR_STAGES)
-CELL_CHECKPOINTS ?= $(NETLIST) $(patsubst %,$(PNR_DIR)/%.def,$(CELL_STAGES)) $(wildcard $(ECO_DIR)/*/final.def)
+CELL_CHECKPOINTS ?= $(NETLIST) $(patsubst %,$(PNR_DIR)/%.def,$(CELL_STAGES)) \
+	$(if $(ECO_LAYOUT),$(wildcard $(ECO_LAYOUT)/final.def))
 CELL_TABLE ?= $(BUILD)/reports/cell_list.txt
 
 .PHONY: check-cells
@@ -263,6 +245,19 @@ $(PICTURE_DIR)/units.png: $(call stamp,scripts/unit_picture.py $(PNR_DIR)/final.
 cell-growth:
 	python3 scripts/cell_growth.py --pnr-dir $(PNR_DIR) --netlist $(NETLIST) --out $(BUILD)/reports/cell_growth.txt
 
+# Setup endpoints under a slack bound (ps) at the slow corner, sorted into classes by unit and kind of end.
+# PATHS_DB and PATHS_SPEF may name another build's layout, such as a release's.
+PATHS_DB ?= $(PNR_DIR)/final.odb
+PATHS_SPEF ?= $(PNR_DIR)/final.spef
+PATHS_BOUND ?= 0
+PATHS_PERIOD ?= 1000
+PATHS_OUT ?= $(BUILD)/reports/path_classes.txt
+
+.PHONY: path-classes
+path-classes:
+	$(call pnr_check,scripts/path_classes.tcl,$(basename $(PATHS_OUT)).log,PATHS_DB=$(PATHS_DB) \
+		PATHS_SPEF=$(PATHS_SPEF) PATHS_BOUND=$(PATHS_BOUND) PATHS_OUT=$(PATHS_OUT) SAC_CLK_PERIOD=$(PATHS_PERIOD))
+
 # Netlist of the repaired placement, the last netlist that CI builds
 $(PNR_DIR)/7_repair.v: $(call stamp,scripts/write_netlist.tcl $(PNR_DIR)/7_repair.odb)
 	$(call pnr_logged,scripts/write_netlist.tcl,write_netlist,LAYOUT_DB=$(PNR_DIR)/7_repair.odb LAYOUT_NETLIST=$@)
@@ -275,7 +270,7 @@ include model/murphi/model.mk
 
 # Sign-off, by the machine's sign-off command
 SIGNOFF_CONFIG := signoff/sac.toml
-ECO_SIGNOFF_CONFIG := signoff/sac_eco.toml
+SIGNOFF_1GHZ_CONFIG := signoff/sac_1ghz.toml
 SIGNOFF_JOBS ?= 8
 
 signoff-function:
@@ -303,13 +298,16 @@ ci:
 	$(MAKE) --no-print-directory reset-x-rtl
 	@echo "ci: passed"
 
-# Every level from a clean checkout to GDS, the ECO stage and ECOs included, then the own checks and the whole
-# sign-off. Each step runs even when an earlier one failed, and the target fails at the end if any did.
+# Every level from a clean checkout to GDS, the post-route ECO stage included, then the own checks and both
+# grades' sign-offs of the one layout. A functional ECO in eco/ adds its own steps. Each step runs even
+# when an earlier one failed, and the target fails at the end if any did.
 SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final scan-shift-final \
-	equiv equiv-final picture unit-picture cell-growth eco-equiv-synth eco-equiv-final eco-reset-x-final \
-	eco-scan-shift-final eco-check-views eco-picture signoff-run signoff-run-eco
+	equiv equiv-final picture unit-picture cell-growth \
+	$(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final eco-scan-shift-final \
+	eco-check-views eco-picture) \
+	signoff-run-1ghz signoff-run $(if $(ECO_NAMES),signoff-run-eco)
 
-signoff: gds views ecos eco-gds
+signoff: gds views
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -317,7 +315,7 @@ signoff: gds views ecos eco-gds
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run signoff-run-eco
+.PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run signoff-run-1ghz
 check-floorplan-final:
 	$(MAKE) --no-print-directory check_floorplan CHECK_STAGE=final
 
@@ -327,11 +325,12 @@ scan-shift-final:
 equiv-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv_final
 
+# The 900 MHz grade and the 1 GHz grade of the same layout
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-signoff-run-eco: eco-source eco-synth
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+signoff-run-1ghz:
+	signoff run $(SIGNOFF_1GHZ_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS) \

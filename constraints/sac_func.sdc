@@ -1,7 +1,15 @@
 # Functional mode
 
+# Speed grade
+# The core clock's period in ps comes from SAC_CLK_PERIOD: 1111 for the 900 MHz grade and 1000 for the
+# 1 GHz grade. The layout is built at 1000; each sign-off configuration sets its grade's value.
+if {![info exists ::env(SAC_CLK_PERIOD)] || $::env(SAC_CLK_PERIOD) ni {1000 1111}} {
+    error "SAC_CLK_PERIOD must be set to 1000 or 1111 (ps)"
+}
+set core_period $::env(SAC_CLK_PERIOD)
+
 # Core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # APB clock
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -74,8 +82,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan data, south edge
 # Chains 0 to 14 shift on clk and chain 15 on pclk. Their ends are timed at the functional clocks
-# too, with the tester taking 40% of the period on either side as in shift, so that no chain head
-# or tail is left untimed.
+# too, with the tester taking 444 ps on either side (40% of the 900 MHz period, kept at both grades),
+# so that no chain head or tail is left untimed.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -99,6 +107,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 if {$scan_en_free} {
     set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    # The same edge seen from pclk, so that repair also sees hold to the chain 15 flops, as sign-off's
+    # shift mode times it
+    set_input_delay {*}$apb_outside -max 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
     set_max_delay 6000 -from [get_ports scan_en]
 }
 
@@ -107,9 +119,9 @@ if {$scan_en_free} {
 # held stable until a synchronized request loads it, so only its setup delay needs a bound.
 # Bound clk to pclk paths (acknowledge, ready, snapshot) to one core period, well inside the
 # two-cycle latency of the handshake.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound pclk to clk paths (request, configuration copies) to one core period for the same reason.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold from clk to pclk, because no edge of one clock has a fixed place against the other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold from pclk to clk for the same reason.
@@ -119,7 +131,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # rst_n and presetn are asserted asynchronously and released through the reset synchronizers, so
 # they have no clock.
 # Bound the rst_n wire to its synchronizer by one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Bound the presetn wire to its synchronizer by one APB period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # Drop hold on both resets, because a reset input has no clock edge to hold against and the

@@ -1,5 +1,13 @@
 # Scan shift mode
 
+# Speed grade
+# The core clock's period in ps comes from SAC_CLK_PERIOD: 1111 for the 900 MHz grade and 1000 for the
+# 1 GHz grade. The layout is built at 1000; each sign-off configuration sets its grade's value.
+if {![info exists ::env(SAC_CLK_PERIOD)] || $::env(SAC_CLK_PERIOD) ni {1000 1111}} {
+    error "SAC_CLK_PERIOD must be set to 1000 or 1111 (ps)"
+}
+set core_period $::env(SAC_CLK_PERIOD)
+
 # Core clock at the shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 
@@ -62,6 +70,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # with both shift clocks.
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# The same edge seen from pclk, so that scan_en's hold to the chain 15 flops and the pclk clock gates
+# is checked: hold between clk and pclk is dropped below, which would otherwise leave it untimed.
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 # Bound scan_en to the flops and clock gates of both clocks by one shift period from the tester's edge,
 # since its loads on pclk would otherwise take the one-core-period bound of the crossings below.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
@@ -90,9 +102,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # clk and pclk stay asynchronous in shift. No chain crosses between them, and the functional
 # crossings keep the bound of functional mode, so that one layout meets both.
 # Bound clk to pclk paths to one core period, as in functional mode.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound pclk to clk paths to one core period, as in functional mode.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold from clk to pclk, because no edge of one clock has a fixed place against the other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold from pclk to clk for the same reason.

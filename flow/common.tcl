@@ -25,6 +25,8 @@ proc read_constraints {} {
 
   # Leave the scan enable free, so that repair also sees the shift paths
   set ::env(SAC_SCAN_EN_FREE) 1
+  # Build the layout at the faster grade's core clock period, whatever the caller's environment says
+  set ::env(SAC_CLK_PERIOD) $::layout_clock_period
   read_sdc $::env(FUNC_SDC)
   source $rc_script
 

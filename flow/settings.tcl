@@ -129,6 +129,10 @@ set spare_cells {
   TIEHIx1_ASAP7_75t_L 1
 }
 
+# Core clock period of the layout (ps): the 1 GHz grade, which the 900 MHz grade's sign-off then
+# times on the same layout at 1111
+set layout_clock_period 1000
+
 # Timing repair (times in the Liberty's unit, ps)
 set setup_margin 10
 

@@ -127,11 +127,11 @@ proc clock_name {clock} {
   return [get_name $clock]
 }
 
-# Check that the session's time unit is the ps of the constraints
+# Check that the session's time unit is the ps of the constraints, at the grade's period
 proc check_time_unit {} {
   set period [get_property [get_clocks clk] period]
-  if {abs($period - 1111) > 0.01} {
-    error "model check: clk period reads $period, not 1111 ps"
+  if {abs($period - $::env(SAC_CLK_PERIOD)) > 0.01} {
+    error "model check: clk period reads $period, not $::env(SAC_CLK_PERIOD) ps"
   }
 }
 

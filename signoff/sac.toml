@@ -1,6 +1,17 @@
 include = ["signoff/sac.limits.toml", "signoff/sac_logic.toml", "signoff/sac_common.toml"]
 design = "design.json"
 
+# The 900 MHz grade: both modes read the core clock period of 1111 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/sac_func.sdc"]
+vars = { SAC_CLK_PERIOD = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sac_shift.sdc"]
+vars = { SAC_CLK_PERIOD = "1111" }
+
 [files]
 synth = "build/synth/sac.v"
 def = "build/pnr/final.def"
@@ -63,18 +74,18 @@ command = "make reset-x-final -o build/pnr/final.v"
 says = "reset x final seed 1: FAIL"
 needs = ["build/pnr/final.v"]
 
-# Hand-off views
+# Hand-off views, checked against the routed block at this grade's period
 [[fault]]
 name = "model_hold_scaled_slow"
 build = "sed -i -f tests/cases/model_hold_scaled.sed build/views/sac_slow.lib"
-command = "make check-model-slow -o build/views/sac_slow.lib -o build/pnr/final.odb -o build/pnr/final.spef"
+command = "make check-model-slow VIEW_CHECK_PERIOD=1111 -o build/views/sac_slow.lib -o build/pnr/final.odb -o build/pnr/final.spef"
 says = "model check, slow corner: FAIL"
 needs = ["build/views/sac_slow.lib", "build/pnr/final.odb", "build/pnr/final.spef"]
 
 [[fault]]
 name = "model_hold_scaled_fast"
 build = "sed -i -f tests/cases/model_hold_scaled.sed build/views/sac_fast.lib"
-command = "make check-model-fast -o build/views/sac_fast.lib -o build/views/sac_slow.lib -o build/pnr/final.odb -o build/pnr/final.spef"
+command = "make check-model-fast VIEW_CHECK_PERIOD=1111 -o build/views/sac_fast.lib -o build/views/sac_slow.lib -o build/pnr/final.odb -o build/pnr/final.spef"
 says = "model check, fast corner: FAIL"
 needs = ["build/views/sac_fast.lib", "build/views/sac_slow.lib", "build/pnr/final.odb", "build/pnr/final.spef"]
 

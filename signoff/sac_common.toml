@@ -1,12 +1,5 @@
-# Umangite-SAC modes, macros and port budgets
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sac_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sac_shift.sdc"]
+# Umangite-SAC macros and port budgets, shared by both speed grades. Each grade's configuration names
+# its modes, since the modes carry the grade's core clock period.
 
 [[macro]]
 name = "fakeram_256x64"
