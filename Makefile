@@ -278,7 +278,7 @@ signoff-function:
 		--out $(BUILD)/signoff/function
 
 signoff-early: $(PNR_DIR)/7_repair.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_repair.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_1GHZ_CONFIG) --early $(PNR_DIR)/7_repair.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Continuous integration: the bench, coverage and mutants, the flow to the repaired placement with its
 # floorplan and scan check and the cell-list check of its checkpoints, equivalence of its netlist, and the
@@ -325,12 +325,14 @@ scan-shift-final:
 equiv-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv_final
 
-# The 900 MHz grade and the 1 GHz grade of the same layout
+# The 900 MHz grade and the 1 GHz grade of the same layout. SIGNOFF_ARGS adds options to both, such as
+# --record after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-run-1ghz:
-	signoff run $(SIGNOFF_1GHZ_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_1GHZ_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS) \
