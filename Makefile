@@ -245,6 +245,15 @@ $(PICTURE_DIR)/units.png: $(call stamp,scripts/unit_picture.py $(PNR_DIR)/final.
 cell-growth:
 	python3 scripts/cell_growth.py --pnr-dir $(PNR_DIR) --netlist $(NETLIST) --out $(BUILD)/reports/cell_growth.txt
 
+# Hold from scan_en to each clock's registers in shift mode at the fast corner, which fails where a clock's
+# registers have no timed hold path from scan_en or a negative slack. SHIFT_SDC may name a damaged copy.
+SHIFT_SDC ?= constraints/sac_shift.sdc
+
+.PHONY: scan-enable-hold
+scan-enable-hold: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	$(call pnr_check,scripts/scan_enable_hold.tcl,$(BUILD)/reports/scan_enable_hold.log,SHIFT_SDC=$(SHIFT_SDC) \
+		HOLD_OUT=$(BUILD)/reports/scan_enable_hold.txt)
+
 # Setup endpoints under a slack bound (ps) at the slow corner, sorted into classes by unit and kind of end.
 # PATHS_DB and PATHS_SPEF may name another build's layout, such as a release's.
 PATHS_DB ?= $(PNR_DIR)/final.odb
@@ -302,7 +311,7 @@ ci:
 # grades' sign-offs of the one layout. A functional ECO in eco/ adds its own steps. Each step runs even
 # when an earlier one failed, and the target fails at the end if any did.
 SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final scan-shift-final \
-	equiv equiv-final picture unit-picture cell-growth \
+	scan-enable-hold equiv equiv-final picture unit-picture cell-growth \
 	$(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final eco-scan-shift-final \
 	eco-check-views eco-picture) \
 	signoff-run-1ghz signoff-run $(if $(ECO_NAMES),signoff-run-eco)

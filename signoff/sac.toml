@@ -60,6 +60,14 @@ command = "make scan-shift SCAN_DB=build/pnr/final.odb"
 says = "scan shift: FAIL"
 needs = ["build/pnr/final.odb"]
 
+# Hold from scan_en to each clock's registers in shift mode
+[[fault]]
+name = "scan_enable_pclk_dropped"
+patch = "tests/cases/scan_enable_pclk_dropped.patch"
+command = "make scan-enable-hold -o build/pnr/final.odb -o build/pnr/final.spef"
+says = "scan enable hold: FAIL"
+needs = ["build/pnr/final.odb", "build/pnr/final.spef"]
+
 # Four-state reset check
 [[fault]]
 name = "reset_x_tracker_valid"
