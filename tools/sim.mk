@@ -64,6 +64,8 @@ bench-poppy:
 		set -- $$run; \
 		$(POPPY) sim $(POPPY_FLAGS) --cache $(BENCH_DIR)/poppy $(BENCH_SOURCES) $(bench_args) \
 			> $(BENCH_DIR)/logs/poppy_$$run.log 2>&1; \
+		exit_code=$$?; \
 		( $(call bench_verdict,$(BENCH_DIR)/logs/poppy_$$run.log,poppy $$run) ) || status=1; \
+		if [ $$exit_code -ne 0 ]; then echo "poppy $$run: FAIL (exit $$exit_code, an error or assertion)"; status=1; fi; \
 	done; \
 	exit $$status
