@@ -8,8 +8,10 @@ Umangite-SAC interface. Rows M1 and M2 are the two mutants that survive the sign
 default draw, with the reason why the testbench does not observe them. Rows E1 to E3 come from the review of the
 release 1.2 change (class 3 redirected), by a reviewer who had only the requirements, the plan and the change, and
 row E4 is a weakness that was found while its testbench patch was written. Since release 2.0 the change is part of
-the RTL, and its bench checks are part of the bench. The last column names the testbench runs,
-layout runs (recorded in ``runs/``) and protocol model runs (``make model``) that cover each row.
+the RTL, and its bench checks are part of the bench. Rows F1 to F7 come from the review of the one RTL change of
+release 2.0 (the APB registers derive the token fields one ``pclk`` cycle after a write), by a reviewer who had only
+the requirements, the plan and the change and who ran no tool. The last column names the testbench runs, layout runs
+(recorded in ``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,54 @@ layout runs (recorded in ``runs/``) and protocol model runs (``make model``) tha
        this rests on.
      - Equivalence of the routed netlist with the RTL (``make equiv-final`` and the sign-off's equiv and rtl
        checks), bench runs registers, random.1 and random.2 (release 1.2: ``make eco-equiv-final``).
+   * - F1
+     - none
+     - Do the clk-side copies get the same values at the same edge as before? The fields are computed from
+       registers that hold the written data from the write edge W, so they are right from W + 1, and the transfer
+       request still rises at W + 1.
+     - No fix needed.
+     - Bench runs registers, reset_core, reset_apb, random.1 and random.2, which compare every answer, and so the
+       refill behaviour, with the reference model.
+   * - F2
+     - none
+     - If the reset values of the derived fields differed from those computed from the reset token fields, the first
+       edge after ``presetn`` would change the copies' refill behaviour with no write.
+     - No fix needed. The reset values agree: token add 1, maximum 16 and period 64 give refill on, last 63, limit
+       15 and not always at maximum, which ``CFG_RESET`` holds.
+     - The RTL assertion on the derived fields, which holds from the first edge after reset, in every bench run,
+       among them reset_core and reset_apb.
+   * - F3
+     - low
+     - The derived fields now change at the edge that raises the request, so they are no longer stable for a
+       ``pclk`` cycle before it. The copies are safe only while the data path is bounded and the load comes late
+       enough.
+     - No fix needed. The copies load at the earliest two ``clk`` periods after that edge (a two-flop synchronizer,
+       then the load gate), and every ``pclk`` to ``clk`` path is bounded to one core period in both modes.
+     - Sign-off's constrained, slack and crossings checks at both grades.
+   * - F4
+     - none
+     - A write accepted while a transfer is in flight would change the data under the copies.
+     - No fix needed. ``write_accept`` needs the handshake idle (no arm, request or returning acknowledge), which
+       ``sac_config_sync`` gives.
+     - Bench runs registers and random.1 and random.2, and the RTL assertion.
+   * - F5
+     - low
+     - The crossing's written reason spoke of three derived fields where there are four, gave no bound, and like
+       the old text does not cover ``presetn`` asserted during a transfer, which can leave the copies with a mix of
+       programmed and reset values.
+     - The reason now names four fields and the bound. A ``pclk`` reset during a transfer predates this change and
+       is listed as open in the integration notes (Known weaknesses).
+     - None for the ``pclk`` reset case; the crossings check takes the reason as written.
+   * - F6
+     - low
+     - Nothing checked that the request rises no earlier than one cycle after the write.
+     - A concurrent assertion in ``sac_apb_regs`` checks that the derived fields match the written ones in every
+       cycle but the one after a write. With ``refill_last`` computed wrongly it stops the registers run in both
+       simulators. Poppy's exit status was not read by ``make bench`` before; it is now.
+     - Every bench run in both simulators.
+   * - F7
+     - low
+     - The plan's paragraph named placeholder review rows, only a run from before the change, and the RTL freeze
+       section still said that no RTL change was made.
+     - The plan names these rows, run G3 for the passing model check, and lists the change under RTL freeze.
+     - Review of the plan text.

@@ -6,7 +6,8 @@ home node, the block decides whether the line is pushed into the target core's L
 redirected to the LLC, or declined. It answers one 144-bit request with one 144-bit verdict in every core clock cycle,
 sends a stash snoop to the mesh stop for every push, tracks each stash until the core answers, and holds any coherence
 snoop to a line until every stash of that line is resolved. Each of the 64 home nodes carries one copy. The block is
-built on ASAP7 with the yield-approved cell list and runs at 900 MHz.
+built on ASAP7 with the yield-approved cell list. From release 2.0 one layout serves two speed grades: it is
+closed at 1 GHz and signed off at 1 GHz and at 900 MHz.
 
 This plan describes how the block is built. What you see at the ports and registers, cycle by cycle, is defined in
 the Umangite-SAC interface, and this plan refers to its sections by title instead of repeating them.
@@ -103,9 +104,14 @@ Clocks and resets
 ======  ========  ===========================  ===================================================
 Clock   Period    Relation                     Registers
 ======  ========  ===========================  ===================================================
-clk     1.111 ns                               every unit but the APB side, and the eight SRAMs
+clk     1.000 ns  1.111 ns, 900 MHz grade      every unit but the APB side, and the eight SRAMs
 pclk    10 ns     asynchronous to clk          APB registers and the APB side of the crossings
 ======  ========  ===========================  ===================================================
+
+The layout is built at 1.000 ns, the 1 GHz grade, and the same layout is also timed at 1.111 ns, the 900 MHz grade.
+The constraints take the core period from the variable ``SAC_CLK_PERIOD`` (1000 or 1111 ps, anything else is an
+error); each grade's sign-off configuration sets it in its modes, and the layout stages set it from the flow's
+settings. Crossings and the reset input are bounded by one core period of the grade.
 
 ``clk`` has one tree from its south-edge pin over all registers and the eight SRAM clock pins. The SRAMs hang on the
 register tree rather than on a separate macro tree, and their 50 ps input hold is met by clocking them early or by
@@ -283,8 +289,11 @@ RTL freeze
 
 The RTL was frozen at commit 53f39bc, at ``TRACKER_DEPTH`` = 24. The outline below was computed once from its
 synthesis and is fixed, and coverage runs in CI from this commit on. One change followed for release 1.1, asked for
-by its area review: the verdict gives its reserved bits no register (commit ea22b14). A later change to the RTL goes
-in as an ECO with its own sign-off configuration.
+by its area review: the verdict gives its reserved bits no register (commit ea22b14). Release 1.2 changed the
+function by a metal-only ECO on its base layout. Release 2.0 is a new layout on the same outline: the release 1.2
+change is part of its RTL (see `Class 3 redirect in the RTL`_), and RTL changes for timing are allowed, each naming
+the report path that called for it. None was needed for slack. One was made for the hand-off timing models: the APB
+registers derive their token fields one ``pclk`` cycle after a write (see `Release 2.0: the 1 GHz grade`_).
 
 Sizes and margins
 -----------------
@@ -427,6 +436,115 @@ the change is made one stage later: stage A loads redirect in place of decline w
 verdict and the counters follow from stage A unchanged. The patch of the RTL changes that register alone, so that the
 routed netlist, with three spare cells connected, is equivalent to the patched RTL register by register.
 
+Class 3 redirect in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries the release 1.2 change in its RTL, written where the ECO made it: the stage A outcome register
+of ``sac_policy`` loads redirect where stage P's registered outcome is decline and the request's class is 3. The
+inputs of that register are two stage P registers, so the change adds one two-input select to a register-to-register
+path. At the 1 GHz grade the stage A inputs keep +478.7 ps of setup slack on the flow's timer, against +126.1 ps
+at stage P and +92.5 ps at stage L (run G2), so stage A is where the change costs least: folding it into stage P's
+outcome logic would lengthen the decision path, and moving it after stage A would move work into the verdict
+unit. No work moves between stages or units, so the change needs no review of its own beyond the release 1.2
+review (design review rows E1 to E4), whose checks the bench now runs.
+
+Release 2.0: the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 closes the same outline at 1.000 ns (SS, 0.63 V, 100 C) and keeps everything that chip integration
+holds: pins and their order, the SRAMs' places and orientations, the power grid, the routing layers with every third
+M7 track free, the approved cell list, the scan chains, the clock gates and the spare clusters. The latency of five
+cycles and one verdict a cycle are unchanged. The layout is signed off at 1 GHz by ``signoff/sac_1ghz.toml`` and at
+900 MHz by ``signoff/sac.toml``.
+
+At 1.000 ns, 30 ps of setup uncertainty leaves 970 ps, 111 ps less than at 900 MHz. The port budgets leave 1,000 -
+450 - 30 = 520 ps between a home-node pin and its register and 410 ps at the mesh stop.
+
+Timed at 1.000 ns on the flow's timer with its extracted wires, the release 1.2 layout fails 138 setup endpoints
+(``make path-classes`` on run R8's database). They fall into 16 classes by the unit where the worst path starts,
+the unit where it ends and the kind of end; the worst six:
+
+=====================  =====================  ======  =========  ==============================================
+From                   To                     Ends    Worst      Worst path at 1.2 (cells R, L, SL; distance)
+=====================  =====================  ======  =========  ==============================================
+bank pending counts    own SRAM address       26      -54.9 ps   20 cells (12, 3, 4), 111 um
+bank pending counts    own group clock gates  6       -51.3 ps   20 cells (12, 5, 3), 16 um
+occupancy release      bank SRAM address      36      -43.1 ps   19 cells (13, 2, 3), 58 um
+drain arbiter          bank aged flag         2       -42.8 ps   23 cells (11, 3, 9), 69 um
+policy stage L         mesh output credits    5       -42.5 ps   22 cells (16, 4, 2), 105 um
+bank ages              bank aged flag         3       -39.3 ps   21 cells (12, 5, 4), 44 um
+=====================  =====================  ======  =========  ==============================================
+
+The other ten classes (policy to tracker, occupancy to itself, policy to occupancy with 27 ends, and smaller ones)
+lie between -38.0 and -2.3 ps. The classes have one make-up: 14 to 23 cells deep, with RVT for half or more of the
+cells on the worst path in 14 of the 16, and the distances of the floorplan between units. The cause common to all
+is that the 1.2 layout was synthesized, placed and repaired for 1.111 ns, where these paths met with 50 to 110 ps
+to spare, so synthesis and repair left them in the slowest threshold voltage and at small drives. The logic depth
+is what the timing budget below already allows for (a 46-bit compare in five levels, a 32-way round robin, the
+128-way occupancy read). The longest worst path, 111 um, runs from a bank's pending counts to its own SRAMs, whose
+logic lies away from them (see `Where the units landed`_); a timing-driven placement at 1.000 ns shortens it.
+
+The fix is therefore to build for the grade, not to move logic: synthesis, timing-driven placement, the three
+repair steps and the post-route ECO all take the 1.000 ns clock, and each spends faster cells only on the paths
+that need them. Run G2 met every class with the flow's margins: twelve of the 16 classes have their worst paths
+between +53.8 and +89.0 ps, with RVT for 5 to 47% of the cells on them, and four have no endpoint under +111 ps.
+The bank-counts-to-SRAM class went from 111 um to 30 um. No RTL, floorplan, unit placement or clock tree change was
+made, because no class needed one after this; the record of release 2.0 gives each class before and after.
+
+One RTL change was made for the hand-off views, not for slack. The timing model check of the first 1 GHz build
+(run G2, ``build/views_check/model_slow.log``) failed on ``apb_pwdata[15]`` setup at SS: the model accepted the
+input 6.31 ps later than the routed block, against a tolerance of 3 ps. The path runs through a full adder
+(``FAx1``) from its ``CON`` output to its ``SN`` output, an arc between two outputs of one cell, and the layout
+tool's model writer leaves that arc out (timing the block with the arc disabled moves the slack by 6.78 ps). The
+adder came from the token fields that the APB registers derive at a write (``refill_on``, ``refill_last``,
+``refill_limit`` and ``refill_always_max``, computed from ``apb_pwdata``). These fields are now computed from the
+written registers one ``pclk`` cycle later, so no adder lies between an APB input and a register. The transfer to
+``clk`` raises its request one cycle after the write, so the derived fields have settled at that edge, and the
+synchronizer puts at least two ``clk`` edges between it and the load of the copies. What the core sees, and when,
+is unchanged. Barring the adder cell from synthesis instead was tried and rejected: it added 2,337 cells to the
+synthesized netlist and 2,367 to the routed logic (run G3a, 52,333 logic cells against the release's 52,000). The
+change moves work from one ``pclk`` cycle to the next inside the APB registers, so it was reviewed by a reviewer
+given only the requirements, the plan and the change (design review rows F1 to F7). An assertion in the RTL checks
+in every bench run that the derived fields match the written ones in every cycle but the one after a write. With
+the change the model check passes (run G3).
+
+How the flow chooses SLVT. The cell list bars SLVT for flops, latches and clock gates, so SLVT goes only into logic.
+Synthesis reads all three threshold voltages and maps each path for the 1.000 ns clock with an area goal, so it
+takes a faster cell only where the path misses. Repair after placement, after the tree and on global routes
+changes only endpoints below its setup margin (10, 30 and 25 ps), by sizing and by swapping to a faster threshold
+voltage, and the global-route step also takes cells back where slack allows. There is no blanket swap. The
+share at sign-off is given in the release record, against the specification's 32%.
+
+Spare reach at 1 GHz. The 1.2 derivation is repeated with the decision paths of the 1.000 ns layout (run G2, the
+flow's timer on extracted wires): every stage P register input has at least +126.1 ps and every stage L input at
+least +92.5 ps. Two LVT drive-1 gates (50 ps) and two branches of 25 um (25 ps) leave 51 ps at stage P and
+17.5 ps at stage L, above the release's +15 ps setup target. A reach of 27 um is the most that stage L would allow
+at that target, so the reach stays 25 um and the clusters are placed by ``flow/spare_cells.tcl`` as before (44
+clusters of 15 cells in run G2, as the logic's spread asks).
+
+Hold from ``scan_en`` to chain 15. ``scan_en`` was timed against ``clk`` only, and hold between ``clk`` and
+``pclk`` is dropped, so its hold to the ``pclk`` flops of chain 15 and to the ``pclk`` clock gates went unchecked.
+The shift mode now gives ``scan_en`` a second input delay from ``pclk`` (the same 40% of the shift period and 0 ps
+minimum), so sign-off's shift mode checks that hold at every corner; the flow's constraints give repair the same
+view.
+
+Release 2.0 targets
+~~~~~~~~~~~~~~~~~~~
+
+=====================================  ===========================  ==================================================
+Target                                 Release 2.0                  Derivation
+=====================================  ===========================  ==================================================
+``signoff/sac_1ghz.toml`` (sac-1ghz)   SIGNOFF PASS                 the 1 GHz grade
+``signoff/sac.toml`` on the layout     SIGNOFF PASS                 the 900 MHz grade keeps its own figures
+setup slack at SS, func, 1.000 ns      at least +15 ps              1.5% of the period for the top level's flat timing
+hold slack at FF, both modes           above 0 with 8 ps            the specification's uncertainty; the 1.2 layout's
+                                                                    +6.8 ps is not bought back by giving up setup
+logic cells, spares apart              at most 52,000               the 1.2 base's 49,791 with room for faster cells
+total power at the workload, 1 GHz     at most 22.5 mW              1.2's 20.50 mW with its dynamic part scaled to
+                                                                    1 GHz is 21.3 mW
+SLVT share, IR drop, outline, cells    the specification's limits   32%, 3% per rail, the fixed outline, the list
+=====================================  ===========================  ==================================================
+
 Tracker round trip
 ~~~~~~~~~~~~~~~~~~
 
@@ -461,7 +579,8 @@ on each side of the credit wire (12 + 2 + 2 = 16). The mesh stop waits 16 cycles
 Timing budget
 -------------
 
-At 1.111 ns, 30 ps of setup uncertainty leaves 1,081 ps. A launching flop at SS takes about 90 ps from clock to
+This budget was made for 1.111 ns, the 900 MHz grade; at 1.000 ns every path below has 111 ps less (see `Release
+2.0: the 1 GHz grade`_). At 1.111 ns, 30 ps of setup uncertainty leaves 1,081 ps. A launching flop at SS takes about 90 ps from clock to
 output and a capturing flop needs about 35 ps of setup (SDFHx1, RVT, SS). What remains is divided by 1.05 for the 5%
 derate. The SRAM's read delay of 218 ps and its setup of 50 ps are taken with their 10% derate, as 240 ps and 55 ps.
 

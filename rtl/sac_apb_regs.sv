@@ -170,39 +170,53 @@ module sac_apb_regs
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       cfg_apb <= CFG_RESET;
-    end else if (write_accept) begin
-      case (apb_paddr)
-        ADDR_THR0, ADDR_THR1, ADDR_THR2, ADDR_THR3: begin
-          cfg_apb.thr_push[class_index] <= apb_pwdata[5:0];
-          cfg_apb.thr_defer[class_index] <= apb_pwdata[13:8];
-          cfg_apb.thr_redirect[class_index] <= apb_pwdata[21:16];
-        end
-        ADDR_HOLD: begin
-          cfg_apb.hold_high <= apb_pwdata[5:0];
-          cfg_apb.hold_low <= apb_pwdata[13:8];
-        end
-        ADDR_TOKEN: begin
-          cfg_apb.token_add <= apb_pwdata[7:0];
-          cfg_apb.token_max <= apb_pwdata[15:8];
-          cfg_apb.token_period <= apb_pwdata[31:16];
-          cfg_apb.refill_on <= apb_pwdata[31:16] != '0;
-          cfg_apb.refill_last <= apb_pwdata[31:16] - 1'b1;
-          {cfg_apb.refill_always_max, cfg_apb.refill_limit} <= {1'b0, apb_pwdata[15:8]} - {1'b0, apb_pwdata[7:0]};
-        end
-        ADDR_AGE: begin
-          cfg_apb.age_limit <= apb_pwdata[7:0];
-        end
-        ADDR_DRAIN: begin
-          cfg_apb.drain_wait <= apb_pwdata[7:0];
-        end
-        ADDR_QUIET: begin
-          cfg_apb.quiet <= apb_pwdata[15:0];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      if (write_accept) begin
+        case (apb_paddr)
+          ADDR_THR0, ADDR_THR1, ADDR_THR2, ADDR_THR3: begin
+            cfg_apb.thr_push[class_index] <= apb_pwdata[5:0];
+            cfg_apb.thr_defer[class_index] <= apb_pwdata[13:8];
+            cfg_apb.thr_redirect[class_index] <= apb_pwdata[21:16];
+          end
+          ADDR_HOLD: begin
+            cfg_apb.hold_high <= apb_pwdata[5:0];
+            cfg_apb.hold_low <= apb_pwdata[13:8];
+          end
+          ADDR_TOKEN: begin
+            cfg_apb.token_add <= apb_pwdata[7:0];
+            cfg_apb.token_max <= apb_pwdata[15:8];
+            cfg_apb.token_period <= apb_pwdata[31:16];
+          end
+          ADDR_AGE: begin
+            cfg_apb.age_limit <= apb_pwdata[7:0];
+          end
+          ADDR_DRAIN: begin
+            cfg_apb.drain_wait <= apb_pwdata[7:0];
+          end
+          ADDR_QUIET: begin
+            cfg_apb.quiet <= apb_pwdata[15:0];
+          end
+          default: begin
+          end
+        endcase
+      end
+      // The derived token fields follow the written ones one pclk cycle later, so that no adder lies between
+      // apb_pwdata and a register, where the hand-off timing model would leave out the adder cell's inner
+      // arc. They have settled by the edge that raises the transfer request, one cycle after the write.
+      cfg_apb.refill_on <= cfg_apb.token_period != '0;
+      cfg_apb.refill_last <= cfg_apb.token_period - 1'b1;
+      {cfg_apb.refill_always_max, cfg_apb.refill_limit} <= {1'b0, cfg_apb.token_max} - {1'b0, cfg_apb.token_add};
     end
   end
+
+  // Check the derived token fields against the written ones outside the cycle after a write
+  // The transfer request rises one cycle after the write at the earliest, so it always carries settled fields.
+  assert property (@(posedge pclk) disable iff (!presetn_sync)
+    !$past(write_accept) |-> cfg_apb.refill_on == (cfg_apb.token_period != '0)
+                             && cfg_apb.refill_last == cfg_apb.token_period - 1'b1
+                             && {cfg_apb.refill_always_max, cfg_apb.refill_limit}
+                                == {1'b0, cfg_apb.token_max} - {1'b0, cfg_apb.token_add})
+    else $error("derived token fields differ from the written ones");
 
   // Cross the configuration to clk
   sac_config_sync #(

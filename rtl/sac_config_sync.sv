@@ -46,7 +46,8 @@ module sac_config_sync
   assign write_done = request && acknowledge_seen && carry_write;
 
   // Hold the data one pclk cycle before raising the request, so that it has settled long before the clk side
-  // loads it.
+  // loads it. Fields that the APB side derives from the written ones settle at the edge that raises the request,
+  // which the synchronizer still puts two clk edges ahead of the load.
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       arm <= 1'b0;

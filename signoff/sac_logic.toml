@@ -33,7 +33,7 @@ scheme = "qualified"
 from = ["u_apb_regs.cfg_apb"]
 to = ["u_apb_regs.u_config_sync.cfg"]
 gated_by = ["u_apb_regs.u_config_sync.u_clk_sync.q"]
-reason = "the APB registers stay unchanged from one pclk cycle before the request rises until its acknowledge has returned, and the clk copies load them only in the first clk cycle of the synchronized request, through a clock gate that is otherwise open only in reset, when the copies take their reset values"
+reason = "the written APB registers stay unchanged from one pclk cycle before the request rises, and the four token fields derived from them from the edge that raises it, until its acknowledge has returned; the clk copies load them only in the first clk cycle of the synchronized request, at least two clk periods after that edge while each path is bounded to one, through a clock gate that is otherwise open only in reset, when the copies take their reset values"
 
 # Snapshot handshake
 [[crossing]]
