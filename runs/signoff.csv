@@ -14,18 +14,3 @@ sac,setup_slack_ns,0.068708
 sac,synth_cells,47298
 sac,timed_endpoints,51135
 sac,wire_length_um,372879
-sac-eco,bench_cycles,3374
-sac-eco,bench_throughput_pct,100
-sac-eco,cell_area_um2,7816.75
-sac-eco,core_area_um2,25092.9
-sac-eco,die_area_um2,25443.3
-sac-eco,excepted_endpoints,24648
-sac-eco,exceptions,18
-sac-eco,hold_slack_ns,0.006798
-sac-eco,max_delays_ns,16.111
-sac-eco,period_ns,1.111
-sac-eco,power_mw,20.499
-sac-eco,setup_slack_ns,0.068708
-sac-eco,synth_cells,47255
-sac-eco,timed_endpoints,51135
-sac-eco,wire_length_um,373015
