@@ -245,6 +245,16 @@ $(PICTURE_DIR)/units.png: $(call stamp,scripts/unit_picture.py $(PNR_DIR)/final.
 cell-growth:
 	python3 scripts/cell_growth.py --pnr-dir $(PNR_DIR) --netlist $(NETLIST) --out $(BUILD)/reports/cell_growth.txt
 
+# Threshold voltage mix of the logic and its leakage, from the power report of the 1 GHz sign-off (or of any
+# builds named in VT_POWER)
+VT_POWER ?= $(BUILD)/signoff/sac-1ghz/power/instances.tsv
+
+.PHONY: vt-mix
+vt-mix:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/vt_mix.py $(VT_POWER) > $(BUILD)/reports/vt_mix.txt; status=$$?; cat $(BUILD)/reports/vt_mix.txt; \
+		exit $$status
+
 # Hold from scan_en to each clock's registers in shift mode at the fast corner, which fails where a clock's
 # registers have no timed hold path from scan_en or a negative slack. SHIFT_SDC may name a damaged copy.
 SHIFT_SDC ?= constraints/sac_shift.sdc
@@ -314,7 +324,7 @@ SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures res
 	scan-enable-hold equiv equiv-final picture unit-picture cell-growth \
 	$(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final eco-scan-shift-final \
 	eco-check-views eco-picture) \
-	signoff-run-1ghz signoff-run $(if $(ECO_NAMES),signoff-run-eco)
+	signoff-run-1ghz vt-mix signoff-run $(if $(ECO_NAMES),signoff-run-eco)
 
 signoff: gds views
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
