@@ -2,9 +2,28 @@ Umangite-SAC integration notes
 ==============================
 
 The stash admission controller is handed over as one flat hard block, ``sac``, routed and filled on ASAP7 with the
-yield-approved cell list for a 900 MHz core clock. The routed block holds 49,791 logic cells, 690 spare cells and
+yield-approved cell list. One layout serves two speed grades: it is closed and signed off with a 1 GHz core clock,
+and signed off again with a 900 MHz one. The routed block holds 49,966 logic cells, 630 spare cells and
 eight ``fakeram_256x64`` SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the
 power grid. The ports, flits and cycle timing that you connect to are defined in the Umangite-SAC interface.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new layout of the same outline for a 1 GHz speed grade. What your level sees of it:
+
+- The core clock may run at 1.000 ns. The block is signed off at 1.000 ns and at 1.111 ns on the same layout, and
+  the hand-off has one constraints file for each grade (Hand-off views). The port budgets outside the block are
+  unchanged in ns, so the block's share of each port path is 111 ps shorter at 1 GHz (Port timing budgets).
+- The class 3 redirect of release 1.2 is now part of the RTL and of the interface specification, with the same
+  answers, counters and latency. There is no ECO any more, and the hand-off views are those of the base layout.
+- The outline, the pins and their order, the SRAM places, the power pins and the M7 reservation are unchanged, and
+  the abstract passes the same checks. Everything inside was laid out again, so the clock insertion delays, the
+  scan chain lengths and the timing models are new (Clocks and resets, Scan, Timing model caveats). Balance your
+  tree against the new figures.
+- ``scan_en`` is now also timed from ``pclk`` in shift, so its hold to the chain 15 flops is checked (Scan).
+- A write of the token register now takes one more ``pclk`` cycle inside the block before its derived fields are
+  ready. The transfer to the core is unchanged, and so is everything your level sees.
 
 Changes in release 1.2
 ----------------------
@@ -12,7 +31,7 @@ Changes in release 1.2
 Release 1.2 changes one answer. A request of QoS class 3 at or above its redirect threshold is now answered redirect
 (outcome 2, reason 1) instead of decline, and ``CNT_REDIR`` counts it. Classes 0 to 2, every other row of the
 outcome table, the latency and the credit rules are unchanged (Umangite-SAC interface, Outcome of a request, as
-patched by ``eco/qos3_redirect/spec.patch``). What your level sees of it:
+patched in release 1.2; since release 2.0 the specification itself). What your level sees of it:
 
 - The change is a metal-only ECO on the base layout: no cell was added, removed, resized or moved, and only M1 to
   M4 and the vias V1 to V3 changed. The outline, the pins, the power pins and the M7 reservation are unchanged, and
@@ -41,31 +60,31 @@ Release 1.1 recovers area inside the block. What your level sees of it:
 Hand-off views
 --------------
 
-The hand-off of release 1.2 is the ECO's database. ``make ecos eco-gds eco-views`` builds it and its views, under
-``build/eco/``, from the base that ``make gds views`` builds under ``build/``. The table gives the base's paths; the
-ECO's are ``build/eco/gds/sac.gds``, ``build/eco/views/`` and ``build/eco/qos3_redirect/final.v`` and ``final.spef``.
+``make gds views`` builds every file of the hand-off under ``build/``. Release 1.2 and its ECO build from their own
+commit (the README's Releases).
 
-=============================  ======  ============================================================================
-File                           Target  Contents
-=============================  ======  ============================================================================
-``build/gds/sac.gds``          gds     Layout of the routed and filled block, top cell ``sac``, merged from the
-                                       routed DEF and the kit's standard-cell layouts. The eight SRAM instances
-                                       point to an empty ``fakeram_256x64`` cell, because the kit has no layout for
-                                       that SRAM. You must merge the SRAM layout at your level.
-``build/views/sac.lef``        views   Abstract, ``CLASS BLOCK``, 195.102 x 130.410 um. Signal pins and the VDD and
-                                       VSS pins are given as drawn. M1 to M6, M8, M9 and the threshold-voltage
-                                       implant layers are blocked over the whole die. M7 holds the exact shapes of
-                                       the block's wiring, so that the reserved tracks stay open to you.
-``build/views/sac_slow.lib``   views   Timing model of the routed block at SS, 0.63 V, 100 C (library ``sac_slow``,
-                                       cell ``sac``).
-``build/views/sac_fast.lib``   views   Timing model at FF, 0.77 V, 0 C (library ``sac_fast``).
-``build/views/sac.sdc``        views   Functional constraints as the slow-corner session read them, written back
-                                       port by port. It has no ``set_driving_cell``.
-``build/pnr/final.v``          finish  Routed netlist with the clock tree, repair buffers and stitched scan chains.
-                                       Fill cells and supply connections are left out.
-``build/pnr/final.spef``       finish  Parasitics of every signal net, extracted from the routed and filled layout
-                                       with the kit's extraction rules. One file serves both corners.
-=============================  ======  ============================================================================
+===============================  ======  ============================================================================
+File                             Target  Contents
+===============================  ======  ============================================================================
+``build/gds/sac.gds``            gds     Layout of the routed and filled block, top cell ``sac``, merged from the
+                                         routed DEF and the kit's standard-cell layouts. The eight SRAM instances
+                                         point to an empty ``fakeram_256x64`` cell, because the kit has no layout for
+                                         that SRAM. You must merge the SRAM layout at your level.
+``build/views/sac.lef``          views   Abstract, ``CLASS BLOCK``, 195.102 x 130.410 um. Signal pins and the VDD and
+                                         VSS pins are given as drawn. M1 to M6, M8, M9 and the threshold-voltage
+                                         implant layers are blocked over the whole die. M7 holds the exact shapes of
+                                         the block's wiring, so that the reserved tracks stay open to you.
+``build/views/sac_slow.lib``     views   Timing model of the routed block at SS, 0.63 V, 100 C (library ``sac_slow``,
+                                         cell ``sac``).
+``build/views/sac_fast.lib``     views   Timing model at FF, 0.77 V, 0 C (library ``sac_fast``).
+``build/views/sac_1ghz.sdc``     views   Functional constraints of the 1 GHz grade as the slow-corner session read
+                                         them, written back port by port. It has no ``set_driving_cell``.
+``build/views/sac_900mhz.sdc``   views   The same for the 900 MHz grade, from a session of its own.
+``build/pnr/final.v``            finish  Routed netlist with the clock tree, repair buffers and stitched scan chains.
+                                         Fill cells and supply connections are left out.
+``build/pnr/final.spef``         finish  Parasitics of every signal net, extracted from the routed and filled layout
+                                         with the kit's extraction rules. One file serves both corners.
+===============================  ======  ============================================================================
 
 Each timing model is written in a session of its own that reads only that corner's Liberty files, the routed
 database and the SPEF. No delay of the other corner can reach it. The abstract is written in a session that first
@@ -88,8 +107,8 @@ Checks of the views
   its order, a pin is missing from the floorplan's lists, VDD or VSS lacks its nine full-height M9 straps, or any M7
   shape blocks a reserved track.
 
-On the ECO's database of release 1.2 the worst difference between model and block was 1.33 ps (``apb_pwdata[0]``
-setup at SS) and 0.99 ps at FF (the same port), and under 0.7 ps on every other group. The abstract passed all 12
+On the release layout (run R9) the worst difference between model and block was 0.62 ps at SS
+(``hn_vrd_flit[85]`` setup) and 0.43 ps at FF (``scan_out[5]`` setup), the same at both periods. The abstract passed all 12
 items. Each check is planted with a damaged view as a fault of the sign-off configuration (hold arcs scaled in a
 model, one reserved track blocked in the abstract), and fails on it.
 
@@ -132,22 +151,22 @@ the die at a pitch of 21.6 um, with their west edges at x = 1.74 + 21.6 k um (VS
 = 0 to 8. Horizontal M8 straps of the same width and pitch lie below them, and M8 and M9 carry nothing else. The LEF
 pins also list short shapes on M5 to M8 where the block's inner straps meet the die edge. These are not feed points.
 
-Static IR drop was measured by the ECO's sign-off in run R8 at the typical corner (0.7 V), with the block drawing
-20.5 mW in the testbench's workload run. The eight SRAMs account for 13.0 mW of that, each taken as its Liberty
+Static IR drop was measured by the 1 GHz sign-off in run R9 at the typical corner (0.7 V), with the block drawing
+21.7 mW in the testbench's workload run at 1 GHz, the higher of the two grades. The eight SRAMs account for 13.0 mW of that, each taken as its Liberty
 power plus 1.5 mW, and their figures are estimates because the SRAM has only a typical Liberty view. Every M9 pin
 shape of each net (27 per net, the nine straps and a short shape at each end) was held at an ideal supply.
 
 =====  ===================  ================  =========================
 Rail   Drop in the block    Limit per rail    Left to the level above
 =====  ===================  ================  =========================
-VDD    5.32 mV (0.76%)      21 mV (3%)        15.7 mV (2.24%)
-VSS    7.59 mV (1.08%)      21 mV (3%)        13.4 mV (1.92%)
+VDD    5.15 mV (0.74%)      21 mV (3%)        15.9 mV (2.26%)
+VSS    7.13 mV (1.02%)      21 mV (3%)        13.9 mV (1.98%)
 =====  ===================  ================  =========================
 
 Drops at the two levels add, so your grid from the bumps to the block's M9 pins may spend the rest of the 3% on each
 rail. The figures hold only when each strap is fed along its whole length, for example by your grid above it. If you
-feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 20.5 mW and
-0.7 V the block draws about 29 mA.
+feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 21.7 mW and
+0.7 V the block draws about 31 mA.
 
 M7 track reservation
 --------------------
@@ -170,25 +189,26 @@ Clocks and resets
 =======  ========  ===========================================
 Clock    Period    Registers
 =======  ========  ===========================================
-clk      1.111 ns  the SRAMs and all units except the APB side
+clk      1.000 ns  the SRAMs and all units except the APB side;
+                   1.111 ns in the 900 MHz grade
 pclk     10 ns     APB registers and the APB side of crossings
 =======  ========  ===========================================
 
-The insertion delay from the block's clock pin was measured on the ECO's final database of release 1.2 (run R7,
-whose ECO netlist, DEF and SPEF are byte-identical to those of the release run R8) by ``make clock-figures``, one
-corner per run of the layout tool, with the constraints' derates. The figure is midway between early and late
+The insertion delay from the block's clock pin was measured on the final database of release 2.0 (run R9, whose DEF
+and SPEF are byte-identical to those of the release run) by ``make clock-figures``, one corner per run of the layout
+tool, with the constraints' derates. The figures hold at both grades. The figure is midway between early and late
 arrival, and the last column gives the earliest early and the latest late arrival. Your clock tree must balance
 against these figures.
 
 ======================  =====  ======  ======  ======  ======  ===============
 Sinks                   Count  Corner  Min     Mean    Max     Early to late
 ======================  =====  ======  ======  ======  ======  ===============
-``clk`` registers       9,363  SS      205.1   223.3   246.8   189.0 to 266.2
-``clk`` SRAMs           8      SS      187.0   193.1   201.4   174.2 to 215.7
-``pclk`` registers      479    SS      78.7    80.5    81.9    72.0 to 89.1
-``clk`` registers       9,363  FF      124.7   135.5   150.0   115.4 to 161.4
-``clk`` SRAMs           8      FF      109.6   115.1   123.7   102.0 to 132.7
-``pclk`` registers      479    FF      46.3    48.1    50.1    42.6 to 54.1
+``clk`` registers       9,363  SS      216.7   227.1   251.1   200.8 to 271.6
+``clk`` SRAMs           8      SS      195.0   221.8   237.7   181.1 to 256.1
+``pclk`` registers      479    SS      77.4    79.0    80.0    70.8 to 87.0
+``clk`` registers       9,363  FF      129.1   136.5   150.0   120.2 to 161.5
+``clk`` SRAMs           8      FF      116.9   129.9   140.2   108.3 to 150.9
+``pclk`` registers      479    FF      46.2    47.9    48.9    42.6 to 52.9
 ======================  =====  ======  ======  ======  ======  ===============
 
 All figures are in ps. The skew among the registers behind each port group is small against the budgets.
@@ -196,18 +216,18 @@ All figures are in ps. The skew among the registers behind each port group is sm
 ====================================  =====  ==========  =========  =========
 Registers                             Clock  Registers   Skew SS    Skew FF
 ====================================  =====  ==========  =========  =========
-reached from ``hn_*`` inputs          clk    1,516       34.9 ps    17.7 ps
-driving ``hn_*`` outputs              clk    104         23.3 ps    13.7 ps
-reached from ``ms_*`` inputs          clk    179         21.4 ps    10.3 ps
-driving ``ms_*`` outputs              clk    97          15.2 ps    9.1 ps
-reached from ``apb_*`` inputs         pclk   211         3.1 ps     2.9 ps
-driving ``apb_*`` outputs             pclk   34          3.0 ps     2.7 ps
-scan chain heads and tails            clk    15 and 15   27.8 ps    15.6 ps
+reached from ``hn_*`` inputs          clk    1,516       29.3 ps    18.2 ps
+driving ``hn_*`` outputs              clk    104         28.0 ps    16.2 ps
+reached from ``ms_*`` inputs          clk    179         24.9 ps    14.6 ps
+driving ``ms_*`` outputs              clk    97          5.7 ps     4.7 ps
+reached from ``apb_*`` inputs         pclk   185         1.9 ps     2.0 ps
+driving ``apb_*`` outputs             pclk   34          1.9 ps     1.9 ps
+scan chain heads and tails            clk    15 and 15   15.0 ps    9.1 ps
 ====================================  =====  ==========  =========  =========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
 synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. The SRAM clock pins
-are the earliest sinks of ``clk`` on purpose, to meet the SRAM's 50 ps input hold.
+arrive earlier than the registers on average (by 5 ps at SS), and the SRAM's 50 ps input hold is met.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge
@@ -253,9 +273,10 @@ Chains    Clock  Flops per chain  Output against input
 In shift, drive ``scan_mode`` and ``scan_en`` high and run both clocks at 10 ns or slower. ``scan_mode`` bypasses
 the reset synchronizers, and ``rst_n`` and ``presetn`` then reach every register of their domain directly. Change
 them only between shift sequences. ``scan_en`` is also the test enable of the clock gates and opens all of them in
-shift. It is timed like the scan data ports: it may change up to 4 ns after the mean arrival of ``clk`` and must
-hold until then, and it reaches the loads of both clocks within the shift period, which assumes that the tester runs
-both clocks in step. In functional operation both pins must be 0.
+shift. It is timed like the scan data ports, from both clocks: it may change up to 4 ns after the mean arrival of
+``clk`` and of ``pclk`` and must hold until then, and it reaches the loads of both clocks within the shift period,
+which assumes that the tester runs both clocks in step. Its hold to the flops of each clock is checked in shift at
+the fast corner (``make scan-enable-hold`` in run R9: +88.7 ps to the ``clk`` flops and +155.9 ps to the ``pclk`` flops). In functional operation both pins must be 0.
 
 Port timing budgets
 -------------------
@@ -268,22 +289,24 @@ holds its outputs until the mean clock arrival and needs its inputs held until t
 =====================================  =====  =============  =================  ====================
 Ports                                  Clock  Outside (max)  Left to the block  Mode
 =====================================  =====  =============  =================  ====================
-``hn_*``                               clk    450 ps         631 ps             functional
-``ms_*``                               clk    560 ps         521 ps             functional
+``hn_*``                               clk    450 ps         520 ps (631 ps)    functional
+``ms_*``                               clk    560 ps         410 ps (521 ps)    functional
 ``apb_*``                              pclk   4,500 ps       5,470 ps           functional and shift
-``scan_in[14:0]``, ``scan_out[14:0]``  clk    444 ps         637 ps             functional
+``scan_in[14:0]``, ``scan_out[14:0]``  clk    444 ps         526 ps (637 ps)    functional
 ``scan_in[14:0]``, ``scan_out[14:0]``  clk    4,000 ps       5,970 ps           shift (10 ns)
 ``scan_in[15]``, ``scan_out[15]``      pclk   4,000 ps       5,970 ps           functional and shift
-``scan_en``                            clk    4,000 ps       6,000 ps           shift (10 ns)
+``scan_en``                            both   4,000 ps       6,000 ps           shift (10 ns)
 =====================================  =====  =============  =================  ====================
 
-The part left to the block is the period less the outside budget and 30 ps of setup uncertainty. ``scan_en`` is
+The part left to the block is the period less the outside budget and 30 ps of setup uncertainty, at 1 GHz and, in
+parentheses, at 900 MHz. The outside budgets are the same at both grades. ``scan_en`` is
 bounded instead by one shift period from the tester's edge, without clock latency, which leaves its tree 6 ns. In
 shift the ``hn_*`` and ``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was timed with a
 ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The constraints of the two modes are
-``constraints/sac_func.sdc`` and ``constraints/sac_shift.sdc``.
+``constraints/sac_func.sdc`` and ``constraints/sac_shift.sdc``, which take the core period in ps from the variable
+``SAC_CLK_PERIOD`` (1000 or 1111).
 
-In ``sac.sdc`` each port delay refers to the clock pin of the register whose latency lies nearest the mean of its
+In ``sac_1ghz.sdc`` and ``sac_900mhz.sdc`` each port delay refers to the clock pin of the register whose latency lies nearest the mean of its
 clock at every corner (``u_occupancy.g_group[9].g_core[0].core_level[1]`` for ``clk`` and
 ``u_apb_regs.apb_prdata[10]`` for ``pclk``). The file therefore applies to the block's netlist with its SPEF, and
 not to the abstract.
@@ -302,27 +325,27 @@ Timing model caveats
   the block and have no arcs in the models.
 - The SRAM has only a typical Liberty view. Both models use it with a 10% derate, and paths through an SRAM are
   estimates.
-- The ``area`` of the model cell is the area of its instances (13,320.5 um² in release 1.2). Take the footprint from
+- The ``area`` of the model cell is the area of its instances (13,350.0 um² in release 2.0). Take the footprint from
   the LEF.
 - The models' setup and hold arcs at inputs include the block's 5% derates, but their clock-to-output arcs do not.
   Apply the same cell-delay derates (0.95 early, 1.05 late) to the model at your level, or its outputs read about
-  5% early (``hn_vrd_flit[85]`` rising at SS: 610.27 ps without the derates, 640.78 ps with them, as the model check
-  of the ECO's views in run R8 printed).
+  5% early (``hn_vrd_flit[57]`` rising at SS: 588.40 ps without the derates, 617.82 ps with them, as the model check
+  in run R9 printed).
 - The reset inputs are bounded inside the block by ``set_max_delay -ignore_clock_latency``. The model turns that into
-  a setup check against the clock with the insertion delay counted, so it accepts ``rst_n`` 248 ps later at SS
-  (1,312.7 against 1,064.4 ps, run R8) and ``presetn`` 110 ps later than the block does, and it has no arc for the
-  asserting edge. Time the reset wires with the block's netlist and SPEF, or keep 250 ps of margin on them.
+  a setup check against the clock with the insertion delay counted, so it accepts ``rst_n`` 269 ps later at SS
+  (1,107.5 against 838.9 ps at 1 GHz, run R9) and ``presetn`` 105 ps later than the block does, and it has no arc
+  for the asserting edge. Time the reset wires with the block's netlist and SPEF, or keep 270 ps of margin on them.
 - 36 input bits have no path to a register in either view, because the block ignores them:
   ``hn_snp_flit[63:58]``, ``ms_fill_flit[31:13]``, ``ms_rsp_flit[52:46]`` and ``ms_rsp_flit[63:60]``.
 
-The layout tool's runs that wrote the ECO's models in run R8 reported these worst slacks on the routed block, under
-the models' constraints.
+The layout tool's runs that wrote the models in run R9 reported these worst slacks on the routed block, under the
+models' constraints (the 1 GHz grade).
 
 ======  =====================  ====================
 Model   Worst setup slack      Worst hold slack
 ======  =====================  ====================
-slow    56.1 ps                5.4 ps
-fast    373.7 ps               5.8 ps
+slow    40.6 ps                12.2 ps
+fast    268.1 ps               4.3 ps
 ======  =====================  ====================
 
 Cell list
@@ -336,16 +359,13 @@ writes ``build/reports/cell_list.txt``. The list itself is derived from the inst
 only, since fill, decap and tap cells and the SRAMs would dilute it.
 
 ==========================  ===============  ===================  ==========
-Checkpoint (run R8)         Logic instances  Outside the list     SLVT
+Checkpoint (run R9)         Logic instances  Outside the list     SLVT
 ==========================  ===============  ===================  ==========
-synthesis                   47,298           0                    1.69%
-final layout of the base    50,481           0                    1.62%
-synthesis of the ECO's RTL  47,255           0                    1.36%
+synthesis                   47,359           0                    2.24%
+final layout                50,596           0                    5.79%
 ==========================  ===============  ===================  ==========
 
-The final layout's count holds the 690 spare cells. The ECO's layout has the base's cells, as its frozen check shows
-(no cell added, removed, resized or moved), so its share is the base's. The synthesis of the patched RTL is checked
-because the ECO's sign-off compares the layout with it; it is not laid out.
+The final layout's count holds the 630 spare cells.
 
 What your level must supply
 ---------------------------
@@ -372,6 +392,10 @@ Known weaknesses
   ``gated_by`` entries of qualified crossings.
 - The DRC deck samples 56 of 280 windows, and LVS is a metal trace without device extraction.
 - The timing models leave out the crossing bounds and are optimistic on the reset inputs (Timing model caveats).
+- A ``presetn`` asserted while a configuration transfer is in flight can leave the core-side copies with a mix of
+  programmed and reset values. Program the configuration again after a ``presetn`` (design review row F5).
+- The layout tool's model writer leaves out the arc between the two outputs of a full adder cell. No port path of
+  this build holds one, and the model check would show one that did.
 
 What was not checked at this level
 ----------------------------------
@@ -384,9 +408,8 @@ What was not checked at this level
   and the power behind the drop leaves out glitch power.
 - One set of extraction rules serves both the slow and the fast corner.
 - Test mode is constrained as one mode, shift, with ``scan_mode`` at 1 and ``scan_en`` free, so it covers shift and
-  capture at 10 ns. Capture at the core clock rate with ``scan_mode`` high is not timed. Hold from ``scan_en`` to the
-  flops of chain 15 (``pclk``) is not checked, because ``scan_en`` is timed against ``clk`` and hold between the two
-  clocks is dropped. No test patterns were generated.
+  capture at 10 ns. Capture at the core clock rate with ``scan_mode`` high is not timed. No test patterns were
+  generated.
 - The equivalence proof of the routed netlist against the RTL holds ``scan_en`` and ``scan_mode`` at 0 and leaves
   out the scan outputs. The scan shift simulation on the final database covers the chains.
 - The clock-domain crossing check does not search shift mode, and leaves the stability of the data behind each

@@ -16,7 +16,7 @@ straight into a register and every output is driven straight from a register.
 ======================  ====  =====  ==========================================================
 Port                    Dir   Width  Meaning
 ======================  ====  =====  ==========================================================
-``clk``                 in    1      core clock, 1.111 ns
+``clk``                 in    1      core clock, 1.000 ns, or 1.111 ns in the 900 MHz grade
 ``rst_n``               in    1      reset of the ``clk`` domain, active low, asynchronous assert
 ``pclk``                in    1      APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``             in    1      reset of the ``pclk`` domain, active low, asynchronous assert

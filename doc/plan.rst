@@ -221,36 +221,39 @@ Where the units landed
 
 The placement of the routed block by unit is drawn in ``runs/sac_units.png`` (``make unit-picture``). The table
 gives each unit's cells, their area as a share of the 25,093 um² core, their centroid and the box that holds the
-middle 90% of them, in um from the die's lower left corner (release build of run R6 in the runs table).
+middle 90% of them, in um from the die's lower left corner (release 2.0, run R9, whose layout equals the release
+run's).
 
 =================  ======  =====  ===============  ==============================
 Unit               Cells   Core   Centroid x, y    Middle 90%, x1 y1 to x2 y2
 =================  ======  =====  ===============  ==============================
-ingress            3,671   3.3%   74.8, 96.0       3.6 78.7 to 131.9 122.2
-occupancy          13,984  8.4%   63.5, 59.7       27.1 31.5 to 96.4 84.1
-policy             896     0.7%   64.1, 85.8       3.2 24.9 to 126.9 116.3
-bank 0             3,793   2.1%   152.4, 63.1      139.5 49.8 to 169.9 78.4
-bank 1             3,802   2.1%   33.3, 90.1       20.2 74.9 to 45.7 106.5
-bank 2             3,840   2.1%   164.3, 37.3      150.2 23.4 to 179.0 50.6
-bank 3             3,814   2.1%   123.0, 37.0      112.9 8.8 to 134.5 58.5
-drain arbiter      1,062   0.7%   110.9, 58.5      41.5 8.3 to 154.1 89.5
-tracker            6,309   4.5%   156.9, 84.1      115.5 64.7 to 183.6 107.1
-APB registers      4,100   2.7%   25.3, 20.1       10.8 3.4 to 41.8 34.7
-verdict            306     0.2%   55.7, 56.3       1.3 40.2 to 114.9 73.8
-mesh output        327     0.2%   142.8, 92.5      110.3 58.3 to 182.9 126.2
-buffers and tree   3,984   1.7%   93.7, 68.0       3.3 11.5 to 178.8 107.9
+ingress            3,749   3.3%   77.9, 94.8       5.4 79.2 to 132.5 119.1
+occupancy          14,165  8.5%   77.3, 55.9       37.2 24.7 to 118.0 77.4
+policy             944     0.7%   64.8, 84.3       4.3 23.6 to 127.6 113.2
+bank 0             3,815   2.1%   63.9, 91.6       40.4 76.5 to 78.5 115.7
+bank 1             3,870   2.1%   166.8, 43.9      154.1 28.8 to 179.8 59.5
+bank 2             3,839   2.1%   19.2, 63.2       7.6 45.2 to 30.7 80.1
+bank 3             3,834   2.1%   135.0, 49.3      122.1 25.0 to 150.8 68.7
+drain arbiter      1,063   0.7%   97.6, 65.3       28.0 36.9 to 157.6 121.9
+tracker            6,538   4.6%   163.0, 81.7      143.9 63.6 to 184.8 104.6
+APB registers      4,071   2.7%   27.5, 21.0       12.7 3.6 to 44.5 35.5
+verdict            311     0.2%   59.8, 48.9       1.3 1.8 to 141.7 71.8
+mesh output        327     0.2%   151.8, 89.7      115.2 64.4 to 190.2 121.5
+spare cells        630     0.2%   95.6, 66.4       11.0 12.8 to 184.0 126.2
+buffers and tree   3,440   1.6%   88.9, 66.0       5.2 8.2 to 180.5 105.7
 =================  ======  =====  ===============  ==============================
 
 The APB registers lie in the south-west corner above their pins and the mesh output in the north-east beside the
-stash-snoop pins, as planned. The rest of the placement differs from the intent above. The occupancy table, the
-largest unit, fills the west half of the band between the SRAM rows, because it fans out to the policy stage and to
-all four banks. The tracker lies in the north-east, east of the SRAM rows. The ingress stage is split between the
-north of the west edge and bank 1's channel. Bank 3 keeps its logic next to its channel; the logic of each other
-bank lies 60 to 135 um from the centres of its two SRAMs. Global placement follows connectivity alone: a bank
-reaches its SRAMs through about ten nets, while most of its nets go to the occupancy table, the drain arbiter and
-the policy stage. Placement guides toward the intended places were tried for release 1.1 and cost 3 to 4% of wire
-and up to 9 points of routing congestion for no gain in cells or slack (record Area and power recovery for release
-1.1), so the difference is left as it is. Timing closes with this placement.
+stash-snoop pins, as planned. The rest of the placement differs from the intent above, as it did in releases 1.1 and
+1.2. The occupancy table, the largest unit, fills the middle of the band between the SRAM rows, because it fans out
+to the policy stage and to all four banks. The tracker lies east of the SRAM rows. The ingress stage spreads along
+the north half rather than the west edge. Bank 0 keeps its logic within about 30 um of its two SRAMs (centres at
+73.3, 108.9) and bank 3 within about 40 um, but bank 1's logic lies about 110 um and bank 2's about 95 um from
+theirs. Global placement follows connectivity alone: a bank reaches its SRAMs through about ten nets, while most of
+its nets go to the occupancy table, the drain arbiter and the policy stage. Placement guides toward the intended
+places were tried for release 1.1 and cost 3 to 4% of wire and up to 9 points of routing congestion for no gain in
+cells or slack (record Area and power recovery for release 1.1), and the 1 GHz paths did not call for them (record
+Closing the 1 GHz grade), so the difference is left as it is.
 
 Pins
 ~~~~
@@ -423,7 +426,7 @@ outline, pins, abstract                unchanged                    chip integra
 every limit of the specification       met                          ``signoff/sac.toml`` ends in SIGNOFF PASS
 =====================================  ===========================  ==================================================
 
-The change is signed off with ``signoff/sac_eco.toml``, whose goals are no cell added, removed, resized or moved,
+In release 1.2 the change was signed off with ``signoff/sac_eco.toml`` (at that release's commit), whose goals are no cell added, removed, resized or moved,
 and whose frozen table holds ports, pins, pin order, outline, base layers, the clock tree, placement and every layer
 above M4 to the base's final layout.
 
@@ -442,8 +445,8 @@ Class 3 redirect in the RTL
 Release 2.0 carries the release 1.2 change in its RTL, written where the ECO made it: the stage A outcome register
 of ``sac_policy`` loads redirect where stage P's registered outcome is decline and the request's class is 3. The
 inputs of that register are two stage P registers, so the change adds one two-input select to a register-to-register
-path. At the 1 GHz grade the stage A inputs keep +478.7 ps of setup slack on the flow's timer, against +126.1 ps
-at stage P and +92.5 ps at stage L (run G2), so stage A is where the change costs least: folding it into stage P's
+path. At the 1 GHz grade the stage A inputs keep +410.5 ps of setup slack on the flow's timer, against +171.4 ps
+at stage P and +165.5 ps at stage L (run G3), so stage A is where the change costs least: folding it into stage P's
 outcome logic would lengthen the decision path, and moving it after stage A would move work into the verdict
 unit. No work moves between stages or units, so the change needs no review of its own beyond the release 1.2
 review (design review rows E1 to E4), whose checks the bench now runs.
@@ -486,10 +489,11 @@ logic lies away from them (see `Where the units landed`_); a timing-driven place
 
 The fix is therefore to build for the grade, not to move logic: synthesis, timing-driven placement, the three
 repair steps and the post-route ECO all take the 1.000 ns clock, and each spends faster cells only on the paths
-that need them. Run G2 met every class with the flow's margins: twelve of the 16 classes have their worst paths
-between +53.8 and +89.0 ps, with RVT for 5 to 47% of the cells on them, and four have no endpoint under +111 ps.
-The bank-counts-to-SRAM class went from 111 um to 30 um. No RTL, floorplan, unit placement or clock tree change was
-made, because no class needed one after this; the record of release 2.0 gives each class before and after.
+that need them. Run G3, the release layout, met every class with the flow's margins: eleven of the 16 classes have
+their worst paths between +43.0 and +97.6 ps, with RVT for 5 to 56% of the cells on them, and five have no endpoint
+under +111 ps. The bank-counts-to-SRAM class went from 111 um to 71 um. No floorplan, unit placement or clock tree
+change was made, and no RTL change for slack, because no class needed one after this; the record Closing the 1 GHz
+grade gives each class before and after.
 
 One RTL change was made for the hand-off views, not for slack. The timing model check of the first 1 GHz build
 (run G2, ``build/views_check/model_slow.log``) failed on ``apb_pwdata[15]`` setup at SS: the model accepted the
@@ -512,15 +516,16 @@ How the flow chooses SLVT. The cell list bars SLVT for flops, latches and clock 
 Synthesis reads all three threshold voltages and maps each path for the 1.000 ns clock with an area goal, so it
 takes a faster cell only where the path misses. Repair after placement, after the tree and on global routes
 changes only endpoints below its setup margin (10, 30 and 25 ps), by sizing and by swapping to a faster threshold
-voltage, and the global-route step also takes cells back where slack allows. There is no blanket swap. The
-share at sign-off is given in the release record, against the specification's 32%.
+voltage, and the global-route step also takes cells back where slack allows. There is no blanket swap. The release
+layout's logic is 5.79% SLVT (run R9), against the specification's 32%.
 
-Spare reach at 1 GHz. The 1.2 derivation is repeated with the decision paths of the 1.000 ns layout (run G2, the
-flow's timer on extracted wires): every stage P register input has at least +126.1 ps and every stage L input at
-least +92.5 ps. Two LVT drive-1 gates (50 ps) and two branches of 25 um (25 ps) leave 51 ps at stage P and
-17.5 ps at stage L, above the release's +15 ps setup target. A reach of 27 um is the most that stage L would allow
-at that target, so the reach stays 25 um and the clusters are placed by ``flow/spare_cells.tcl`` as before (44
-clusters of 15 cells in run G2, as the logic's spread asks).
+Spare reach at 1 GHz. The 1.2 derivation is repeated with the decision paths of the two 1.000 ns layouts (the
+flow's timer on extracted wires). Every stage P register input has at least +126.1 ps in run G2 and +171.4 ps in
+run G3, and every stage L input at least +92.5 ps and +165.5 ps. A change of two LVT drive-1 gates (50 ps) with
+two branches of R um (0.5 ps a micron each) fits at the release's +15 ps setup target where 50 + R + 15 stays
+within the slack. The tighter build, G2 at stage L, allows R = 27 um, so the reach stays 25 um, which keeps at
+least 17.5 ps in both builds, and the clusters are placed by ``flow/spare_cells.tcl`` as before (42 clusters of 15
+cells in run G3, as the logic's spread asks).
 
 Hold from ``scan_en`` to chain 15. ``scan_en`` was timed against ``clk`` only, and hold between ``clk`` and
 ``pclk`` is dropped, so its hold to the ``pclk`` flops of chain 15 and to the ``pclk`` clock gates went unchecked.
