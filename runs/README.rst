@@ -5,51 +5,64 @@ Each row is a run that decided something. Setup is read at SS (0.63 V, 100 C) an
 own timer unless the row says sign-off. Cells exclude taps and fill. Utilization counts cells, taps and macros
 over the core. A dash means the stage did not produce the figure. Records of the runs are beside this table.
 
-=====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
-Run    RTL and depth                 Stage reached     WNS SS    TNS SS    Hold FF   Overflow  DRC    Cells   Area um2
-=====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
-S1     2623d95, TRACKER_DEPTH 32     synthesis         -186 ps   n/a       n/a       n/a       n/a    45,338  12,082
-P1     2623d95, 32                   placement repair  +49.9 ps  0         n/a       0         n/a    48,045  n/a
-R1     2623d95, 32                   routed, filled    +46.2 ps  0         +11.7 ps  0         0      52,169  n/a
-S2     timing changes, 24            synthesis         n/a       n/a       n/a       n/a       n/a    47,754  n/a
-P2     timing changes, 24            placement repair  +49.3 ps  0         n/a       0         n/a    50,023  n/a
-R2     timing changes, 24            routed, filled    +60.0 ps  0         +12.6 ps  0         0      54,769  n/a
-R3     53f39bc (frozen), 24          routed, filled    +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
-R3     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
-R4     53f39bc, flow 169f9a4         ECO, filled       +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
-R4     same, by sign-off             SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
-R5     53f39bc, release f778903      ECO, filled       +57.0 ps  0         +12.7 ps  0         0      54,085  n/a
-R5     same, by sign-off --release   SIGNOFF PASS      +71.0 ps  0         +13.0 ps  n/a       0      54,085  n/a
-A1     53f39bc, 24                   ECO, filled       +68.4 ps  0         +8.4 ps   0         0      51,418  n/a
-A2     53f39bc, 24                   ECO, filled       +41.7 ps  0         +10.1 ps  0         0      51,519  n/a
-A3     ea22b14, 24                   ECO, filled       +30.1 ps  0         +9.3 ps   0         0      50,656  n/a
-A4     ea22b14, 24                   ECO, filled       +36.6 ps  0         +9.7 ps   0         0      50,786  n/a
-A5     ea22b14, 24                   ECO, filled       +20.8 ps  0         +9.9 ps   0         0      50,740  n/a
-A6     ea22b14, 24                   ECO, filled       +61.3 ps  0         +7.1 ps   0         0      50,448  n/a
-A7     ea22b14, 24                   ECO, filled       +61.2 ps  0         +9.8 ps   0         0      50,599  n/a
-A8     ea22b14, 24                   ECO, filled       +61.8 ps  0         +8.0 ps   0         0      50,559  n/a
-A9     ea22b14, 24                   ECO, filled       +57.9 ps  0         +8.5 ps   0         0      50,726  n/a
-A10    ea22b14, 24                   ECO, filled       +67.8 ps  0         +10.5 ps  0         0      50,807  n/a
-A11    ea22b14, 24                   ECO, filled       +61.8 ps  0         +9.4 ps   0         0      50,380  n/a
-A11b   ea22b14, 24                   ECO, filled       +37.5 ps  0         +9.7 ps   0         0      50,618  n/a
-A12    ea22b14, 24                   ECO, filled       +62.4 ps  0         +8.2 ps   0         0      50,168  n/a
-A13    ea22b14, 24                   ECO, filled       +59.1 ps  0         +8.6 ps   0         0      50,020  n/a
-A14    ea22b14, 24                   ECO, filled       +38.1 ps  0         +7.9 ps   0         0      49,838  n/a
-A15    ea22b14, 24                   ECO, filled       +59.1 ps  0         +6.8 ps   0         0      49,977  n/a
-A16    ea22b14, 24                   ECO, filled       +59.5 ps  0         +8.4 ps   0         0      49,888  n/a
-R6     ea22b14, release ac241ee      ECO, filled       +59.5 ps  0         +8.4 ps   0         0      49,888  n/a
-R6     same, by sign-off --release   SIGNOFF PASS      +68.9 ps  0         +7.2 ps   n/a       0      49,888  n/a
-B1     ea22b14, spares 810           ECO, filled       +62.5 ps  0         +7.6 ps   0         0      50,102  n/a
-B2     ea22b14, spares 690           ECO, filled       +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
-B2     same, by sign-off --record    SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
-E1     class 3 ECO on B2             metal ECO         +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
-R7     clone of f096cea              metal ECO         +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
-R7     base, by sign-off --release   SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
-R7     ECO, by sign-off --record     SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
-R8     release 1.2, clone 51e0e8c    metal ECO         +56.1 ps  0         +8.5 ps   0         0      49,791  n/a
-R8     base, by sign-off --release   SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
-R8     ECO, by sign-off --release    SIGNOFF PASS      +68.7 ps  0         +6.8 ps   n/a       0      49,791  n/a
-=====  ============================  ================  ========  ========  ========  ========  =====  ======  ========
+=====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
+Run    RTL and depth                 Stage reached     WNS SS     TNS SS    Hold FF   Overflow  DRC    Cells   Area um2
+=====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
+S1     2623d95, TRACKER_DEPTH 32     synthesis         -186 ps    n/a       n/a       n/a       n/a    45,338  12,082
+P1     2623d95, 32                   placement repair  +49.9 ps   0         n/a       0         n/a    48,045  n/a
+R1     2623d95, 32                   routed, filled    +46.2 ps   0         +11.7 ps  0         0      52,169  n/a
+S2     timing changes, 24            synthesis         n/a        n/a       n/a       n/a       n/a    47,754  n/a
+P2     timing changes, 24            placement repair  +49.3 ps   0         n/a       0         n/a    50,023  n/a
+R2     timing changes, 24            routed, filled    +60.0 ps   0         +12.6 ps  0         0      54,769  n/a
+R3     53f39bc (frozen), 24          routed, filled    +57.0 ps   0         +12.7 ps  0         0      54,085  n/a
+R3     same, by sign-off             SIGNOFF PASS      +71.0 ps   0         +13.0 ps  n/a       0      54,085  n/a
+R4     53f39bc, flow 169f9a4         ECO, filled       +57.0 ps   0         +12.7 ps  0         0      54,085  n/a
+R4     same, by sign-off             SIGNOFF PASS      +71.0 ps   0         +13.0 ps  n/a       0      54,085  n/a
+R5     53f39bc, release f778903      ECO, filled       +57.0 ps   0         +12.7 ps  0         0      54,085  n/a
+R5     same, by sign-off --release   SIGNOFF PASS      +71.0 ps   0         +13.0 ps  n/a       0      54,085  n/a
+A1     53f39bc, 24                   ECO, filled       +68.4 ps   0         +8.4 ps   0         0      51,418  n/a
+A2     53f39bc, 24                   ECO, filled       +41.7 ps   0         +10.1 ps  0         0      51,519  n/a
+A3     ea22b14, 24                   ECO, filled       +30.1 ps   0         +9.3 ps   0         0      50,656  n/a
+A4     ea22b14, 24                   ECO, filled       +36.6 ps   0         +9.7 ps   0         0      50,786  n/a
+A5     ea22b14, 24                   ECO, filled       +20.8 ps   0         +9.9 ps   0         0      50,740  n/a
+A6     ea22b14, 24                   ECO, filled       +61.3 ps   0         +7.1 ps   0         0      50,448  n/a
+A7     ea22b14, 24                   ECO, filled       +61.2 ps   0         +9.8 ps   0         0      50,599  n/a
+A8     ea22b14, 24                   ECO, filled       +61.8 ps   0         +8.0 ps   0         0      50,559  n/a
+A9     ea22b14, 24                   ECO, filled       +57.9 ps   0         +8.5 ps   0         0      50,726  n/a
+A10    ea22b14, 24                   ECO, filled       +67.8 ps   0         +10.5 ps  0         0      50,807  n/a
+A11    ea22b14, 24                   ECO, filled       +61.8 ps   0         +9.4 ps   0         0      50,380  n/a
+A11b   ea22b14, 24                   ECO, filled       +37.5 ps   0         +9.7 ps   0         0      50,618  n/a
+A12    ea22b14, 24                   ECO, filled       +62.4 ps   0         +8.2 ps   0         0      50,168  n/a
+A13    ea22b14, 24                   ECO, filled       +59.1 ps   0         +8.6 ps   0         0      50,020  n/a
+A14    ea22b14, 24                   ECO, filled       +38.1 ps   0         +7.9 ps   0         0      49,838  n/a
+A15    ea22b14, 24                   ECO, filled       +59.1 ps   0         +6.8 ps   0         0      49,977  n/a
+A16    ea22b14, 24                   ECO, filled       +59.5 ps   0         +8.4 ps   0         0      49,888  n/a
+R6     ea22b14, release ac241ee      ECO, filled       +59.5 ps   0         +8.4 ps   0         0      49,888  n/a
+R6     same, by sign-off --release   SIGNOFF PASS      +68.9 ps   0         +7.2 ps   n/a       0      49,888  n/a
+B1     ea22b14, spares 810           ECO, filled       +62.5 ps   0         +7.6 ps   0         0      50,102  n/a
+B2     ea22b14, spares 690           ECO, filled       +56.1 ps   0         +8.5 ps   0         0      49,791  n/a
+B2     same, by sign-off --record    SIGNOFF PASS      +68.7 ps   0         +6.8 ps   n/a       0      49,791  n/a
+E1     class 3 ECO on B2             metal ECO         +56.1 ps   0         +8.5 ps   0         0      49,791  n/a
+R7     clone of f096cea              metal ECO         +56.1 ps   0         +8.5 ps   0         0      49,791  n/a
+R7     base, by sign-off --release   SIGNOFF PASS      +68.7 ps   0         +6.8 ps   n/a       0      49,791  n/a
+R7     ECO, by sign-off --record     SIGNOFF PASS      +68.7 ps   0         +6.8 ps   n/a       0      49,791  n/a
+R8     release 1.2, clone 51e0e8c    metal ECO         +56.1 ps   0         +8.5 ps   0         0      49,791  n/a
+R8     base, by sign-off --release   SIGNOFF PASS      +68.7 ps   0         +6.8 ps   n/a       0      49,791  n/a
+R8     ECO, by sign-off --release    SIGNOFF PASS      +68.7 ps   0         +6.8 ps   n/a       0      49,791  n/a
+G1     08f2a65, flow at 1000 ps      routed, filled    +37.9 ps   0         +7.4 ps   0         0      49,955  n/a
+G1     same, sign-off timing 1 GHz   timing only       +55.1 ps   0         +8.0 ps   n/a       n/a    49,955  n/a
+G2     29916f0, scan_en from pclk    routed, filled    +53.8 ps   0         +6.0 ps   0         0      49,860  n/a
+G2     same, sign-off timing 1 GHz   timing only       +65.8 ps   0         +6.2 ps   n/a       n/a    49,860  n/a
+G3a    G2, full adder cell barred    routed, filled    +49.9 ps   0         +7.5 ps   0         0      52,333  n/a
+G3     6660d6e, APB fields later     routed, filled    +40.6 ps   0         +6.6 ps   0         0      49,966  n/a
+G3     same, sign-off timing 1 GHz   timing only       +50.8 ps   0         +4.9 ps   n/a       n/a    49,966  n/a
+R9     clone of 31f2039              routed, filled    +40.6 ps   0         +6.6 ps   0         0      49,966  n/a
+R9     1 GHz, sign-off --record      SIGNOFF PASS      +50.8 ps   0         +4.9 ps   n/a       0      49,966  n/a
+R9     900 MHz, sign-off --record    SIGNOFF PASS      +161.8 ps  0         +4.9 ps   n/a       0      49,966  n/a
+R10    release 2.0, clone b6c4935    routed, filled    +40.6 ps   0         +6.6 ps   0         0      49,966  n/a
+R10    1 GHz, sign-off --release     SIGNOFF PASS      +50.8 ps   0         +4.9 ps   n/a       0      49,966  n/a
+R10    900 MHz, sign-off --release   SIGNOFF PASS      +161.8 ps  0         +4.9 ps   n/a       0      49,966  n/a
+=====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
 mended power grid. Runs A1 to A16 are the area-recovery trials of release 1.1, each with the changes of the rows
@@ -60,6 +73,11 @@ of release 1.2 on B2's final database (its RTL is ea22b14 with the patches of ``
 clean clones that built the base and the ECO with ``make signoff``; their rows give the ECO's database by the flow's
 timer, then each configuration by the sign-off command. R7's ECO sign-off failed only its record check, which had no
 figures for it yet, and its record run wrote them; R8 is release 1.2.
+
+Runs G1 to G3 build release 2.0 at 1.000 ns; their sign-off rows are ``signoff run --only timing`` at 1 GHz, which
+times but runs no other check. G3a is a trial that was not kept, and G3 is the release layout. R9 and R10 are clean clones that built release 2.0 with
+``make signoff``; their rows give the layout by the flow's timer at 1 GHz, then each grade by the sign-off command. R9
+recorded both grades' figures, and R10 is release 2.0.
 
 Records:
 
@@ -82,6 +100,11 @@ Records:
 - ``release_1_2.rst``: release 1.2, ``make signoff`` of the base and the ECO, the record run of the ECO and the
   release runs of both configurations in clean clones (R7, R8).
 
-The pictures ``sac_layout.png`` (the ECO's final layout without the power grid, ``make eco-picture``) and
-``sac_units.png`` (the base's placement by unit, ``make unit-picture``, spare clusters in black) are generated from
-run R8. The ECO keeps the base's placement, so the units picture holds for both.
+- ``closing_1ghz.rst``: the failing paths of the 1.2 layout at 1.000 ns by class, what closed them, the runs of
+  release 2.0 and the attempts that were not kept (G1 to G3).
+- ``release_2_0.rst``: release 2.0, ``make signoff`` with both grades' sign-offs, the record and release runs in
+  clean clones, the threshold voltage mix and the growth of the cell count (R9, R10).
+
+The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
+(the placement by unit, ``make unit-picture``, spare clusters in black) are generated from run R10. Those of
+release 1.2 stand at its commit.
