@@ -15,8 +15,9 @@ detailed routing).
   checks each with the record check comparing against R9's figures, with every own step passing and every fault
   caught (2 of 2 of ``sac-1ghz``, 11 of 11 of ``sac``). Both release runs passed on that build. R10 is the release.
 
-The final DEF, SPEF and synthesized netlist of R9 are byte-identical to those of run G3 (``cmp``), and R10's final DEF, SPEF, netlists, timing models, abstract, grade SDCs and pictures are
-byte-identical to R9's. Its GDS differs from R9's only in 243 time stamps (``scripts/compare_gds.py``).
+The final DEF, SPEF and synthesized netlist of R9 are byte-identical to those of run G3 (``cmp``). R10's final DEF,
+SPEF, netlists, timing models, abstract, grade SDCs and pictures are byte-identical to R9's, and its GDS differs from
+R9's only in 243 time stamps (``scripts/compare_gds.py``).
 
 ==================================================  ============  ============
 Step                                                R9            R10
@@ -29,14 +30,14 @@ Step                                                R9            R10
 make signoff
 ------------
 
-Every own step passed in R9 and in R10. The cell list on 14 checkpoints (none outside the list, SLVT 5.79% of logic at
-the end), the floorplan check of the final layout (49 passed), the timing models against the routed block at 1000 and
-1111 ps (worst difference 0.62 ps at SS and 0.43 ps at FF at both periods) and the abstract (12 passed), the clock
-figures, the four-state reset check of the RTL, the synthesized and the routed netlist (seeds 1 to 3 each), scan
-shift through all 16 chains of the final database (0 mismatches), the hold from ``scan_en`` in shift (+88.7 ps to
-9,361 ``clk`` registers and +155.9 ps to 477 ``pclk`` registers), the equivalence of the synthesized and the routed
-netlist with the RTL, the pictures, the cell growth and the threshold voltage mix. With no ECO in ``eco/``, make
-signoff ran no ECO step.
+Every own step passed in R9 and in R10. The steps are the cell list on 14 checkpoints (none outside the list, SLVT
+5.79% of logic at the end), the floorplan check of the final layout (49 passed), the timing models against the
+routed block at 1000 and 1111 ps (worst difference 0.62 ps at SS and 0.43 ps at FF at both periods) and the abstract
+(12 passed), the clock figures, the four-state reset check of the RTL, the synthesized and the routed netlist (seeds
+1 to 3 each), scan shift through all 16 chains of the final database (0 mismatches), the hold from ``scan_en`` in
+shift (+88.7 ps to 9,361 ``clk`` registers and +155.9 ps to 477 ``pclk`` registers), the equivalence of the
+synthesized and the routed netlist with the RTL, the pictures, the cell growth and the threshold voltage mix. With
+no ECO in ``eco/``, make signoff ran no ECO step.
 
 In R10, the 1 GHz sign-off (``signoff run signoff/sac_1ghz.toml -j 12``) printed::
 
@@ -211,7 +212,7 @@ setup slack at SS, shift                   +865 ps               +733 ps        
 power at the workload                      20.50 mW              21.71 mW              20.85 mW
 internal, switching, leakage               4.49, 2.96, 1.06 mW   5.24, 3.38, 1.08 mW   4.72, 3.04, 1.08 mW
 clock power                                                      2.13 mW               1.92 mW
-static IR drop (VDD, VSS)                  0.76%, 1.08%          0.74%, 1.02%          VDD 0.69%, VSS 0.97%
+static IR drop (VDD, VSS)                  0.76%, 1.08%          0.74%, 1.02%          0.69%, 0.97%
 clock skew                                 42.1 ps               33.1 ps               33.1 ps
 wire length                                372.9 mm              385.4 mm              the same layout
 synthesized cells                          47,298                47,359                the same layout
@@ -220,7 +221,7 @@ spare cells                                690 (46 clusters)     630 (42 cluster
 SLVT share of logic                        1.62%                 5.79%                 the same layout
 =========================================  ====================  ====================  ====================
 
-Every 2.0 figure comes from R9's sign-offs and own checks; R10's are the same (every figure that the two runs' sign-offs print is the same).
+Every 2.0 figure comes from R9's sign-offs and own checks, and R10's sign-offs printed the same figures.
 
 Threshold voltages
 ------------------
@@ -238,8 +239,9 @@ SLVT     818 (1.6%)       2,931 (5.8%)     10.6 uW                   34.8 uW
 
 The faster mix costs 29.7 uW more logic leakage at the typical corner, 24 to 54 uW in all. Against the block's
 1.08 mW of leakage, which is the eight SRAMs' 1.03 mW in nearly all, that is 2.7%, and 0.14% of the total power at
-1 GHz. SLVT sits where repair put it: the share was 2.24% after synthesis, rose to 8.97% after the repair that follows the
-clock tree and fell to 5.78% once the repair on global routes took cells back where the extracted slack allowed.
+1 GHz. SLVT sits where repair put it: the share was 2.24% after synthesis, rose to 8.97% after the repair that
+follows the clock tree and fell to 5.78% once the repair on global routes took cells back where the extracted slack
+allowed.
 
 Growth of the cell count
 ------------------------
@@ -251,9 +253,10 @@ Growth of the cell count
 Stage             Change  Causes (added, removed)
 ================  ======  ================================================================================
 scan stitch       -16     synthesized cells removed
-detail place      +2,320  924 slew repair buffers, 630 spare cells, 557 port buffers of functional ports,
-                          155 ``scan_en`` tree buffers, 33 scan port buffers, 10 tie cells
-repair            -207    219 rebuilt logic cones against 424 synthesized cells
+detail place      +2,320  927 slew repair buffers and 7 more on the ``scan_en`` tree, 630 spare cells, 557 port
+                          buffers of functional ports, 155 ``scan_en`` tree buffers, 33 scan port buffers, 10
+                          tie cells, 1 repair buffer
+repair            -207    219 rebuilt logic cones against 424 synthesized cells and 2 slew buffers removed
 clock tree        +660    clock tree buffers
 tree repair       +803    635 hold buffers on functional paths, 167 on shift paths, 1 on both
 global route      -238    432 rebuilt logic cones net, 361 hold buffers and 308 synthesized cells removed
