@@ -426,9 +426,9 @@ outline, pins, abstract                unchanged                    chip integra
 every limit of the specification       met                          ``signoff/sac.toml`` ends in SIGNOFF PASS
 =====================================  ===========================  ==================================================
 
-In release 1.2 the change was signed off with ``signoff/sac_eco.toml`` (at that release's commit), whose goals are no cell added, removed, resized or moved,
-and whose frozen table holds ports, pins, pin order, outline, base layers, the clock tree, placement and every layer
-above M4 to the base's final layout.
+In release 1.2 the change was signed off with ``signoff/sac_eco.toml`` (at that release's commit), whose goals are
+no cell added, removed, resized or moved, and whose frozen table holds ports, pins, pin order, outline, base layers,
+the clock tree, placement and every layer above M4 to the base's final layout.
 
 Release 1.2 change
 ~~~~~~~~~~~~~~~~~~
@@ -585,9 +585,10 @@ Timing budget
 -------------
 
 This budget was made for 1.111 ns, the 900 MHz grade; at 1.000 ns every path below has 111 ps less (see `Release
-2.0: the 1 GHz grade`_). At 1.111 ns, 30 ps of setup uncertainty leaves 1,081 ps. A launching flop at SS takes about 90 ps from clock to
-output and a capturing flop needs about 35 ps of setup (SDFHx1, RVT, SS). What remains is divided by 1.05 for the 5%
-derate. The SRAM's read delay of 218 ps and its setup of 50 ps are taken with their 10% derate, as 240 ps and 55 ps.
+2.0: the 1 GHz grade`_). At 1.111 ns, 30 ps of setup uncertainty leaves 1,081 ps. A launching flop at SS takes about
+90 ps from clock to output and a capturing flop needs about 35 ps of setup (SDFHx1, RVT, SS). What remains is
+divided by 1.05 for the 5% derate. The SRAM's read delay of 218 ps and its setup of 50 ps are taken with their 10%
+derate, as 240 ps and 55 ps.
 
 =============================================================  =====================  ===========================
 Path                                                           Fixed parts (ps)       Left for logic and wire
