@@ -107,10 +107,10 @@ Checks of the views
   its order, a pin is missing from the floorplan's lists, VDD or VSS lacks its nine full-height M9 straps, or any M7
   shape blocks a reserved track.
 
-On the release layout (run R9) the worst difference between model and block was 0.62 ps at SS
-(``hn_vrd_flit[85]`` setup) and 0.43 ps at FF (``scan_out[5]`` setup), the same at both periods. The abstract passed all 12
-items. Each check is planted with a damaged view as a fault of the sign-off configuration (hold arcs scaled in a
-model, one reserved track blocked in the abstract), and fails on it.
+On the release layout (run R9) the worst difference between model and block was 0.62 ps at SS (``hn_vrd_flit[85]``
+setup) and 0.43 ps at FF (``scan_out[5]`` setup), the same at both periods. The abstract passed all 12 items. Each
+check is planted with a damaged view as a fault of the sign-off configuration (hold arcs scaled in a model, one
+reserved track blocked in the abstract), and fails on it.
 
 Outline and pins
 ----------------
@@ -152,9 +152,10 @@ the die at a pitch of 21.6 um, with their west edges at x = 1.74 + 21.6 k um (VS
 pins also list short shapes on M5 to M8 where the block's inner straps meet the die edge. These are not feed points.
 
 Static IR drop was measured by the 1 GHz sign-off in run R9 at the typical corner (0.7 V), with the block drawing
-21.7 mW in the testbench's workload run at 1 GHz, the higher of the two grades. The eight SRAMs account for 13.0 mW of that, each taken as its Liberty
-power plus 1.5 mW, and their figures are estimates because the SRAM has only a typical Liberty view. Every M9 pin
-shape of each net (27 per net, the nine straps and a short shape at each end) was held at an ideal supply.
+21.7 mW in the testbench's workload run at 1 GHz, the higher of the two grades. The eight SRAMs account for 13.0 mW
+of that, each taken as its Liberty power plus 1.5 mW, and their figures are estimates because the SRAM has only a
+typical Liberty view. Every M9 pin shape of each net (27 per net, the nine straps and a short shape at each end) was
+held at an ideal supply.
 
 =====  ===================  ================  =========================
 Rail   Drop in the block    Limit per rail    Left to the level above
@@ -276,7 +277,8 @@ them only between shift sequences. ``scan_en`` is also the test enable of the cl
 shift. It is timed like the scan data ports, from both clocks: it may change up to 4 ns after the mean arrival of
 ``clk`` and of ``pclk`` and must hold until then, and it reaches the loads of both clocks within the shift period,
 which assumes that the tester runs both clocks in step. Its hold to the flops of each clock is checked in shift at
-the fast corner (``make scan-enable-hold`` in run R9: +88.7 ps to the ``clk`` flops and +155.9 ps to the ``pclk`` flops). In functional operation both pins must be 0.
+the fast corner (``make scan-enable-hold`` in run R9: +88.7 ps to the ``clk`` flops and +155.9 ps to the ``pclk``
+flops). In functional operation both pins must be 0.
 
 Port timing budgets
 -------------------
@@ -299,17 +301,17 @@ Ports                                  Clock  Outside (max)  Left to the block  
 =====================================  =====  =============  =================  ====================
 
 The part left to the block is the period less the outside budget and 30 ps of setup uncertainty, at 1 GHz and, in
-parentheses, at 900 MHz. The outside budgets are the same at both grades. ``scan_en`` is
-bounded instead by one shift period from the tester's edge, without clock latency, which leaves its tree 6 ns. In
-shift the ``hn_*`` and ``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was timed with a
+parentheses, at 900 MHz. The outside budgets are the same at both grades. ``scan_en`` is bounded instead by one
+shift period from the tester's edge, without clock latency, which leaves its tree 6 ns. In shift the ``hn_*`` and
+``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was timed with a
 ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The constraints of the two modes are
 ``constraints/sac_func.sdc`` and ``constraints/sac_shift.sdc``, which take the core period in ps from the variable
 ``SAC_CLK_PERIOD`` (1000 or 1111).
 
-In ``sac_1ghz.sdc`` and ``sac_900mhz.sdc`` each port delay refers to the clock pin of the register whose latency lies nearest the mean of its
-clock at every corner (``u_occupancy.g_group[9].g_core[0].core_level[1]`` for ``clk`` and
-``u_apb_regs.apb_prdata[10]`` for ``pclk``). The file therefore applies to the block's netlist with its SPEF, and
-not to the abstract.
+In ``sac_1ghz.sdc`` and ``sac_900mhz.sdc`` each port delay refers to the clock pin of the register whose latency
+lies nearest the mean of its clock at every corner (``u_ingress.g_req_entry[2].entry[0]`` for ``clk`` and
+``u_apb_regs.access_open`` for ``pclk``, run R10). The files therefore apply to the block's netlist with its SPEF,
+and not to the abstract.
 
 Timing model caveats
 --------------------
