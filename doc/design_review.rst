@@ -230,8 +230,8 @@ the requirements, the plan and the change and who ran no tool. The last column n
      - low
      - Nothing checked that the request rises no earlier than one cycle after the write.
      - A concurrent assertion in ``sac_apb_regs`` checks that the derived fields match the written ones in every
-       cycle but the one after a write. With ``refill_last`` computed wrongly it stops the registers run in both
-       simulators. Poppy's exit status was not read by ``make bench`` before; it is now.
+       cycle but the one after a write. With ``refill_last`` computed wrongly it fails the registers run in both
+       simulators. The four-state simulator's exit status was not read by ``make bench`` before, and now is.
      - Every bench run in both simulators.
    * - F7
      - low
