@@ -12,8 +12,9 @@ GDS_DIR ?= $(BUILD)/gds
 VIEW_DIR ?= $(BUILD)/views
 # The constraints read the core clock period (ps) from SAC_CLK_PERIOD. Synthesis, the layout and the
 # views are made for the 1 GHz grade (the layout's stages set it themselves from flow/settings.tcl);
-# checks that time the 900 MHz grade take their own variable.
-SAC_CLK_PERIOD := 1000
+# checks that time the 900 MHz grade take their own variable. flow/settings.tcl holds the same figure.
+LAYOUT_CLK_PERIOD := 1000
+SAC_CLK_PERIOD := $(LAYOUT_CLK_PERIOD)
 export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR SAC_CLK_PERIOD
 
 include tools/tools.mk
@@ -114,10 +115,10 @@ $(GDS_DIR)/sac.gds: $(FLOW) $(call stamp,scripts/merge_gds.py $(PNR_DIR)/final.d
 # grade's.
 VIEW_INPUTS := $(FLOW) $(call stamp,$(FUNC_SDC) $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef)
 $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_1ghz.sdc &: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
-	$(call pnr_logged,flow/views.tcl,views_slow,VIEW_CORNER=slow SAC_CLK_PERIOD=1000)
+	$(call pnr_logged,flow/views.tcl,views_slow,VIEW_CORNER=slow SAC_CLK_PERIOD=$(LAYOUT_CLK_PERIOD))
 
 $(VIEW_DIR)/sac_fast.lib: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
-	$(call pnr_logged,flow/views.tcl,views_fast,VIEW_CORNER=fast SAC_CLK_PERIOD=1000)
+	$(call pnr_logged,flow/views.tcl,views_fast,VIEW_CORNER=fast SAC_CLK_PERIOD=$(LAYOUT_CLK_PERIOD))
 
 $(VIEW_DIR)/sac_900mhz.sdc: $(VIEW_INPUTS) $(call stamp,flow/views.tcl) $(call hook,views)
 	$(call pnr_logged,flow/views.tcl,views_900mhz,VIEW_CORNER=slow VIEW_SDC_ONLY=1 SAC_CLK_PERIOD=1111)
@@ -139,7 +140,7 @@ export VIEW_CHECK_DIR
 	clock-figures-fast
 
 # The models are checked against the routed block at each grade's period
-VIEW_CHECK_PERIOD ?= 1000
+VIEW_CHECK_PERIOD ?= $(LAYOUT_CLK_PERIOD)
 
 check-views: check-model-slow check-model-fast check-abstract check-models-900mhz
 
@@ -269,7 +270,7 @@ scan-enable-hold: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
 PATHS_DB ?= $(PNR_DIR)/final.odb
 PATHS_SPEF ?= $(PNR_DIR)/final.spef
 PATHS_BOUND ?= 0
-PATHS_PERIOD ?= 1000
+PATHS_PERIOD ?= $(LAYOUT_CLK_PERIOD)
 PATHS_OUT ?= $(BUILD)/reports/path_classes.txt
 
 .PHONY: path-classes
