@@ -2,7 +2,8 @@ rtl/sac_pkg.sv
 rtl/sac_clock_gate.sv
 rtl/sac_sync.sv
 rtl/sac_reset_sync.sv
-rtl/sac_sram_256x64.sv
+rtl/base/sac_sram_256x64.sv
+rtl/base/sac_bank_memory.sv
 rtl/sac_config_sync.sv
 rtl/sac_counter_sync.sv
 rtl/sac_apb_regs.sv

@@ -222,7 +222,7 @@ module sac_pending_bank
   // Read for stage L
   assign l_count = count[l_index];
 
-  // Drive the SRAM pair
+  // Drive the bank memory
   logic sram_enable;
   logic [7:0] sram_addr;
   logic sram_clk;
@@ -237,22 +237,13 @@ module sac_pending_bank
     .gated_clk(sram_clk)
   );
 
-  sac_sram_256x64 u_sram_low (
+  sac_bank_memory u_memory (
     .clk(sram_clk),
     .ce(sram_enable),
     .we(write),
     .addr(sram_addr),
-    .wdata(p_record[63:0]),
-    .rdata(read_record[63:0])
-  );
-
-  sac_sram_256x64 u_sram_high (
-    .clk(sram_clk),
-    .ce(sram_enable),
-    .we(write),
-    .addr(sram_addr),
-    .wdata(p_record[127:64]),
-    .rdata(read_record[127:64])
+    .wdata(p_record),
+    .rdata(read_record)
   );
 
 endmodule
