@@ -1,6 +1,30 @@
 # Umangite-SAC build
 
-BUILD := build
+# Product: the base (two 256x64 SRAMs in each pending-queue bank, in build/) or the derivative w128
+# (one 256x128 SRAM in each bank, in build/w128/). The flow's settings read the same variable.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+BUILD ?= build
+RTL_FILES := rtl/files.f
+DESIGN_FILE := design.json
+else ifeq ($(VARIANT),w128)
+BUILD ?= build/w128
+RTL_FILES := rtl/files_w128.f
+DESIGN_FILE := design_w128.json
+else
+$(error VARIANT is base or w128, not $(VARIANT))
+endif
+SAC_VARIANT := $(VARIANT)
+export SAC_VARIANT
+
+# Values that the flow's settings hold, read from them so that each is set in one place
+setting = $(shell printf 'source flow/settings.tcl\nputs $$%s\n' $(1) | tclsh)
+SRAM_MASTER := $(call setting,sram_master)
+LAYOUT_CLK_PERIOD := $(call setting,layout_clock_period)
+ifeq ($(SRAM_MASTER)$(LAYOUT_CLK_PERIOD),)
+$(error cannot read flow/settings.tcl)
+endif
+
 STAMPS := $(BUILD)/stamps
 PNR_DIR ?= $(BUILD)/pnr
 NETLIST ?= $(BUILD)/synth/sac.v
@@ -12,8 +36,7 @@ GDS_DIR ?= $(BUILD)/gds
 VIEW_DIR ?= $(BUILD)/views
 # The constraints read the core clock period (ps) from SAC_CLK_PERIOD. Synthesis, the layout and the
 # views are made for the 1 GHz grade (the layout's stages set it themselves from flow/settings.tcl);
-# checks that time the 900 MHz grade take their own variable. flow/settings.tcl holds the same figure.
-LAYOUT_CLK_PERIOD := 1000
+# checks that time the 900 MHz grade take their own variable.
 SAC_CLK_PERIOD := $(LAYOUT_CLK_PERIOD)
 export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR SAC_CLK_PERIOD
 
@@ -37,7 +60,8 @@ droute: $(PNR_DIR)/11_detail_route.odb
 eco: $(PNR_DIR)/12_eco.odb
 finish: $(PNR_DIR)/final.def
 gds: $(GDS_DIR)/sac.gds
-views: $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_fast.lib $(VIEW_DIR)/sac.lef $(VIEW_DIR)/sac_900mhz.sdc
+views: $(VIEW_DIR)/sac_slow.lib $(VIEW_DIR)/sac_fast.lib $(VIEW_DIR)/sac.lef \
+	$(if $(filter base,$(VARIANT)),$(VIEW_DIR)/sac_900mhz.sdc)
 picture: $(PICTURE_DIR)/7_repair.png $(PICTURE_DIR)/final.png
 
 # Content stamps, rewritten only when a file's content changes, so that a stage reruns on new
@@ -57,7 +81,7 @@ CORNERS := $(call stamp,flow/corners.tcl)
 
 # Approved cell list
 $(BUILD)/cells/dont_use.txt $(BUILD)/cells/approved.txt &: $(call stamp,scripts/cell_list.tcl)
-	tclsh scripts/cell_list.tcl -out $(@D)
+	tclsh scripts/cell_list.tcl -out $(@D) -macro $(SRAM_MASTER)
 
 # Layout stages
 $(PNR_DIR)/1_floorplan.odb: $(FLOW) $(call stamp,flow/floorplan.tcl $(NETLIST)) $(call hook,floorplan)
@@ -142,7 +166,7 @@ export VIEW_CHECK_DIR
 # The models are checked against the routed block at each grade's period
 VIEW_CHECK_PERIOD ?= $(LAYOUT_CLK_PERIOD)
 
-check-views: check-model-slow check-model-fast check-abstract check-models-900mhz
+check-views: check-model-slow check-model-fast check-abstract $(if $(filter base,$(VARIANT)),check-models-900mhz)
 
 .PHONY: check-models-900mhz
 check-models-900mhz:
@@ -176,6 +200,23 @@ ifneq ($(ABSTRACT_EDIT),)
 endif
 	$(call pnr_check,scripts/check_abstract.tcl,$(VIEW_CHECK_DIR)/abstract.log, \
 		ABSTRACT_LEF=$(if $(ABSTRACT_EDIT),$(VIEW_CHECK_DIR)/sac_edited.lef,$(VIEW_DIR)/sac.lef))
+
+# Pin-by-pin comparison of the derivative's abstract with the base's, which must be equal for the
+# derivative to take the base's slot. ABSTRACT_EDIT names a sed script that damages a copy of the
+# derivative's abstract first (tests/cases/abstract_pin_moved.sed).
+BASE_LEF ?= build/views/sac.lef
+ABSTRACT_LEF ?= $(VIEW_DIR)/sac.lef
+
+.PHONY: check-abstract-pins
+check-abstract-pins: $(ABSTRACT_LEF)
+	@test "$(VARIANT)" = w128 || { echo "abstract pins: FAIL, the comparison runs for VARIANT=w128"; exit 1; }
+	@mkdir -p $(VIEW_CHECK_DIR)
+ifneq ($(ABSTRACT_EDIT),)
+	$(call edited_view,$(ABSTRACT_LEF),$(ABSTRACT_EDIT),$(VIEW_CHECK_DIR)/sac_pins_edited.lef)
+endif
+	@tclsh scripts/check_abstract_pins.tcl $(BASE_LEF) \
+		$(if $(ABSTRACT_EDIT),$(VIEW_CHECK_DIR)/sac_pins_edited.lef,$(ABSTRACT_LEF)) \
+		> $(VIEW_CHECK_DIR)/abstract_pins.txt; status=$$?; cat $(VIEW_CHECK_DIR)/abstract_pins.txt; exit $$status
 
 clock-figures: clock-figures-slow clock-figures-fast
 	cat $(VIEW_CHECK_DIR)/clock_figures_slow.rpt $(VIEW_CHECK_DIR)/clock_figures_fast.rpt \
@@ -248,7 +289,7 @@ cell-growth:
 
 # Threshold voltage mix of the logic and its leakage, from the power report of the 1 GHz sign-off (or of any
 # builds named in VT_POWER)
-VT_POWER ?= $(BUILD)/signoff/sac-1ghz/power/instances.tsv
+VT_POWER ?= build/signoff/$(if $(filter base,$(VARIANT)),sac-1ghz,sac-w128)/power/instances.tsv
 
 .PHONY: vt-mix
 vt-mix:
@@ -288,9 +329,14 @@ equiv-placed: $(PNR_DIR)/7_repair.v
 # Protocol models, run outside CI
 include model/murphi/model.mk
 
-# Sign-off, by the machine's sign-off command
+# Sign-off, by the machine's sign-off command: the base's two grades, or the derivative's one
+ifeq ($(VARIANT),base)
 SIGNOFF_CONFIG := signoff/sac.toml
 SIGNOFF_1GHZ_CONFIG := signoff/sac_1ghz.toml
+else
+SIGNOFF_CONFIG := signoff/sac_w128.toml
+SIGNOFF_1GHZ_CONFIG := signoff/sac_w128.toml
+endif
 SIGNOFF_JOBS ?= 8
 
 signoff-function:
@@ -300,40 +346,78 @@ signoff-function:
 signoff-early: $(PNR_DIR)/7_repair.def
 	signoff run $(SIGNOFF_1GHZ_CONFIG) --early $(PNR_DIR)/7_repair.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# Continuous integration: the bench, coverage and mutants, the flow to the repaired placement with its
-# floorplan and scan check and the cell-list check of its checkpoints, equivalence of its netlist, and the
-# early sign-off of its constraints
+# Continuous integration of each product: the bench, coverage and mutants, the flow to the repaired
+# placement with its floorplan and scan check and the cell-list check of its checkpoints, equivalence of
+# its netlist, the early sign-off of its constraints and the four-state reset check
+.PHONY: ci-product product-steps product-signoff-runs product-signoff
 ci:
-	@echo "ci: sign-off of the RTL and bench"
+	$(MAKE) --no-print-directory VARIANT=base ci-product
+	$(MAKE) --no-print-directory VARIANT=w128 ci-product
+	@echo "ci: passed"
+
+ci-product:
+	@echo "ci: $(VARIANT): sign-off of the RTL and bench"
 	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=6
-	@echo "ci: flow to the repaired placement"
+	@echo "ci: $(VARIANT): flow to the repaired placement"
 	$(MAKE) --no-print-directory repair
 	$(MAKE) --no-print-directory check_floorplan
 	$(MAKE) --no-print-directory check-cells CELL_STAGES="$(wordlist 1,7,$(PNR_STAGES))"
-	@echo "ci: equivalence of the placed netlist"
+	@echo "ci: $(VARIANT): equivalence of the placed netlist"
 	$(MAKE) --no-print-directory equiv-placed
-	@echo "ci: early sign-off of the placed design"
+	@echo "ci: $(VARIANT): early sign-off of the placed design"
 	$(MAKE) --no-print-directory signoff-early SIGNOFF_JOBS=6
-	@echo "ci: four-state reset check"
+	@echo "ci: $(VARIANT): four-state reset check"
 	$(MAKE) --no-print-directory reset-x-rtl
-	@echo "ci: passed"
 
-# Every level from a clean checkout to GDS, the post-route ECO stage included, then the own checks and both
-# grades' sign-offs of the one layout. A functional ECO in eco/ adds its own steps. Each step runs even
-# when an earlier one failed, and the target fails at the end if any did.
-SIGNOFF_STEPS := check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final scan-shift-final \
-	scan-enable-hold equiv equiv-final picture unit-picture cell-growth \
-	$(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final eco-scan-shift-final \
-	eco-check-views eco-picture) \
-	signoff-run-1ghz vt-mix signoff-run $(if $(ECO_NAMES),signoff-run-eco)
+# Both products from a clean checkout to GDS, the post-route ECO stage included, then the own checks of
+# each, and last the base's two grades and the derivative's sign-off. A functional ECO in eco/ adds its own
+# steps to the base. Each step runs even when an earlier one failed, and the target fails at the end if
+# any did. product-signoff does the same for one product (make product-signoff, make w128-product-signoff).
+PRODUCT_STEPS := layout check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final \
+	scan-shift-final scan-enable-hold equiv equiv-final picture unit-picture cell-growth
+ifeq ($(VARIANT),base)
+PRODUCT_STEPS += equiv-release $(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final \
+	eco-scan-shift-final eco-check-views eco-picture)
+SIGNOFF_RUNS := signoff-run-1ghz vt-mix signoff-run $(if $(ECO_NAMES),signoff-run-eco)
+else
+PRODUCT_STEPS += check-abstract-pins
+SIGNOFF_RUNS := signoff-run vt-mix
+endif
 
-signoff: gds views
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; \
+# Run each step of a list, then fail if any did
+define run_steps
+	@failed=""; for step in $(1); do \
+		echo "signoff: $(VARIANT): $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "signoff: $(VARIANT): FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: $(VARIANT): every step passed"
+endef
+
+.PHONY: layout
+layout: gds views
+
+product-steps:
+	$(call run_steps,$(PRODUCT_STEPS))
+
+product-signoff-runs:
+	$(call run_steps,$(SIGNOFF_RUNS))
+
+product-signoff:
+	$(call run_steps,$(PRODUCT_STEPS) $(SIGNOFF_RUNS))
+
+signoff:
+	@failed=""; for part in "base product-steps" "w128 product-steps" "base product-signoff-runs" \
+		"w128 product-signoff-runs"; do \
+		set -- $$part; \
+		$(MAKE) --no-print-directory VARIANT=$$1 $$2 || failed="$$failed $$1:$$2"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	echo "signoff: both products, every step passed"
+
+# Any target of the derivative, such as make w128-layout or make w128-check-views
+w128-%:
+	$(MAKE) --no-print-directory VARIANT=w128 $*
 
 .PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run signoff-run-1ghz
 check-floorplan-final:
@@ -345,8 +429,8 @@ scan-shift-final:
 equiv-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv_final
 
-# The 900 MHz grade and the 1 GHz grade of the same layout. SIGNOFF_ARGS adds options to both, such as
-# --record after a change that moves the figures.
+# The base's 900 MHz and 1 GHz grades of the same layout, or the derivative's sign-off (both targets run it).
+# SIGNOFF_ARGS adds options, such as --record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

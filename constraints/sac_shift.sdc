@@ -29,9 +29,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has only a typical Liberty view, so its delays get twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The SRAMs of either product have only a typical Liberty view, so their delays get twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x*]
 
 # Hold the reset bypass on, so that rst_n and presetn control every register directly
 set_case_analysis 1 [get_ports scan_mode]

@@ -92,9 +92,9 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# SRAM instances by bank, each bank's pair in name order
+# SRAM instances by bank, each bank's in name order
 proc srams_by_bank {} {
-  global sram_master
+  global sram_master srams_per_bank
   set banks [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
@@ -106,11 +106,11 @@ proc srams_by_bank {} {
     dict lappend banks $bank $inst
   }
   foreach bank [dict keys $banks] {
-    set pair [lsort -command compare_inst_names [dict get $banks $bank]]
-    if {[llength $pair] != 2} {
-      error "bank $bank has [llength $pair] SRAMs, not 2"
+    set srams [lsort -command compare_inst_names [dict get $banks $bank]]
+    if {[llength $srams] != $srams_per_bank} {
+      error "bank $bank has [llength $srams] SRAMs, not $srams_per_bank"
     }
-    dict set banks $bank $pair
+    dict set banks $bank $srams
   }
   return $banks
 }

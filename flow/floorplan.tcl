@@ -54,18 +54,11 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -site $site_name
 source $track_script
 
-# Check that both SRAM rows fit with room between them
+# Find the lowest signal pin of the SRAM, to put its pins on the M4 tracks
 set banks [srams_by_bank]
-set sram [lindex [dict get $banks [lindex [dict get $bank_rows south] 0]] 0]
+set sram [lindex [dict get $banks 0] 0]
 set macro_width [microns [[$sram getMaster] getWidth]]
 set macro_height [microns [[$sram getMaster] getHeight]]
-set channel [expr {round($channel_width / $site_width) * $site_width}]
-set row_length [expr {4 * $macro_width + 2 * $channel}]
-if {$row_length >= $width || 2 * $macro_height >= $height} {
-  error "outline $width x $height leaves no room around the SRAM rows"
-}
-
-# Find the lowest signal pin of the SRAM, to put its pins on the M4 tracks
 set pin_offset [[$sram getMaster] getHeight]
 foreach mterm [[$sram getMaster] getMTerms] {
   if {[$mterm getSigType] ne "SIGNAL"} {
@@ -80,21 +73,50 @@ foreach mterm [[$sram getMaster] getMTerms] {
 set m4_tracks [track_positions M4]
 set track_origin [lindex $m4_tracks 0]
 set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
-
-# Place the SRAM rows flush with the core edges, pins on track and facing the channel
 set core [$block getCoreArea]
 set height_dbu [[$sram getMaster] getHeight]
 set south_y [expr {[$core yMin] + ($track_origin - [$core yMin] - $pin_offset) % $track_pitch}]
 set north_base [expr {[$core yMax] - $height_dbu}]
 set north_y [expr {$north_base - ($north_base + $height_dbu - $pin_offset - $track_origin) % $track_pitch}]
-set row_start [expr {$core_margin + round(($width - $row_length) / 2 / $site_width) * $site_width}]
-foreach {row orients y} [list south {MY R0} [microns $south_y] north {R180 MX} [microns $north_y]] {
-  set x $row_start
-  foreach bank [dict get $bank_rows $row] {
-    foreach inst [dict get $banks $bank] orient $orients {
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-      set x [expr {$x + $macro_width + ($orient eq [lindex $orients 0] ? $channel : 0)}]
+
+if {$variant eq "base"} {
+  # Check that both SRAM rows fit with room between them
+  set channel [expr {round($channel_width / $site_width) * $site_width}]
+  set row_length [expr {4 * $macro_width + 2 * $channel}]
+  if {$row_length >= $width || 2 * $macro_height >= $height} {
+    error "outline $width x $height leaves no room around the SRAM rows"
+  }
+
+  # Place the SRAM rows flush with the core edges, pins on track and facing the channel
+  set row_start [expr {$core_margin + round(($width - $row_length) / 2 / $site_width) * $site_width}]
+  foreach {row orients y} [list south {MY R0} [microns $south_y] north {R180 MX} [microns $north_y]] {
+    set x $row_start
+    foreach bank [dict get $bank_rows $row] {
+      foreach inst [dict get $banks $bank] orient $orients {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        set x [expr {$x + $macro_width + ($orient eq [lindex $orients 0] ? $channel : 0)}]
+      }
     }
+  }
+} else {
+  # Check that the SRAMs fit in one row above the free band
+  set open_width [expr {$width - 4 * $macro_width - 2 * $pair_channel}]
+  if {$open_width <= 0 || $height - $macro_height < $free_band} {
+    error "outline $width x $height leaves no room for the SRAM row and the band under it"
+  }
+  set open_area [expr {$open_width / 3}]
+
+  # Place the SRAMs flush with the north edge, address, enables and clock at the south end, pins on track
+  # MX keeps the pins on the west side and R180 turns them to the east side.
+  set x [expr {$core_margin + $open_area}]
+  foreach bank {0 1 2 3} face $sram_faces {
+    if {$bank % 2 == 0} {
+      set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
+    }
+    set orient [dict get {west MX east R180} $face]
+    set inst [lindex [dict get $banks $bank] 0]
+    place_macro -macro_name [$inst getName] -location [list $x [microns $north_y]] -orientation $orient -exact
+    set x [expr {$x + $macro_width + ($bank % 2 == 0 ? $pair_channel : $open_area)}]
   }
 }
 foreach bank [lsort [dict keys $banks]] {
@@ -124,13 +146,11 @@ foreach {edge layers names} $pin_edges {
   puts [format "%s edge: %d pins, %.3f um apart" $edge [llength $ports] $step]
 }
 
-# Place south pins: APB from the west corner, clocks and resets up to the SRAM row, scan after it
-set macro_west [expr {$row_start - $macro_keepout - $pin_macro_space}]
-set macro_east [expr {$row_start + $row_length + $macro_keepout + $pin_macro_space}]
+# Place south pins: APB from the west corner, clocks and resets up to the base's SRAM row, scan after it
 set groups [list \
   [ports_in_order $south_west_pins] $pin_corner_space 1 \
-  [ports_in_order $south_middle_pins] $macro_west -1 \
-  [ports_in_order $south_east_pins] $macro_east 1]
+  [ports_in_order $south_middle_pins] $south_middle_end -1 \
+  [ports_in_order $south_east_pins] $south_east_start 1]
 set spans {}
 foreach {ports start direction} $groups {
   set index 0

@@ -13,10 +13,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Draw rails and cell straps
+# The M5 straps end at the core edge. Where they reached the die edge, the abstract took their ends as supply
+# pins, and those follow the SRAM places, which differ between the products that share the one slot.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer straps} [list M5 $m5_straps M6 $m6_straps M8 $m8_straps M9 $m9_straps] {
+lassign $m5_straps width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+foreach {layer straps} [list M6 $m6_straps M8 $m8_straps M9 $m9_straps] {
   lassign $straps width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset -extend_to_boundary

@@ -1,5 +1,15 @@
 # Layout settings
 
+# Product: the base, with two 256x64 SRAMs in each pending-queue bank, or the derivative w128, with one
+# 256x128 SRAM in each bank
+set variant base
+if {[info exists ::env(SAC_VARIANT)]} {
+  set variant $::env(SAC_VARIANT)
+}
+if {$variant ni {base w128}} {
+  error "SAC_VARIANT is base or w128, not $variant"
+}
+
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -7,7 +17,8 @@ set cell_lefs {}
 foreach flavour {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-set sram_master fakeram_256x64
+set sram_master [dict get {base fakeram_256x64 w128 fakeram_256x128} $variant]
+set srams_per_bank [dict get {base 2 w128 1} $variant]
 set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
 set slow_libs {}
@@ -40,10 +51,27 @@ set scan_swap {
   DFFHQNx3 SDFHx3
 }
 
-# Floorplan: SRAM rows, west to east in each row
+# Floorplan: the base's SRAM rows, west to east in each row
 set bank_rows {north {0 1} south {2 3}}
 set channel_width 15.0
 set macro_keepout 1.0
+
+# Floorplan: the derivative's SRAMs, flush with the north edge in bank order from west to east, and the
+# side that each faces its pins to. Floorplan A puts each pair back to back, and B faces each pair's pins
+# across a shared channel. The open width beside them is shared equally between the west, middle and
+# east areas.
+set w128_floorplan B
+if {[info exists ::env(SAC_W128_FLOORPLAN)]} {
+  set w128_floorplan $::env(SAC_W128_FLOORPLAN)
+}
+if {$w128_floorplan ni {A B}} {
+  error "SAC_W128_FLOORPLAN is A or B, not $w128_floorplan"
+}
+set sram_faces [dict get {A {west east west east} B {east west east west}} $w128_floorplan]
+set pair_channel [dict get {A 0.0 B 30.0} $w128_floorplan]
+
+# Floorplan: the band under the derivative's SRAMs, kept free of macros across the core (um)
+set free_band 45.0
 
 # Floorplan: taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -62,13 +90,16 @@ set pin_edges {
                  ms_fill_valid ms_fill_flit}
 }
 set south_pin_layers {M5 M3}
+# The clocks and resets end, and scan starts, 2 um outside the keep-out of the base's south SRAM row (um
+# from the die's west edge), where the derivative keeps them too
+set south_middle_end 46.086
+set south_east_start 148.990
 set south_west_pins {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
                      apb_pready apb_pslverr}
 set south_middle_pins {presetn pclk rst_n clk}
 set south_east_pins {scan_en scan_mode scan_in scan_out}
 set pin_step 0.4
 set pin_corner_space 2.0
-set pin_macro_space 2.0
 
 # Power grid: rails and cell straps, as {width spacing pitch offset}
 set rail_width 0.018

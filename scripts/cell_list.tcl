@@ -2,16 +2,18 @@
 # Approved cell list
 
 proc usage {} {
-    puts stderr "usage: tclsh scripts/cell_list.tcl ?-corner SS|TT|FF? ?-out DIR?"
+    puts stderr "usage: tclsh scripts/cell_list.tcl ?-corner SS|TT|FF? ?-out DIR? ?-macro NAME?"
     exit 2
 }
 
 set corner SS
 set out_dir build/cells
+set sram_macro fakeram_256x64
 foreach {option value} $argv {
     switch -- $option {
         -corner { set corner $value }
         -out { set out_dir $value }
+        -macro { set sram_macro $value }
         default { usage }
     }
 }
@@ -167,17 +169,16 @@ foreach tag {R L SL} {
 set physical [lsort -unique $physical]
 
 # Add the SRAM macro of the pending queue
-# It is the only macro of the design, so other fakeram sizes stay off the list.
-set macro fakeram_256x64
-if {![file readable [file join $lib_dir $macro.lib]]} {
-    puts stderr "cell_list: cannot read [file join $lib_dir $macro.lib]"
+# It is the only macro of the product, so other fakeram sizes stay off the list.
+if {![file readable [file join $lib_dir $sram_macro.lib]]} {
+    puts stderr "cell_list: cannot read [file join $lib_dir $sram_macro.lib]"
     exit 1
 }
 
 # Write both lists
 file mkdir $out_dir
 set channel [open [file join $out_dir approved.txt] w]
-puts $channel [join [concat $approved $physical [list $macro]] \n]
+puts $channel [join [concat $approved $physical [list $sram_macro]] \n]
 close $channel
 set channel [open [file join $out_dir dont_use.txt] w]
 puts $channel [join $dont_use \n]
@@ -190,5 +191,5 @@ foreach rule $rules {
 puts [format "cell_list: %-16s %4d cells  (a cell can fall under several rules)" barred [llength $dont_use]]
 puts [format "cell_list: %-16s %4d cells  from Liberty" approved [llength $approved]]
 puts [format "cell_list: %-16s %4d cells  fill, decap and tap from LEF" physical [llength $physical]]
-puts [format "cell_list: %-16s %4d macro  %s" macro 1 $macro]
+puts [format "cell_list: %-16s %4d macro  %s" macro 1 $sram_macro]
 puts "cell_list: wrote [file join $out_dir approved.txt] and [file join $out_dir dont_use.txt]"

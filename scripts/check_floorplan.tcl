@@ -57,58 +57,171 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 check aspect [expr {abs($aspect - $core_aspect) < 0.01}] [format "core %.3f x %.3f um, %.3f:1" \
   [microns [$core dx]] [microns [$core dy]] $aspect]
 
-# Outline: the frozen figures of the settings, and the die area goal of the limits
+# Outline: the frozen figures of the settings, and the die goals of the product's limits
 set core_ok [expr {[$core dx] == [dbu $core_width] && [$core dy] == [dbu $core_height]
   && [$core xMin] == [dbu $core_margin] && [$core yMin] == [dbu $core_margin]}]
 check "frozen outline" $core_ok [format "core %.3f x %.3f um at %.3f %.3f, frozen %.3f x %.3f um at %.3f" \
   [microns [$core dx]] [microns [$core dy]] [microns [$core xMin]] [microns [$core yMin]] \
   $core_width $core_height $core_margin]
-set limits [open [file join [file dirname $flow_dir] signoff sac.limits.toml]]
+set limits_name [dict get {base sac.limits.toml w128 sac_w128.limits.toml} $variant]
+set limits [open [file join [file dirname $flow_dir] signoff $limits_name]]
 set limits_text [read $limits]
 close $limits
-if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmin\s*=\s*([0-9.]+)\s*\nmax\s*=\s*([0-9.]+)} $limits_text -> area_min area_max]} {
+
+# Goal of the limits as its min and max, or nothing where the limits have no such goal
+proc limit_goal {figure} {
+  global limits_text limits_name
+  if {![regexp "figure\\s*=\\s*\"$figure\"(\[^\\\[\]*)" $limits_text -> body]} {
+    return {}
+  }
+  if {![regexp {^\s*\nmin\s*=\s*([0-9.]+)\s*\nmax\s*=\s*([0-9.]+)} $body -> low high]} {
+    error "floorplan check: the $figure goal in $limits_name has no min and max"
+  }
+  return [list $low $high]
+}
+
+set area_goal [limit_goal die_area_um2]
+if {$area_goal eq ""} {
   error "floorplan check: no die_area_um2 goal with min and max in the limits"
 }
+lassign $area_goal area_min area_max
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
 check "die area" [expr {$die_area >= $area_min && $die_area <= $area_max}] \
   [format "%.3f x %.3f um, %.1f um2, goal %s to %s um2" [microns [$die dx]] [microns [$die dy]] $die_area \
   $area_min $area_max]
 
-# SRAM rows, orientations and channels
+# Check the die's width and height where the limits give them, which the derivative's limits must
+foreach {label figure size} [list width die_width_um [$die dx] height die_height_um [$die dy]] {
+  set goal [limit_goal $figure]
+  if {$goal eq ""} {
+    if {$variant ne "base"} {
+      error "floorplan check: no $figure goal in $limits_name"
+    }
+    continue
+  }
+  lassign $goal low high
+  check "die $label" [expr {[microns $size] >= $low && [microns $size] <= $high}] \
+    [format "%.3f um, goal %s to %s um" [microns $size] $low $high]
+}
+
+# Macros: every one an SRAM of the product, each bank's share of them
+set expected_banks [expr {$variant eq "base" ? [llength [concat {*}[dict values $bank_rows]]] : [llength $sram_faces]}]
+set expected_macros [expr {$expected_banks * $srams_per_bank}]
+set macros 0
+set srams 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      incr srams
+    }
+  }
+}
+check macros [expr {$macros == $expected_macros && $srams == $expected_macros}] \
+  "$srams $sram_master of $expected_macros in $expected_banks banks, [expr {$macros - $srams}] other macros"
+
+# SRAMs by bank
 set banks [srams_by_bank]
 set m4_tracks [track_positions M4]
 set track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
-set orients {south {MY R0} north {R180 MX}}
-set keepout [dbu $macro_keepout]
-set previous_east ""
-foreach {row bank_list} $bank_rows {
+
+if {$variant eq "base"} {
+  # SRAM rows, orientations and channels
+  set orients {south {MY R0} north {R180 MX}}
   set previous_east ""
-  foreach bank $bank_list {
-    lassign [dict get $banks $bank] left right
-    set left_box [$left getBBox]
-    set right_box [$right getBBox]
-    check "bank $bank orientation" [expr {[list [$left getOrient] [$right getOrient]] eq [dict get $orients $row]}] \
-      "[$left getOrient] [$right getOrient] in the $row row"
-    set channel [microns [expr {[$right_box xMin] - [$left_box xMax]}]]
-    check "bank $bank channel" [expr {$channel >= $channel_width - 0.1}] [format "%.2f um wide" $channel]
-    foreach inst [list $left $right] {
-      set box [$inst getBBox]
-      if {$row eq "south"} {
-        set gap [microns [expr {[$box yMin] - [$core yMin]}]]
-      } else {
-        set gap [microns [expr {[$core yMax] - [$box yMax]}]]
+  foreach {row bank_list} $bank_rows {
+    set previous_east ""
+    foreach bank $bank_list {
+      lassign [dict get $banks $bank] left right
+      set left_box [$left getBBox]
+      set right_box [$right getBBox]
+      check "bank $bank orientation" [expr {[list [$left getOrient] [$right getOrient]] eq [dict get $orients $row]}] \
+        "[$left getOrient] [$right getOrient] in the $row row"
+      set channel [microns [expr {[$right_box xMin] - [$left_box xMax]}]]
+      check "bank $bank channel" [expr {$channel >= $channel_width - 0.1}] [format "%.2f um wide" $channel]
+      foreach inst [list $left $right] {
+        set box [$inst getBBox]
+        if {$row eq "south"} {
+          set gap [microns [expr {[$box yMin] - [$core yMin]}]]
+        } else {
+          set gap [microns [expr {[$core yMax] - [$box yMax]}]]
+        }
+        check "bank $bank flush" [expr {$gap >= 0 && $gap < [microns $track_pitch]}] \
+          [format "%s %.3f um from the %s core edge" [$inst getName] $gap $row]
       }
-      check "bank $bank flush" [expr {$gap >= 0 && $gap < [microns $track_pitch]}] \
-        [format "%s %.3f um from the %s core edge" [$inst getName] $gap $row]
+      if {$previous_east ne ""} {
+        check "bank $bank back" [expr {[$left_box xMin] == $previous_east}] "abuts the bank to its west"
+      }
+      set previous_east [$right_box xMax]
     }
-    if {$previous_east ne ""} {
-      check "bank $bank back" [expr {[$left_box xMin] == $previous_east}] "abuts the bank to its west"
-    }
-    set previous_east [$right_box xMax]
   }
+} else {
+  # One SRAM a bank, flush with the north edge and west to east in bank order. MX keeps the pins on the
+  # west side and R180 turns them east, each with address, enables and clock at the south end.
+  set orients {west MX east R180}
+  set previous_east ""
+  set in_order 1
+  set positions {}
+  set bank 0
+  foreach face $sram_faces {
+    set inst [lindex [dict get $banks $bank] 0]
+    set box [$inst getBBox]
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL"} {
+      error "floorplan check: SRAM [$inst getName] has no clk pin"
+    }
+    set clock_box [$clock_pin getBBox]
+    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+    set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+    set side [expr {$clock_x - [$box xMin] < [$box xMax] - $clock_x ? "west" : "east"}]
+    set end [expr {$clock_y - [$box yMin] < [$box yMax] - $clock_y ? "south" : "north"}]
+    check "bank $bank orientation" \
+      [expr {[$inst getOrient] eq [dict get $orients $face] && $side eq $face && $end eq "south"}] \
+      "[$inst getOrient], clock pin on the $side side at the $end end, facing $face in the settings"
+    set gap [microns [expr {[$core yMax] - [$box yMax]}]]
+    check "bank $bank flush" [expr {$gap >= 0 && $gap < [microns $track_pitch]}] \
+      [format "%s %.3f um from the north core edge" [$inst getName] $gap]
+    if {$previous_east ne "" && [$box xMin] < $previous_east} {
+      set in_order 0
+    }
+    set previous_east [$box xMax]
+    lappend positions [format %.3f [microns [$box xMin]]]
+    incr bank
+  }
+  check "bank order" $in_order "banks 0 to [expr {$bank - 1}] from west to east at x = [join $positions {, }] um"
+
+  # Pairs: back to back in floorplan A, facing each other across the channel in floorplan B
+  for {set west_bank 0} {$west_bank < [llength $sram_faces]} {incr west_bank 2} {
+    set east_bank [expr {$west_bank + 1}]
+    set west_box [[lindex [dict get $banks $west_bank] 0] getBBox]
+    set east_box [[lindex [dict get $banks $east_bank] 0] getBBox]
+    set channel [expr {[$east_box xMin] - [$west_box xMax]}]
+    set faces [lrange $sram_faces $west_bank $east_bank]
+    if {$w128_floorplan eq "A"} {
+      set ok [expr {$channel == 0 && $faces eq {west east}}]
+      set detail [format "back to back in floorplan A, %.3f um apart, facing %s" [microns $channel] [join $faces " and "]]
+    } else {
+      set ok [expr {$channel >= [dbu $pair_channel] && $faces eq {east west}}]
+      set detail [format "facing %s across a %.3f um channel in floorplan B, at least %.1f um" \
+        [join $faces " and "] [microns $channel] $pair_channel]
+    }
+    check "banks $west_bank and $east_bank" $ok $detail
+  }
+
+  # Free band: no macro reaches down into it anywhere across the core
+  set lowest [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set lowest [expr {min($lowest, [[$inst getBBox] yMin])}]
+    }
+  }
+  set band [expr {$lowest - [$core yMin]}]
+  check "free band" [expr {$band >= [dbu $free_band]}] \
+    [format "%.3f um under the lowest macro across the core, at least %.1f um" [microns $band] $free_band]
 }
 
 # Keep-outs: no row and no cell within the keep-out of an SRAM
+set keepout [dbu $macro_keepout]
 set intruders 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -163,14 +276,6 @@ foreach {edge layers names} $pin_edges {
   check "$edge pins" [expr {[llength $wrong] == 0 && $out_of_order == 0}] \
     "[llength $ports] pins on [join $layers /], [llength $wrong] off the edge or layer, $out_of_order out of order"
 }
-set macro_west [$die xMax]
-set macro_east [$die xMin]
-dict for {bank pair} $banks {
-  foreach inst $pair {
-    set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}]
-    set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
-  }
-}
 set spans {}
 foreach group [list $south_west_pins $south_middle_pins $south_east_pins] {
   set wrong 0
@@ -191,8 +296,27 @@ foreach group [list $south_west_pins $south_middle_pins $south_east_pins] {
     [join $south_pin_layers /] $wrong]
 }
 lassign $spans apb_low apb_high middle_low middle_high scan_low scan_high
-check "south pin order" [expr {$apb_high < $middle_low && $middle_high < $macro_west && $macro_east < $scan_low}] \
-  "APB, then clocks and resets west of the SRAM row, then scan east of it"
+if {$variant eq "base"} {
+  set macro_west [$die xMax]
+  set macro_east [$die xMin]
+  dict for {bank pair} $banks {
+    foreach inst $pair {
+      set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}]
+      set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
+    }
+  }
+  check "south pin order" [expr {$apb_high < $middle_low && $middle_high < $macro_west && $macro_east < $scan_low}] \
+    "APB, then clocks and resets west of the SRAM row, then scan east of it"
+} else {
+  # The derivative keeps the base's group positions from the settings, each within half a pin step
+  set tolerance [dbu [expr {$pin_step / 2}]]
+  set middle_off [expr {abs($middle_high - [dbu $south_middle_end])}]
+  set scan_off [expr {abs($scan_low - [dbu $south_east_start])}]
+  check "south pin order" [expr {$apb_high < $middle_low && $middle_high < $scan_low && $middle_off <= $tolerance
+    && $scan_off <= $tolerance}] \
+    [format "APB to %.3f um, clocks and resets to %.3f um (%.3f in the settings), scan from %.3f um (%.3f in the settings)" \
+    [microns $apb_high] [microns $middle_high] $south_middle_end [microns $scan_low] $south_east_start]
+}
 
 # Scan chains: walk each one from its input to its output
 set domains [clock_domains]

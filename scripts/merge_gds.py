@@ -2,16 +2,21 @@
 
 import re
 import subprocess
-import sys
 
 import pya
+
+
+# KLayout ends a script with status 0 on sys.exit, so a failure raises instead
+def fail(message):
+    raise RuntimeError(message)
+
 
 # Take the platform's files from the layout settings
 def settings(names):
     script = f"source {settings_file}\n" + "".join(f"puts [join ${name} \\t]\n" for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"merge: cannot read {settings_file}: {result.stderr.strip()}")
+        fail(f"merge: cannot read {settings_file}: {result.stderr.strip()}")
     return [line.split("\t") for line in result.stdout.splitlines()]
 
 
@@ -35,7 +40,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_module)
 if top is None:
-    sys.exit(f"merge: {def_file} has no cell {top_module}")
+    fail(f"merge: {def_file} has no cell {top_module}")
 
 # Read the cell layouts
 library = pya.Layout()
@@ -63,7 +68,7 @@ for cell in list(layout.each_cell()):
     else:
         missing.append(cell.name)
 if missing:
-    sys.exit(f"merge: no layout for {len(missing)} cells, first {missing[0]}")
+    fail(f"merge: no layout for {len(missing)} cells, first {missing[0]}")
 print(f"merge: {replaced} cells from the cell GDS, {len(abstract)} kept abstract ({' '.join(abstract)})")
 
 # Drop what the top cell does not use, and write it

@@ -1,6 +1,7 @@
 # Setup endpoints of a routed layout under a slack bound at the slow corner, sorted into classes
 #
-# Reads PATHS_DB (a final database) with PATHS_SPEF, the slow corner's libraries and the functional
+# Reads PATHS_DB (a final database) with PATHS_SPEF, or a global route's database with PATHS_SPEF=global,
+# which routes it again on the flow's settings for wire estimates, the slow corner's libraries and the functional
 # constraints at the core clock period that SAC_CLK_PERIOD gives, with scan_en held at 0 as sign-off's
 # functional mode holds it. Every endpoint whose worst setup slack lies below PATHS_BOUND (ps) is put
 # into a class: the unit its worst path starts in, the unit it ends in, and the kind of end (SRAM
@@ -25,7 +26,15 @@ set ::clock_tree_built 1
 set ::env(SAC_SCAN_EN_FREE) 0
 read_sdc $::env(FUNC_SDC)
 source $rc_script
-read_spef $::env(PATHS_SPEF)
+if {$::env(PATHS_SPEF) eq "global"} {
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+  source_hook setup
+  set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+  global_route -congestion_iterations $route_congestion_iterations
+  estimate_parasitics -global_routing
+} else {
+  read_spef $::env(PATHS_SPEF)
+}
 
 # Unit of a pin or port: the instance path's first level with its indices made general, or the port's group
 proc unit_of {name is_port} {
@@ -53,7 +62,7 @@ proc end_kind {pin_name is_port} {
   set pin [lindex [split $pin_name /] end]
   set inst [get_cells -of_objects [get_pins $pin_name]]
   set cell [get_property $inst ref_name]
-  if {$cell eq "fakeram_256x64"} {
+  if {$cell eq $::sram_master} {
     if {[string match addr_in* $pin]} {
       return "SRAM address"
     }

@@ -3,9 +3,14 @@
 import re
 import statistics
 import subprocess
-import sys
 
 import pya
+
+
+# KLayout ends a script with status 0 on sys.exit, so a failure raises instead
+def fail(message):
+    raise RuntimeError(message)
+
 
 # Units by the first component of the instance name, in legend order
 units = [
@@ -38,11 +43,12 @@ def settings(names):
     script = f"source {settings_file}\n" + "".join(f"puts [join ${name} \\t]\n" for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"units: cannot read {settings_file}: {result.stderr.strip()}")
+        fail(f"units: cannot read {settings_file}: {result.stderr.strip()}")
     return [line.split("\t") for line in result.stdout.splitlines()]
 
 
-cell_lefs, (sram_lef,), (sram_master,) = settings(["cell_lefs", "sram_lef", "sram_master"])
+cell_lefs, (sram_lef,), (sram_master,), (srams_per_bank,) = settings(
+    ["cell_lefs", "sram_lef", "sram_master", "srams_per_bank"])
 
 # Read cell sizes and classes from the LEF files
 sizes = {}
@@ -53,7 +59,7 @@ for lef in [*cell_lefs, sram_lef]:
     for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.MULTILINE | re.DOTALL):
         size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
         if size is None:
-            sys.exit(f"units: {lef} gives no size for {name}")
+            fail(f"units: {lef} gives no size for {name}")
         sizes[name] = (float(size.group(1)), float(size.group(2)))
         if re.search(r"\bCLASS\s+CORE\s+(WELLTAP|SPACER)\b", body) or name.startswith(("FILLER", "DECAP")):
             physical.add(name)
@@ -64,7 +70,7 @@ print(f"units: {len(sizes)} cell sizes from {len(cell_lefs) + 1} LEF files")
 def statements(text, section):
     match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END\s+{section}", text, re.MULTILINE | re.DOTALL)
     if match is None:
-        sys.exit(f"units: {def_file} has no {section} section")
+        fail(f"units: {def_file} has no {section} section")
     for statement in match.group(1).split(";"):
         statement = statement.strip()
         if statement.startswith("-"):
@@ -83,7 +89,7 @@ rows = [(int(x), int(y), int(count) * int(step)) for x, y, count, step in
         re.findall(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)",
                    text, re.MULTILINE)]
 if not rows:
-    sys.exit(f"units: {def_file} has no rows")
+    fail(f"units: {def_file} has no rows")
 heights = sorted({y for _, y, _ in rows})
 row_height = heights[1] - heights[0]
 core = [value / units_per_micron for value in (min(x for x, _, _ in rows), heights[0],
@@ -101,13 +107,13 @@ for fields in statements(text, "COMPONENTS"):
         skipped += 1
         continue
     if master not in sizes:
-        sys.exit(f"units: no LEF size for {master} of {name}")
+        fail(f"units: no LEF size for {master} of {name}")
     for keyword in ("PLACED", "FIXED"):
         if keyword in fields:
             at = fields.index(keyword)
             break
     else:
-        sys.exit(f"units: {name} is not placed")
+        fail(f"units: {name} is not placed")
     x, y = int(fields[at + 2]) / units_per_micron, int(fields[at + 3]) / units_per_micron
     cell_width, cell_height = sizes[master]
     if fields[at + 5] in ("E", "W", "FE", "FW"):
@@ -121,8 +127,8 @@ for fields in statements(text, "COMPONENTS"):
         placed[unit].append(extent)
 print(f"units: {sum(len(extents) for extents in placed.values())} cells placed, "
       f"{skipped} tap and fill cells left out")
-if len(macros) != 8:
-    sys.exit(f"units: {len(macros)} SRAM macros found, 8 expected")
+if len(macros) != 4 * int(srams_per_bank):
+    fail(f"units: {len(macros)} SRAM macros found, {4 * int(srams_per_bank)} expected")
 
 # Read the signal pins
 pins = []
@@ -133,7 +139,7 @@ for fields in statements(text, "PINS"):
     shape = re.search(r"\+ LAYER \S+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)
     place = re.search(r"\+ (PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", statement)
     if shape is None or place is None:
-        sys.exit(f"units: pin {fields[0]} has no placed shape")
+        fail(f"units: pin {fields[0]} has no placed shape")
     x = (int(place.group(2)) + (int(shape.group(1)) + int(shape.group(3))) / 2) / units_per_micron
     y = (int(place.group(3)) + (int(shape.group(2)) + int(shape.group(4))) / 2) / units_per_micron
     group = next(index for index, (prefix, _, _) in enumerate(pin_groups) if fields[0].startswith(prefix))
@@ -149,7 +155,7 @@ report = [f"core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f} um, {co
 for index, (prefix, label, _) in enumerate([*units, other]):
     extents = placed[index]
     if not extents:
-        sys.exit(f"units: no cell of {prefix}")
+        fail(f"units: no cell of {prefix}")
     areas = [(extent[2] - extent[0]) * (extent[3] - extent[1]) for extent in extents]
     total = sum(areas)
     centre_x = sum(area * (extent[0] + extent[2]) / 2 for area, extent in zip(areas, extents)) / total
@@ -196,7 +202,7 @@ labels = layer(0x000000)
 for name, unit, outline in macros:
     macro_layers[unit].insert(box(*outline))
     bank = re.search(r"g_bank\[(\d)\]", name).group(1)
-    half = "a" if "high" in name else "b"
+    half = "" if int(srams_per_bank) == 1 else "a" if "high" in name else "b"
     labels.insert(pya.DText(f"B{bank}{half}", pya.DTrans((outline[0] + outline[2]) / 2 - 2.5,
                                                          (outline[1] + outline[3]) / 2)))
 

@@ -12,6 +12,11 @@ name = "shift"
 sdc = ["constraints/sac_shift.sdc"]
 vars = { SAC_CLK_PERIOD = "1111" }
 
+# The base's SRAM, two in each bank
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/cells/fakeram_256x64.sv"]
+
 [files]
 synth = "build/synth/sac.v"
 def = "build/pnr/final.def"

@@ -17,6 +17,11 @@ vars = { SAC_CLK_PERIOD = "1000" }
 [power]
 workload = "test=workload +period_ns=1.000"
 
+# The base's SRAM, two in each bank
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/cells/fakeram_256x64.sv"]
+
 [files]
 synth = "build/synth/sac.v"
 def = "build/pnr/final.def"

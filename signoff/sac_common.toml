@@ -1,9 +1,5 @@
-# Umangite-SAC macros and port budgets, shared by both speed grades. Each grade's configuration names
-# its modes, since the modes carry the grade's core clock period.
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/cells/fakeram_256x64.sv"]
+# Umangite-SAC port budgets, shared by both products and both speed grades. Each configuration names
+# its modes, since the modes carry the grade's core clock period, and its SRAM.
 
 # Scan ports in functional mode, where scan_en is 0 and the chains only load SI pins
 [[timing.port]]
