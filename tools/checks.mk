@@ -1,6 +1,6 @@
 # Four-state reset check and scan shift simulation
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 3
 CHECKS_TIMEOUT ?= 900
 CHECKS_SIM := timeout $(CHECKS_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 1 --build-threads $(CHECKS_THREADS)
@@ -17,7 +17,7 @@ MODEL_DIR := $(CHECKS_DIR)/cells
 CELL_MODELS := $(foreach name,$(KIT_COMBINATIONAL),$(KIT_MODEL_DIR)/asap7sc7p5t_$(name).v) \
 	$(KIT_MODEL_DIR)/empty.v $(MODEL_DIR)/$(KIT_SEQUENTIAL)_R.v \
 	$(foreach vt,L SL,$(foreach name,$(KIT_COMBINATIONAL) $(KIT_SEQUENTIAL),$(MODEL_DIR)/$(name)_$(vt).v)) \
-	tb/cells/fakeram_256x64.sv
+	tb/cells/$(SRAM_MASTER).sv
 FLOP_DELAY := -e 's/buf (\(QN\?\), \(int_fwire_IQN\?\));/buf \#(0.01) (\1, \2);/'
 
 $(MODEL_DIR)/$(KIT_SEQUENTIAL)_R.v: $(KIT_MODEL_DIR)/asap7sc7p5t_$(KIT_SEQUENTIAL).v
@@ -41,11 +41,11 @@ check_verdict = if [ $$status -eq 0 ] && grep -qx '$(2) PASS' $(1) && ! grep -q 
 RESET_X_DIR := $(CHECKS_DIR)/reset_x
 RESET_X_SEEDS ?= 1 2 3
 RESET_X_CYCLES ?= 1200
-RESET_X_NETLIST ?= build/synth/sac.v
+RESET_X_NETLIST ?= $(BUILD)/synth/sac.v
 RESET_X_PATCH ?=
 RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
 RESET_X_PACKAGE ?= rtl/sac_pkg.sv
-RESET_X_RTL = $(shell sed -e 's@//.*@@' -e '/^ *$$/d' rtl/files.f)
+RESET_X_RTL = $(shell sed -e 's@//.*@@' -e '/^ *$$/d' $(RTL_FILES))
 RESET_X_RTL_DIR := $(if $(RESET_X_PATCH),$(RESET_X_DIR)/patched/,)
 
 # Run every seed of one level, $(1) the level name, $(2) the design files, $(3) extra simulator options
@@ -72,7 +72,7 @@ ifneq ($(RESET_X_PATCH),)
 	patch -s -d $(RESET_X_DIR)/patched -p1 < $(RESET_X_PATCH)
 endif
 	$(call reset_x_runs,rtl,$(addprefix $(RESET_X_RTL_DIR),$(RESET_X_RTL)) \
-		tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeram_256x64.sv,)
+		tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/$(SRAM_MASTER).sv,)
 
 reset-x-netlist: $(RESET_X_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(RESET_X_DIR)

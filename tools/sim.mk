@@ -1,12 +1,12 @@
 # Bench runs in Verilator and in Poppy
 
-BENCH_DIR ?= build/bench
+BENCH_DIR ?= $(BUILD)/bench
 BENCH_THREADS ?= 3
 BENCH_TOP := sac_tb
-BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeram_256x64.sv
+BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/$(SRAM_MASTER).sv
 BENCH_FILES := model/sac_ref_model.sv tb/sac_bench_pkg.sv tb/sac_hn_model.sv tb/sac_ms_model.sv \
 	tb/sac_scoreboard.sv tb/sac_tb.sv
-BENCH_SOURCES = $(shell cat rtl/files.f) $(BENCH_CELLS) $(BENCH_FILES)
+BENCH_SOURCES = $(shell cat $(RTL_FILES)) $(BENCH_CELLS) $(BENCH_FILES)
 BENCH_RUNS := workload latency notice back_to_back drain reset_core reset_apb full random.1 random.2 \
 	reset_skew registers
 BENCH_PERIOD ?= 1.111
@@ -31,7 +31,7 @@ bench_verdict = if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! g
 
 .PHONY: bench bench-one bench-build bench-lint bench-poppy
 
-$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_CELLS) $(wildcard rtl/*.sv) rtl/files.f
+$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_CELLS) $(wildcard rtl/*.sv rtl/*/*.sv) $(RTL_FILES)
 	mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/verilator $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -n 30 $(BENCH_DIR)/build.log; exit 1)

@@ -1,10 +1,10 @@
 # Synthesis
 
-SYNTH_DIR ?= build/synth
-SYNTH_FILES ?= rtl/files.f
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_FILES ?= $(RTL_FILES)
 SYNTH_NETLIST := $(SYNTH_DIR)/sac.v
 SYNTH_THREADS ?= 6
-CELLS_DIR ?= build/cells
+CELLS_DIR ?= $(BUILD)/cells
 
 # Leave empty to keep the RTL's own TRACKER_DEPTH
 SYNTH_TRACKER_DEPTH ?=
@@ -15,7 +15,7 @@ $(SYNTH_NETLIST): $(TOOLS_DIR)synth.tcl $(SYNTH_FILES) $(SYNTH_RTL) constraints/
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: gatesyn, log in $(SYNTH_DIR)/synth.log"
 	@gatesyn --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)synth.tcl -out $(SYNTH_DIR) -files $(SYNTH_FILES) \
-	    -cells $(CELLS_DIR) \
+	    -cells $(CELLS_DIR) -macro $(SRAM_MASTER) \
 	    -threads $(SYNTH_THREADS) $(if $(SYNTH_TRACKER_DEPTH),-depth $(SYNTH_TRACKER_DEPTH)) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-04[0-6]|^worst slack' $(SYNTH_DIR)/synth.log

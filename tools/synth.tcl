@@ -6,6 +6,7 @@ set file_list rtl/files.f
 set cells_dir build/cells
 set sdc constraints/sac_func.sdc
 set threads 6
+set macro fakeram_256x64
 set tracker_depth ""
 foreach {option value} $argv {
     switch -- $option {
@@ -14,6 +15,7 @@ foreach {option value} $argv {
         -cells { set cells_dir $value }
         -sdc { set sdc $value }
         -threads { set threads $value }
+        -macro { set macro $value }
         -depth { set tracker_depth $value }
         default { error "synth: unknown option $option" }
     }
@@ -30,14 +32,14 @@ foreach vt {RVT LVT SLVT} {
         lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]]
     }
 }
-lappend libraries $lib_dir/fakeram_256x64.lib
+lappend libraries $lib_dir/$macro.lib
 puts "synth: reading [llength $libraries] Liberty files"
 read_liberty $libraries
 
 # Read the wires of the process
 read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef $kit/lef/fakeram_256x64.lef
+    $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef $kit/lef/$macro.lef
 
 # Bar the cells outside the approved list
 set channel [open $cells_dir/dont_use.txt r]

@@ -9,6 +9,7 @@ set run_dir build/equiv
 set file_list rtl/files.f
 set scan 0
 set threads 3
+set macro fakeram_256x64
 set wall_seconds 1200
 set tracker_depth ""
 set patch ""
@@ -21,6 +22,7 @@ foreach {option value} $argv {
         -files { set file_list $value }
         -scan { set scan $value }
         -threads { set threads $value }
+        -macro { set macro $value }
         -wall { set wall_seconds $value }
         -depth { set tracker_depth $value }
         -patch { set patch $value }
@@ -86,7 +88,7 @@ foreach vt {RVT LVT SLVT} {
         lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]]
     }
 }
-lappend libraries $lib_dir/fakeram_256x64.lib
+lappend libraries $lib_dir/$macro.lib
 
 # Write the reference from the RTL
 set reference_options [list --top sac -o $run_dir/in/ref.v --findings $run_dir/in/ref.findings]
