@@ -319,6 +319,14 @@ path-classes:
 	$(call pnr_check,scripts/path_classes.tcl,$(basename $(PATHS_OUT)).log,PATHS_DB=$(PATHS_DB) \
 		PATHS_SPEF=$(PATHS_SPEF) PATHS_BOUND=$(PATHS_BOUND) PATHS_OUT=$(PATHS_OUT) SAC_CLK_PERIOD=$(PATHS_PERIOD))
 
+# Global-route usage of the vertical layers over each SRAM and along its pin edge
+USAGE_DB ?= $(PNR_DIR)/10_global_route.odb
+USAGE_OUT ?= $(BUILD)/reports/route_usage.txt
+
+.PHONY: route-usage
+route-usage: $(USAGE_DB)
+	$(call pnr_check,scripts/route_usage.tcl,$(basename $(USAGE_OUT)).log,USAGE_DB=$(USAGE_DB) USAGE_OUT=$(USAGE_OUT))
+
 # Netlist of the repaired placement, the last netlist that CI builds
 $(PNR_DIR)/7_repair.v: $(call stamp,scripts/write_netlist.tcl $(PNR_DIR)/7_repair.odb)
 	$(call pnr_logged,scripts/write_netlist.tcl,write_netlist,LAYOUT_DB=$(PNR_DIR)/7_repair.odb LAYOUT_NETLIST=$@)

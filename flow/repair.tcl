@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
   }
 }
 set band_area [expr {double($right - $left) * ($top - $bottom)}]
-note $summary [format "band between the SRAM rows: %.1f x %.1f um, %.1f%% filled with cells" \
+note $summary [format "band [expr {$variant eq "base" ? "between the SRAM rows" : "under the SRAMs"}]: %.1f x %.1f um, %.1f%% filled with cells" \
   [microns [expr {$right - $left}]] [microns [expr {$top - $bottom}]] [expr {100 * $cell_area / $band_area}]]
 report_design_area
 

@@ -233,7 +233,9 @@ for index, (_, label, _) in enumerate(pin_groups):
     pin_layers[index].insert(box(legend_x, line - 0.4, legend_x + 4, line + 0.4))
     labels.insert(pya.DText(label, pya.DTrans(legend_x + 6, line)))
     line -= step
-labels.insert(pya.DText(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, final placement without fill",
+# The caption names the stage, the final placement unless the caller gives another (-rd stage=...)
+stage = globals().get("stage", "final placement")
+labels.insert(pya.DText(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, {stage} without fill",
                         pya.DTrans(die[0], die[1] - 6)))
 
 # Render the picture
