@@ -10,8 +10,10 @@ release 1.2 change (class 3 redirected), by a reviewer who had only the requirem
 row E4 is a weakness that was found while its testbench patch was written. Since release 2.0 the change is part of
 the RTL, and its bench checks are part of the bench. Rows F1 to F7 come from the review of the one RTL change of
 release 2.0 (the APB registers derive the token fields one ``pclk`` cycle after a write), by a reviewer who had only
-the requirements, the plan and the change and who ran no tool. The last column names the testbench runs, layout runs
-(recorded in ``runs/``) and protocol model runs (``make model``) that cover each row.
+the requirements, the plan and the change and who ran no tool. Rows D1 to D5 come from the review of the derivative
+with one 256x128 SRAM in each bank, by one reviewer who had the requirements, the plan with its section on the
+derivative and the derivative's limits. The last column names the testbench runs, layout runs (recorded in
+``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +241,41 @@ the requirements, the plan and the change and who ran no tool. The last column n
        section still said that no RTL change was made.
      - The plan names these rows, run G3 for the passing model check, and lists the change under RTL freeze.
      - Review of the plan text.
+   * - D1
+     - medium
+     - Two banks facing one 15 um channel put 2 x 267 = 534 SRAM pins at one mouth, against 278 in a base channel,
+       and fill about 81% of the mouth's vertical tracks on M3, M5 and M7 before straps.
+     - Floorplan A faces each bank into open logic. Floorplan B widens each shared channel to 30 um, with rows and
+       taps. Both were laid out through global route and compared; B was chosen.
+     - Global route of both floorplans: worst usage of a strip along the SRAMs' pin edges, M3 71% in B and 74% in
+       A, zero overflow in both, congestion and placement pictures (record Derivative floorplan).
+   * - D2
+     - medium
+     - ``sac_pending_bank`` instantiated ``sac_sram_256x64`` twice, so no file-list swap could put one 256x128 under
+       a bank, and a new level changes the base's instance paths.
+     - ``sac_bank_memory`` (256 x 128) is in both products, with each product's implementation named by its file
+       list. The floorplan, clock-tree and report scripts find the SRAMs by master and bank index, not by path.
+     - ``make equiv-release``: release 2.0's RTL proved equal to the new base RTL (record Release 2.0 RTL against the
+       bank memory). The base's sign-off at both grades in ``make signoff``. The floorplan check's macros line
+       counts eight SRAMs in the base and four in the derivative.
+   * - D3
+     - medium
+     - The 256x128's Liberty gives the energy per access and the 0.129 mW leakage of a 256x64, so four macros at
+       3.0 mW allowance would carry less than the base's eight for the same reads.
+     - Each 256x128 is taken as 3.2 mW (the locked limits), and sign-off adds its Liberty power to that.
+     - Sign-off's power and IR drop of ``sac-w128`` beside ``sac-1ghz``, with the macro power, in the record
+       Release 3.0.
+   * - D4
+     - medium
+     - Banks 0 and 1 flush north and banks 2 and 3 flush south, staggered in x, would leave no row free of macros
+       on M1 to M4 from west to east.
+     - Every SRAM stands flush with the north edge, and the band under them stays free across the core.
+     - The floorplan check's free band line (45.3 um under the lowest SRAM, at least 45.0 um), and its planted fault
+       ``floorplan_w128_sram_r0`` in ``sac-w128``.
+   * - D5
+     - medium
+     - The outline goal bounds only the die area, so a 150.0 x 169.6 um die would pass although it does not fit the
+       base's slot.
+     - The derivative's limits also bound the die's width and height.
+     - Sign-off goals die_width_um and die_height_um of ``sac-w128``, the floorplan check's die width and height
+       lines, and ``make w128-check-abstract-pins``, which compares the abstract with the base's pin by pin.

@@ -95,8 +95,10 @@ with the address, enables and clock at its north end (y = 38.2 to 41.7 um in R0)
 ps, and setup and hold are 50 ps. The Liberty file is typical only, so sign-off derates it by 10% and every figure
 that rests on it is an estimate. All other state, about 14,000 bits, is held in flops.
 
-The macros sit behind the wrapper ``sac_sram_256x64``. A bank's SRAMs are single ported, so a deferral write and a
-drain read to one bank in one cycle give way to the write.
+The macros sit behind the wrapper ``sac_sram_256x64``, two of them in each bank's memory ``sac_bank_memory`` (256
+words of 128 bits). A bank's SRAMs are single ported, so a deferral write and a drain read to one bank in one cycle
+give way to the write. The derivative holds each bank's memory in one ``fakeram_256x128`` instead (see
+`Derivative: one 256x128 SRAM in each bank`_).
 
 Clocks and resets
 -----------------
@@ -548,6 +550,67 @@ logic cells, spares apart              at most 52,000               the 1.2 base
 total power at the workload, 1 GHz     at most 22.5 mW              1.2's 20.50 mW with its dynamic part scaled to
                                                                     1 GHz is 21.3 mW
 SLVT share, IR drop, outline, cells    the specification's limits   32%, 3% per rail, the fixed outline, the list
+=====================================  ===========================  ==================================================
+
+Derivative: one 256x128 SRAM in each bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``w128`` is a second product of the same block, sold at 1 GHz, that drops into the base's slot in the
+home-node slice. Its outline (195.1 x 130.4 um), pins and their order, port budgets and supply pins are the base's,
+and so are its function, testbench and reference model. Each bank's memory is one ``fakeram_256x128`` (16.72 x 84.0
+um, 267 signal pins on M4 along one 84 um side, address, enables and clock at its north end in R0, no write mask,
+the same 218 ps read and 50 ps setup and hold). A bank writes and reads both halves of a record together, so one
+macro holds the same 128-bit record at the same address. ``rtl/files.f`` names the base's bank memory
+(``rtl/base/``) and ``rtl/files_w128.f`` the derivative's (``rtl/w128/``); every other RTL file is shared.
+``make VARIANT=w128`` builds the derivative into ``build/w128/``, and ``flow/settings.tcl`` takes the product from
+the same variable.
+
+Floorplan. Two 84 um macros do not fit one above the other in the 129.33 um core, so all four stand flush with the
+north edge, turned MX or R180 so that address, enables and clock lie at their south end, and the band of 129.33 - 84
+= 45.3 um under them stays free of macros across the core. Two floorplans were laid out through global route and
+compared (record Derivative floorplan). The derivative uses floorplan B: each pair faces its pins across a shared
+channel of 30 um, with rows and taps, bank 0 (R180) with bank 1 (MX) and bank 2 (R180) with bank 3 (MX). The open
+width of 194.022 - 4 x 16.72 - 2 x 30 = 67.1 um is shared equally by a west, a middle and an east area of 22.4 um.
+
+=====  ===========  ===============  ===========
+Macro  Orientation  x (um)           y (um)
+=====  ===========  ===============  ===========
+B0     R180         22.896           45.864
+B1     MX           69.616           45.864
+B2     R180         108.702          45.864
+B3     MX           155.422          45.864
+=====  ===========  ===============  ===========
+
+The positions are the lower left corners in die coordinates. The pins are placed as in the base: the south groups
+start and end at the settings' ``south_middle_end`` and ``south_east_start``, which are the base's positions beside
+its south SRAM row, and ``make w128-check-abstract-pins`` holds the derivative's abstract to the base's pin by pin.
+
+Power grid. The grid is the base's, with M5 straps of 0.12 um at a 2.16 um pitch over each macro joined to its M4
+supply pins. Each 256x128 is taken as 3.2 mW (the derivative's limits) on top of its Liberty power of 0.129 mW, 3.33
+mW over 16.72 x 84.0 = 1,404 um², that is 2.37 uW/um²; a base macro draws 1.63 mW over 702 um², 2.32 uW/um². The
+straps cross an M6 strap every 5.4 um, so their current depends on the area they feed, not on the macro's height,
+and the base's straps serve the derivative's 2% higher density. The core's M5 straps end at the core edge in both
+products, so that no M5 shape reaches the die edge, where the abstract would take it as a supply pin that depends on
+the SRAM places.
+
+Clock, scan and spares. The four SRAM clock pins hang on the register tree behind each bank's clock gate, with the
+base's lead of 80 ps at the gate (record Closing the derivative at 1 GHz). Scan (16 chains, chain 15 on ``pclk``),
+clock gating, reset, the reserved M7 tracks, the approved cell list (with ``fakeram_256x128`` as its one macro) and
+the spare clusters with every logic cell within 25 um follow the base's rules on the new placement.
+
+=====================================  ===========================  ==================================================
+Target of release 3.0                  Value                        Derivation
+=====================================  ===========================  ==================================================
+``signoff/sac_w128.toml`` (sac-w128)   SIGNOFF PASS                 the derivative at 1 GHz
+``sac-1ghz`` and ``sac``, base layout  SIGNOFF PASS                 release 2.0's targets still met
+setup slack at SS, func, 1.000 ns      at least +15 ps              as release 2.0
+hold slack at FF, both modes           above 0 with 8 ps            as release 2.0
+logic cells, spares apart              at most 52,000               as release 2.0, with the difference to the base
+                                                                    by stage and cause
+total power at the workload, 1 GHz     at most 22.5 mW              as release 2.0; four macros at 3.2 mW draw about what
+                                                                    the base's eight draw at 1.5 mW
+IR drop, SLVT share, cell list         the specification's limits   with the macros at 3.2 mW
+outline and pins                       the base's slot              die width and height goals, and the pin check
 =====================================  ===========================  ==================================================
 
 Tracker round trip
