@@ -26,18 +26,20 @@ $(error cannot read flow/settings.tcl)
 endif
 
 STAMPS := $(BUILD)/stamps
-PNR_DIR ?= $(BUILD)/pnr
-NETLIST ?= $(BUILD)/synth/sac.v
+PNR_DIR := $(BUILD)/pnr
+NETLIST := $(BUILD)/synth/sac.v
 FUNC_SDC ?= constraints/sac_func.sdc
-DONT_USE_LIST ?= $(BUILD)/cells/dont_use.txt
-PICTURE_DIR ?= $(BUILD)/pictures
+DONT_USE_LIST := $(BUILD)/cells/dont_use.txt
+PICTURE_DIR := $(BUILD)/pictures
 CHECK_STAGE ?= 7_repair
-GDS_DIR ?= $(BUILD)/gds
-VIEW_DIR ?= $(BUILD)/views
+GDS_DIR := $(BUILD)/gds
+VIEW_DIR := $(BUILD)/views
 # The constraints read the core clock period (ps) from SAC_CLK_PERIOD. Synthesis, the layout and the
 # views are made for the 1 GHz grade (the layout's stages set it themselves from flow/settings.tcl);
 # checks that time the 900 MHz grade take their own variable.
 SAC_CLK_PERIOD := $(LAYOUT_CLK_PERIOD)
+# The product's paths are set here rather than taken from the environment, because a make of one product exports them
+# to the make of the other that it starts (make signoff, make ci); the command line still overrides them.
 export PNR_DIR NETLIST FUNC_SDC DONT_USE_LIST PICTURE_DIR CHECK_STAGE VIEW_DIR SAC_CLK_PERIOD
 
 include tools/tools.mk
@@ -154,7 +156,7 @@ $(VIEW_DIR)/sac.lef: $(FLOW) $(call stamp,flow/abstract.tcl $(PNR_DIR)/final.odb
 # reports in VIEW_CHECK_DIR. MODEL_EDIT, ABSTRACT_EDIT or CLOCK_EDIT names a sed script that damages
 # a copy of the models, the abstract or the constraints first (tests/cases/model_hold_scaled.sed,
 # abstract_blocked_track.sed, clock_pclk_virtual.sed), so that the check is seen to fail.
-VIEW_CHECK_DIR ?= $(BUILD)/views_check
+VIEW_CHECK_DIR := $(BUILD)/views_check
 MODEL_EDIT ?=
 ABSTRACT_EDIT ?=
 CLOCK_EDIT ?=
