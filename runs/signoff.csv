@@ -1,31 +1,46 @@
 name,figure,value
 sac,bench_cycles,3374
 sac,bench_throughput_pct,100
-sac,cell_area_um2,7846.18
+sac,cell_area_um2,7830.52
 sac,core_area_um2,25092.9
 sac,die_area_um2,25443.3
-sac,excepted_endpoints,43534
+sac,excepted_endpoints,43532
 sac,exceptions,18
-sac,hold_slack_ns,0.00492
+sac,hold_slack_ns,0.005031
 sac,max_delays_ns,16.111
 sac,period_ns,1.111
-sac,power_mw,20.8499
-sac,setup_slack_ns,0.161778
-sac,synth_cells,47359
-sac,timed_endpoints,51135
-sac,wire_length_um,385368
+sac,power_mw,20.6776
+sac,setup_slack_ns,0.180728
+sac,synth_cells,47606
+sac,timed_endpoints,51134
+sac,wire_length_um,377996
 sac-1ghz,bench_cycles,3374
 sac-1ghz,bench_throughput_pct,100
-sac-1ghz,cell_area_um2,7846.18
+sac-1ghz,cell_area_um2,7830.52
 sac-1ghz,core_area_um2,25092.9
 sac-1ghz,die_area_um2,25443.3
-sac-1ghz,excepted_endpoints,43534
+sac-1ghz,excepted_endpoints,43532
 sac-1ghz,exceptions,18
-sac-1ghz,hold_slack_ns,0.00492
+sac-1ghz,hold_slack_ns,0.005031
 sac-1ghz,max_delays_ns,16
 sac-1ghz,period_ns,1
-sac-1ghz,power_mw,21.7056
-sac-1ghz,setup_slack_ns,0.050778
-sac-1ghz,synth_cells,47359
-sac-1ghz,timed_endpoints,51135
-sac-1ghz,wire_length_um,385368
+sac-1ghz,power_mw,21.5138
+sac-1ghz,setup_slack_ns,0.069728
+sac-1ghz,synth_cells,47606
+sac-1ghz,timed_endpoints,51134
+sac-1ghz,wire_length_um,377996
+sac-w128,bench_cycles,3374
+sac-w128,bench_throughput_pct,100
+sac-w128,cell_area_um2,7817.21
+sac-w128,core_area_um2,25092.9
+sac-w128,die_area_um2,25443.3
+sac-w128,excepted_endpoints,43532
+sac-w128,exceptions,18
+sac-w128,hold_slack_ns,0.007233
+sac-w128,max_delays_ns,16
+sac-w128,period_ns,1
+sac-w128,power_mw,21.8215
+sac-w128,setup_slack_ns,0.047459
+sac-w128,synth_cells,47596
+sac-w128,timed_endpoints,51054
+sac-w128,wire_length_um,390630
