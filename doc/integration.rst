@@ -2,10 +2,54 @@ Umangite-SAC integration notes
 ==============================
 
 The stash admission controller is handed over as one flat hard block, ``sac``, routed and filled on ASAP7 with the
-yield-approved cell list. One layout serves two speed grades: it is closed and signed off with a 1 GHz core clock,
-and signed off again with a 900 MHz one. The routed block holds 49,966 logic cells, 630 spare cells and
-eight ``fakeram_256x64`` SRAMs on a die of 195.102 x 130.410 um. Signals use M1 to M7, and M8 and M9 carry only the
-power grid. The ports, flits and cycle timing that you connect to are defined in the Umangite-SAC interface.
+yield-approved cell list. It comes as two products that build from the same main and fit the same slot, with the
+same die of 195.102 x 130.410 um, the same pins and the same function. The base holds two ``fakeram_256x64`` SRAMs
+in each of its four pending-queue banks. One layout of it serves two speed grades. It is closed and signed off with a
+1 GHz core clock, and signed off again with a 900 MHz one. The derivative ``w128`` holds one ``fakeram_256x128`` in
+each bank and is sold at 1 GHz only. The cell counts below are those of the release 3.0 build (run R11).
+
+==========  ==========================  ===============  ===========  ===========
+Product     SRAMs                       Speed grades     Logic cells  Spare cells
+==========  ==========================  ===============  ===========  ===========
+base        eight ``fakeram_256x64``    1 GHz, 900 MHz   50,256       675
+``w128``    four ``fakeram_256x128``    1 GHz            50,402       690
+==========  ==========================  ===============  ===========  ===========
+
+Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports, flits and cycle timing that you connect to
+are defined in the Umangite-SAC interface, and hold for both products.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 adds the derivative beside the base. What your level sees of the base:
+
+- The base was laid out again. Its RTL gained one level of hierarchy in each bank, the bank memory
+  ``sac_bank_memory`` (instance ``u_memory``), and was proved equal to the RTL of release 2.0 (record Release 2.0
+  RTL against the bank memory). The SRAM instances moved with it, for example from
+  ``g_bank[0].u_bank.u_sram_low.u_ram`` to ``g_bank[0].u_bank.u_memory.u_sram_low.u_ram``. Update any script of
+  yours that names them.
+- The outline, the pins and their order, the SRAM places, the port budgets and the M7 reservation are unchanged, and
+  the abstract passes the same checks.
+- The core's M5 straps now end at the core edge. The supply pins of the abstract are therefore the M9 straps and the
+  short M6 to M9 shapes at the die edge only, and the M5 shapes that release 2.0 had at the north and south edges are
+  gone (Power).
+- Everything inside was laid out again, so the clock insertion delays, the port-group skews, the timing models and
+  the reference registers of the written constraints are new (Clocks and resets, Port timing budgets, Timing model
+  caveats). Balance your tree against the new figures. The scan chains came out with the lengths and polarities of
+  release 2.0 (Scan).
+
+What your level sees of the derivative:
+
+- It drops into the base's slot. Its outline, pins, pin order, port budgets and supply pins are the base's.
+  ``make w128-check-abstract-pins`` compares its abstract with the base's pin by pin and shape by shape, and in run
+  R11 all 674 pins (672 signal pins, ``VDD`` and ``VSS``) were the same in both.
+- Its four SRAMs (B0 to B3) stand in other places than the base's eight, all flush with the north core edge
+  (Outline and pins).
+- It is sold at 1 GHz only, so its hand-off has ``sac_1ghz.sdc`` and no ``sac_900mhz.sdc``.
+- Its views are its own, under ``build/w128/``, and so are its clock figures, timing models, scan chains, power and
+  cell counts. Each section below gives them beside the base's.
+- In its GDS the four SRAM instances refer to a ``fakeram_256x128`` cell that has no layout in the file. You must
+  merge that SRAM's layout at your level, as for the base's ``fakeram_256x64``.
 
 Changes in release 2.0
 ----------------------
@@ -60,43 +104,46 @@ Release 1.1 recovers area inside the block. What your level sees of it:
 Hand-off views
 --------------
 
-``make gds views`` builds every file of the hand-off under ``build/``. Release 1.2 and its ECO build from their own
+``make gds views`` builds every file of the base's hand-off under ``build/``, and ``make VARIANT=w128 gds views``
+builds the derivative's under ``build/w128/`` with the same file names. Release 1.2 and its ECO build from their own
 commit (the README's Releases).
 
 ===============================  ======  ============================================================================
 File                             Target  Contents
 ===============================  ======  ============================================================================
 ``build/gds/sac.gds``            gds     Layout of the routed and filled block, top cell ``sac``, merged from the
-                                         routed DEF and the kit's standard-cell layouts. The eight SRAM instances
-                                         point to an empty ``fakeram_256x64`` cell, because the kit has no layout for
-                                         that SRAM. You must merge the SRAM layout at your level.
+                                         routed DEF and the kit's standard-cell layouts. The SRAM instances (eight in
+                                         the base, four in the derivative) refer to a ``fakeram_256x64`` or
+                                         ``fakeram_256x128`` cell that has no layout in the file, because the kit has
+                                         none for these SRAMs. You must merge the SRAM layout at your level.
 ``build/views/sac.lef``          views   Abstract, ``CLASS BLOCK``, 195.102 x 130.410 um. Signal pins and the VDD and
                                          VSS pins are given as drawn. M1 to M6, M8, M9 and the threshold-voltage
-                                         implant layers are blocked over the whole die. M7 holds the exact shapes of
-                                         the block's wiring, so that the reserved tracks stay open to you.
+                                         implant layers are blocked over the whole die, which covers the SRAMs. M7
+                                         holds the exact shapes of the block's wiring, so that the reserved tracks
+                                         stay open to you.
 ``build/views/sac_slow.lib``     views   Timing model of the routed block at SS, 0.63 V, 100 C (library ``sac_slow``,
                                          cell ``sac``).
 ``build/views/sac_fast.lib``     views   Timing model at FF, 0.77 V, 0 C (library ``sac_fast``).
 ``build/views/sac_1ghz.sdc``     views   Functional constraints of the 1 GHz grade as the slow-corner session read
                                          them, written back port by port. It has no ``set_driving_cell``.
-``build/views/sac_900mhz.sdc``   views   The same for the 900 MHz grade, from a session of its own.
+``build/views/sac_900mhz.sdc``   views   The same for the 900 MHz grade, from a session of its own. The base only.
 ``build/pnr/final.v``            finish  Routed netlist with the clock tree, repair buffers and stitched scan chains.
                                          Fill cells and supply connections are left out.
 ``build/pnr/final.spef``         finish  Parasitics of every signal net, extracted from the routed and filled layout
                                          with the kit's extraction rules. One file serves both corners.
 ===============================  ======  ============================================================================
 
-Each timing model is written in a session of its own that reads only that corner's Liberty files, the routed
-database and the SPEF. No delay of the other corner can reach it. The abstract is written in a session that first
-removes the M7 track reservation from the database, because the reservation would otherwise appear as blockages over
-the tracks that you are meant to use. It then writes one abstract with every used layer blocked and one with exact
-shapes, and replaces the M7 blockage of the first with the M7 shapes of the second. The session fails if any M7
-shape of the result lies on a reserved track.
+Each timing model is written in a session of its own that reads only that corner's Liberty files, the product's
+SRAM Liberty, the routed database and the SPEF. No delay of the other corner can reach it. The abstract is written in
+a session that first removes the M7 track reservation from the database, because the reservation would otherwise
+appear as blockages over the tracks that you are meant to use. It then writes one abstract with every used layer
+blocked and one with exact shapes, and replaces the M7 blockage of the first with the M7 shapes of the second. The
+session fails if any M7 shape of the result lies on a reserved track.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` shows that the views can be used, and ``make signoff`` runs it on every build.
+``make check-views`` shows that the views can be used, and ``make signoff`` runs it on every build of both products.
 
 - Each timing model is read as a black box under ``sac_func_no_drivers.sdc``, the constraints it was written from,
   and compared port by port with the routed block (its netlist and SPEF, that corner's Liberty only) under the same
@@ -106,23 +153,51 @@ Checks of the views
 - The abstract is read alone with the technology LEF. The check fails if a signal pin is off its edge, its layer or
   its order, a pin is missing from the floorplan's lists, VDD or VSS lacks its nine full-height M9 straps, or any M7
   shape blocks a reserved track.
+- For the derivative, ``make w128-check-abstract-pins`` (which ``make signoff`` also runs) compares its abstract with
+  the base's. It fails if the outline, a pin, a pin's edge or any pin shape differs between the two.
 
-On the release layout (run R9) the worst difference between model and block was 0.62 ps at SS (``hn_vrd_flit[85]``
-setup) and 0.43 ps at FF (``scan_out[5]`` setup), the same at both periods. The abstract passed all 12 items. Each
-check is planted with a damaged view as a fault of the sign-off configuration (hold arcs scaled in a model, one
-reserved track blocked in the abstract), and fails on it.
+On the release 3.0 build (run R11) the checks gave these figures. The base's models were checked at both periods,
+with the same worst differences.
+
+=======================  ==================================  ==================================  =================
+Product                  Worst model difference at SS        Worst model difference at FF        Abstract
+=======================  ==================================  ==================================  =================
+base, 1 GHz and 900 MHz  0.62 ps (``hn_vrd_flit[68]`` hold)  0.30 ps (``hn_vrd_flit[53]`` hold)  12 of 12 items
+``w128``, 1 GHz          0.73 ps (``apb_paddr[6]`` setup)    0.40 ps (``apb_paddr[6]`` setup)    12 of 12 items,
+                                                                                                 674 of 674 pins
+                                                                                                 as the base's
+=======================  ==================================  ==================================  =================
+
+Each check is planted with a damaged view as a fault of a sign-off configuration, and fails on it. The base's
+configurations plant hold arcs scaled in a model and one reserved track blocked in the abstract, and the
+derivative's plants one pin of its abstract moved.
 
 Outline and pins
 ----------------
 
 The die is a rectangle of 195.102 x 130.410 um (25,443 um²) with its origin at the lower left corner. The core is
-inset by 0.54 um on each side. The SRAMs stand in two rows of four in the middle of the die, flush with the north
-and south core edges, between x = 49.1 and 146.0 um. Data flows from west to east.
+inset by 0.54 um on each side. Data flows from west to east. The abstract does not show the SRAMs, because its
+blockages cover the whole die.
 
-The 672 signal pins sit on the west, east and south edges. On the west and east edges the pins alternate between M4
-and M6 in edge order, and on the south edge between M5 and M3. Every bus is placed in ascending bit order, with bit
-0 nearest the north corner on the west and east edges and nearest the west on the south edge. The north edge has no
-pins.
+In the base the SRAMs stand in two rows of four in the middle of the die, flush with the north and south core edges,
+between x = 49.1 and 146.0 um. In the derivative the four SRAMs of 16.72 x 84.0 um stand flush with the north core
+edge, and the band of 45.3 um below them is free of macros across the core. B0 and B1 face their pins across a
+channel of 30 um, and so do B2 and B3. The table gives the lower left corners in die coordinates, and the final DEF
+of run R11 holds the macros there.
+
+=====  ==========================================  ===========  =======  =======
+Macro  Instance                                    Orientation  x (um)   y (um)
+=====  ==========================================  ===========  =======  =======
+B0     ``g_bank[0].u_bank.u_memory.u_sram.u_ram``  R180         22.896   45.864
+B1     ``g_bank[1].u_bank.u_memory.u_sram.u_ram``  MX           69.616   45.864
+B2     ``g_bank[2].u_bank.u_memory.u_sram.u_ram``  R180         108.702  45.864
+B3     ``g_bank[3].u_bank.u_memory.u_sram.u_ram``  MX           155.422  45.864
+=====  ==========================================  ===========  =======  =======
+
+The 672 signal pins of both products sit on the west, east and south edges. On the west and east edges the pins
+alternate between M4 and M6 in edge order, and on the south edge between M5 and M3. Every bus is placed in ascending
+bit order, with bit 0 nearest the north corner on the west and east edges and nearest the west on the south edge.
+The north edge has no pins.
 
 =========================================  ====  =====  ======  ==============================  ========
 Port group                                 Pins  Edge   Layers  Position (um)                   Pin step
@@ -146,28 +221,58 @@ The APB pins run in the order ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``a
 Power
 -----
 
-The block's supply pins are its M9 straps. Each net has nine vertical straps of 1.6 um that run the full height of
-the die at a pitch of 21.6 um, with their west edges at x = 1.74 + 21.6 k um (VSS) and 4.94 + 21.6 k um (VDD), for k
-= 0 to 8. Horizontal M8 straps of the same width and pitch lie below them, and M8 and M9 carry nothing else. The LEF
-pins also list short shapes on M5 to M8 where the block's inner straps meet the die edge. These are not feed points.
+The supply pins are the same in both products. Each net has nine vertical M9 straps of 1.6 um that run the full
+height of the die at a pitch of 21.6 um, with their west edges at x = 1.74 + 21.6 k um (VSS) and 4.94 + 21.6 k um
+(VDD), for k = 0 to 8. Horizontal M8 straps of the same width and pitch lie below them, and M8 and M9 carry nothing
+else. The LEF pins also list short shapes at the die edge where the block's straps end, on M9 at both ends of each
+strap and on M6, M7 and M8. These are not feed points. Since release 3.0 the core's M5 straps end at the core edge,
+so no supply pin has an M5 shape.
 
-Static IR drop was measured by the 1 GHz sign-off in run R9 at the typical corner (0.7 V), with the block drawing
-21.7 mW in the testbench's workload run at 1 GHz, the higher of the two grades. The eight SRAMs account for 13.0 mW
-of that, each taken as its Liberty power plus 1.5 mW, and their figures are estimates because the SRAM has only a
-typical Liberty view. Every M9 pin shape of each net (27 per net, the nine straps and a short shape at each end) was
-held at an ideal supply.
+=====  =====================  =================================
+Net    Full-height M9 straps  Edge shapes on M6, M7, M8 and M9
+=====  =====================  =================================
+VDD    9                      23, 72, 12 and 18
+VSS    9                      24, 74, 12 and 18
+=====  =====================  =================================
 
-=====  ===================  ================  =========================
-Rail   Drop in the block    Limit per rail    Left to the level above
-=====  ===================  ================  =========================
-VDD    5.15 mV (0.74%)      21 mV (3%)        15.9 mV (2.26%)
-VSS    7.13 mV (1.02%)      21 mV (3%)        13.9 mV (1.98%)
-=====  ===================  ================  =========================
+Power and static IR drop were measured by each product's 1 GHz sign-off in run R11, at the typical corner (0.7 V)
+in the testbench's workload run at 1 GHz, the higher of the base's two grades. The base's 900 MHz sign-off gives its
+power at that grade. Each SRAM is taken as its Liberty power plus an allowance that the sign-off limits give, 1.5 mW
+for a ``fakeram_256x64`` and 3.2 mW for a ``fakeram_256x128``. The larger allowance stands for the 1.5 mW of each of
+the two 256x64 SRAMs whose reads one 256x128 does, and for the Liberty leakage of the second, which the 256x128's own
+Liberty leaves out. The SRAM figures are estimates, because the SRAMs have only a typical Liberty view.
+
+==================  =====================  ==================================  =================
+Product             Power at the workload  SRAMs                               Rest of the block
+==================  =====================  ==================================  =================
+base, 1 GHz         21.51 mW               13.03 mW, eight of 1.5 + 0.129 mW   8.48 mW
+base, 900 MHz       20.68 mW               13.03 mW, eight of 1.5 + 0.129 mW   7.65 mW
+``w128``, 1 GHz     21.82 mW               13.32 mW, four of 3.2 + 0.129 mW    8.51 mW
+==================  =====================  ==================================  =================
+
+These figures hold no SRAM access energy. The workload keeps every core's fill level at 31 or below, under the push
+threshold of 32 at reset, so it defers no request (the run answered all of its 3,104 requests with a stash snoop),
+and no SRAM is written or read. In the sign-off's activity the clock, chip enable, write enable, address and read
+data pins of every SRAM have zero activity. Only write data pins toggle, with write enable low, and the power report
+gives them no energy. Each SRAM's Liberty part is therefore its leakage alone, 0.129 mW, and the allowance is all
+that stands for its accesses.
+
+Every M9 pin shape of each net (27 per net, the nine straps and the short shape at each end) was held at an ideal
+supply.
+
+==========  =====  ===================  ==============  =========================
+Product     Rail   Drop in the block    Limit per rail  Left to the level above
+==========  =====  ===================  ==============  =========================
+base        VDD    4.36 mV (0.62%)      21 mV (3%)      16.6 mV (2.38%)
+base        VSS    6.47 mV (0.92%)      21 mV (3%)      14.5 mV (2.08%)
+``w128``    VDD    5.68 mV (0.81%)      21 mV (3%)      15.3 mV (2.19%)
+``w128``    VSS    7.19 mV (1.03%)      21 mV (3%)      13.8 mV (1.97%)
+==========  =====  ===================  ==============  =========================
 
 Drops at the two levels add, so your grid from the bumps to the block's M9 pins may spend the rest of the 3% on each
 rail. The figures hold only when each strap is fed along its whole length, for example by your grid above it. If you
-feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 21.7 mW and
-0.7 V the block draws about 31 mA.
+feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 21.5 mW
+(21.8 mW in the derivative) and 0.7 V the block draws about 31 mA.
 
 M7 track reservation
 --------------------
@@ -177,58 +282,69 @@ starting with the first (x = 0.016 + 0.192 k um, k = 0 to 1,015), is left free o
 your mesh wiring. The block routes its signals and its track-wide M7 power straps on the other two tracks of each
 group only.
 
-In ``sac.lef`` the M7 obstructions are the exact shapes of the block's M7 metal (2,467 rectangles), and none of them
-comes within half a wire width plus the layer's spacing of a reserved track. Because M6 and M8 are blocked over the
-whole die, a wire on a reserved track can only cross the block straight from the south edge to the north edge. The
-block was built in orientation R0. With the kit's track grid at your level, place it at an x that is a multiple of
-0.064 um, so that the reserved tracks fall on your tracks. A mirrored orientation moves the tracks off that grid and
-needs its own check.
+In ``sac.lef`` the M7 obstructions are the exact shapes of the block's M7 metal (3,466 rectangles in the base and
+4,607 in the derivative, run R11), and none of them comes within half a wire width plus the layer's spacing of a
+reserved track. Because M6 and M8 are blocked over the whole die, a wire on a reserved track can only cross the block
+straight from the south edge to the north edge. The block was built in orientation R0. With the kit's track grid at
+your level, place it at an x that is a multiple of 0.064 um, so that the reserved tracks fall on your tracks. A
+mirrored orientation moves the tracks off that grid and needs its own check.
 
 Clocks and resets
 -----------------
 
-=======  ========  ===========================================
+=======  ========  ===================================================
 Clock    Period    Registers
-=======  ========  ===========================================
-clk      1.000 ns  the SRAMs and all units except the APB side;
-                   1.111 ns in the 900 MHz grade
+=======  ========  ===================================================
+clk      1.000 ns  the SRAMs and all units except the APB side (period
+                   1.111 ns in the base's 900 MHz grade)
 pclk     10 ns     APB registers and the APB side of crossings
-=======  ========  ===========================================
+=======  ========  ===================================================
 
-The insertion delay from the block's clock pin was measured on the final database of release 2.0 (run R9, whose DEF
-and SPEF are byte-identical to those of the release run) by ``make clock-figures``, one corner per run of the layout
-tool, with the constraints' derates. The figures hold at both grades. The figure is midway between early and late
-arrival, and the last column gives the earliest early and the latest late arrival. Your clock tree must balance
-against these figures.
+The insertion delay from the block's clock pin was measured on the final database of each product in run R11 by
+``make clock-figures`` (``make w128-clock-figures`` for the derivative), one corner per run of the layout tool, with
+the constraints' derates. The base's figures hold at both grades. The figure is midway between early and late
+arrival, and the last column gives the earliest early and the latest late arrival. All figures are in ps. Your clock
+tree must balance against the figures of the product that you place.
 
-======================  =====  ======  ======  ======  ======  ===============
-Sinks                   Count  Corner  Min     Mean    Max     Early to late
-======================  =====  ======  ======  ======  ======  ===============
-``clk`` registers       9,363  SS      216.7   227.1   251.1   200.8 to 271.6
-``clk`` SRAMs           8      SS      195.0   221.8   237.7   181.1 to 256.1
-``pclk`` registers      479    SS      77.4    79.0    80.0    70.8 to 87.0
-``clk`` registers       9,363  FF      129.1   136.5   150.0   120.2 to 161.5
-``clk`` SRAMs           8      FF      116.9   129.9   140.2   108.3 to 150.9
-``pclk`` registers      479    FF      46.2    47.9    48.9    42.6 to 52.9
-======================  =====  ======  ======  ======  ======  ===============
+========  ======================  =====  ======  ======  ======  ======  ===============
+Product   Sinks                   Count  Corner  Min     Mean    Max     Early to late
+========  ======================  =====  ======  ======  ======  ======  ===============
+base      ``clk`` registers       9,363  SS      236.1   254.9   276.2   217.5 to 297.3
+base      ``clk`` SRAMs           8      SS      215.1   224.5   230.9   201.4 to 246.4
+base      ``pclk`` registers      479    SS      79.1    80.6    81.7    72.2 to 88.8
+base      ``clk`` registers       9,363  FF      141.5   152.6   162.0   130.8 to 174.1
+base      ``clk`` SRAMs           8      FF      126.1   132.1   136.5   118.1 to 145.9
+base      ``pclk`` registers      479    FF      47.8    49.1    49.9    44.0 to 53.9
+``w128``  ``clk`` registers       9,363  SS      257.4   268.6   284.0   239.4 to 304.7
+``w128``  ``clk`` SRAMs           4      SS      230.7   234.9   243.4   213.5 to 261.1
+``w128``  ``pclk`` registers      479    SS      79.2    81.1    82.5    72.7 to 89.6
+``w128``  ``clk`` registers       9,363  FF      153.5   161.6   174.9   142.6 to 187.0
+``w128``  ``clk`` SRAMs           4      FF      137.3   141.4   146.3   127.3 to 156.9
+``w128``  ``pclk`` registers      479    FF      46.4    48.1    49.4    42.8 to 53.2
+========  ======================  =====  ======  ======  ======  ======  ===============
 
-All figures are in ps. The skew among the registers behind each port group is small against the budgets.
+The skew among the registers behind each port group is small against the budgets. The register counts are the same
+in both products.
 
-====================================  =====  ==========  =========  =========
-Registers                             Clock  Registers   Skew SS    Skew FF
-====================================  =====  ==========  =========  =========
-reached from ``hn_*`` inputs          clk    1,516       29.3 ps    18.2 ps
-driving ``hn_*`` outputs              clk    104         28.0 ps    16.2 ps
-reached from ``ms_*`` inputs          clk    179         24.9 ps    14.6 ps
-driving ``ms_*`` outputs              clk    97          5.7 ps     4.7 ps
-reached from ``apb_*`` inputs         pclk   185         1.9 ps     2.0 ps
-driving ``apb_*`` outputs             pclk   34          1.9 ps     1.9 ps
-scan chain heads and tails            clk    15 and 15   15.0 ps    9.1 ps
-====================================  =====  ==========  =========  =========
+====================================  =====  =========  ========  ========  ==========  ==========
+Registers                             Clock  Registers  Base SS   Base FF   w128 SS     w128 FF
+====================================  =====  =========  ========  ========  ==========  ==========
+reached from ``hn_*`` inputs          clk    1,516      27.1 ps   17.2 ps   18.2 ps     13.7 ps
+driving ``hn_*`` outputs              clk    104        23.6 ps   16.0 ps   19.5 ps     12.8 ps
+reached from ``ms_*`` inputs          clk    179        23.8 ps   15.3 ps   14.3 ps     8.4 ps
+driving ``ms_*`` outputs              clk    97         15.0 ps   11.8 ps   8.7 ps      4.9 ps
+reached from ``apb_*`` inputs         pclk   185        2.3 ps    2.0 ps    2.8 ps      2.7 ps
+driving ``apb_*`` outputs             pclk   34         1.9 ps    1.8 ps    2.2 ps      2.3 ps
+chain heads (``scan_in[14:0]``)       clk    15         24.5 ps   13.1 ps   10.7 ps     4.3 ps
+chain tails (``scan_out[14:0]``)      clk    15         25.5 ps   12.8 ps   12.1 ps     7.9 ps
+====================================  =====  =========  ========  ========  ==========  ==========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
-synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. The SRAM clock pins
-arrive earlier than the registers on average (by 5 ps at SS), and the SRAM's 50 ps input hold is met.
+synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. The SRAM clock
+pins arrive earlier than the registers on average, by 30.4 ps at SS in the base and by 33.7 ps in the derivative,
+because each bank's SRAM clock gate is moved up the tree until it sees the edge at least 80 ps before the registers.
+Sign-off's hold check at FF passes at every endpoint of both products in run R11, the SRAM inputs with their 50 ps
+hold included (worst +5.0 ps in the base and +7.2 ps in the derivative, after the 8 ps hold uncertainty).
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge
@@ -260,8 +376,10 @@ Scan
 Every flop except the reset synchronizers is an SDFH scan flop, stitched into 16 chains by placement. Chains 0 to 14
 are clocked by ``clk`` and chain 15 by ``pclk``. No chain crosses a clock domain, and none needs a lockup latch.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so a chain inverts when it
-has an odd number of inversions in all. The lengths and polarities below were traced from ``final.v`` of this build.
-A later layout run can change them. Read them again from the netlist that you receive.
+has an odd number of inversions in all. The lengths and polarities below were traced from ``final.v`` of each
+product in run R11, and the scan shift simulation on each final database passed every chain with them. Both products
+came out alike, and as in release 2.0. A later layout run can change them. Read them again from the netlist that you
+receive.
 
 ========  =====  ===============  ========================
 Chains    Clock  Flops per chain  Output against input
@@ -277,16 +395,23 @@ them only between shift sequences. ``scan_en`` is also the test enable of the cl
 shift. It is timed like the scan data ports, from both clocks: it may change up to 4 ns after the mean arrival of
 ``clk`` and of ``pclk`` and must hold until then, and it reaches the loads of both clocks within the shift period,
 which assumes that the tester runs both clocks in step. Its hold to the flops of each clock is checked in shift at
-the fast corner (``make scan-enable-hold`` in run R9: +88.7 ps to the ``clk`` flops and +155.9 ps to the ``pclk``
-flops). In functional operation both pins must be 0.
+the fast corner by ``make scan-enable-hold``. In functional operation both pins must be 0.
+
+==========  ================================  =================================
+Product     Hold to the ``clk`` flops (R11)   Hold to the ``pclk`` flops (R11)
+==========  ================================  =================================
+base        +65.4 ps (9,361 endpoints)        +111.1 ps (477 endpoints)
+``w128``    +48.5 ps (9,361 endpoints)        +127.9 ps (477 endpoints)
+==========  ================================  =================================
 
 Port timing budgets
 -------------------
 
-Each budget is the time that your level may spend outside the block, counted from the mean arrival of the port's
-clock at the block's registers. For an input it ends at the block's pin, and for an output it starts there. Inputs
-go straight into registers and outputs come straight from registers. The minimum delay is 0 on all ports. The block
-holds its outputs until the mean clock arrival and needs its inputs held until then.
+The budgets are the same in both products. Each budget is the time that your level may spend outside the block,
+counted from the mean arrival of the port's clock at the block's registers. For an input it ends at the block's pin,
+and for an output it starts there. Inputs go straight into registers and outputs come straight from registers. The
+minimum delay is 0 on all ports. The block holds its outputs until the mean clock arrival and needs its inputs held
+until then.
 
 =====================================  =====  =============  =================  ====================
 Ports                                  Clock  Outside (max)  Left to the block  Mode
@@ -301,17 +426,26 @@ Ports                                  Clock  Outside (max)  Left to the block  
 =====================================  =====  =============  =================  ====================
 
 The part left to the block is the period less the outside budget and 30 ps of setup uncertainty, at 1 GHz and, in
-parentheses, at 900 MHz. The outside budgets are the same at both grades. ``scan_en`` is bounded instead by one
-shift period from the tester's edge, without clock latency, which leaves its tree 6 ns. In shift the ``hn_*`` and
-``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was timed with a
-``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The constraints of the two modes are
+parentheses, at 900 MHz, which only the base is sold at. The outside budgets are the same at both grades.
+``scan_en`` is bounded instead by one shift period from the tester's edge, without clock latency, which leaves its
+tree 6 ns. In shift the ``hn_*`` and ``ms_*`` ports keep their outside budgets at the 10 ns clock. The block was
+timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The constraints of the two modes are
 ``constraints/sac_func.sdc`` and ``constraints/sac_shift.sdc``, which take the core period in ps from the variable
 ``SAC_CLK_PERIOD`` (1000 or 1111).
 
-In ``sac_1ghz.sdc`` and ``sac_900mhz.sdc`` each port delay refers to the clock pin of the register whose latency
-lies nearest the mean of its clock at every corner (``u_ingress.g_req_entry[2].entry[0]`` for ``clk`` and
-``u_apb_regs.access_open`` for ``pclk``, run R10). The files therefore apply to the block's netlist with its SPEF,
-and not to the abstract.
+In the written constraints (``sac_1ghz.sdc`` of both products, and the base's ``sac_900mhz.sdc``) each port delay
+refers to the clock pin of the register whose latency lies nearest the mean of its clock at every corner. The
+registers differ between the products, because each has its own clock tree.
+
+==========  ====================================================  ================================
+Product     Reference register of ``clk``                         Reference register of ``pclk``
+==========  ====================================================  ================================
+base        ``u_ingress.g_req_entry[0].entry[101]``               ``u_apb_regs.apb_prdata[16]``
+``w128``    ``u_apb_regs.u_counter_sync.g_counter[0].high[10]``   ``u_apb_regs.apb_prdata[2]``
+==========  ====================================================  ================================
+
+These are the registers of run R11. The files therefore apply to the block's netlist with its SPEF, and not to the
+abstract.
 
 Timing model caveats
 --------------------
@@ -325,49 +459,62 @@ Timing model caveats
   scan shift with the block's netlist, its SPEF and the shift constraints.
 - The 43 reserved verdict bits (``hn_vrd_flit`` 47 to 41, 79 to 72, 111 to 103 and 143 to 125) are tied low inside
   the block and have no arcs in the models.
-- The SRAM has only a typical Liberty view. Both models use it with a 10% derate, and paths through an SRAM are
-  estimates.
-- The ``area`` of the model cell is the area of its instances (13,350.0 um² in release 2.0). Take the footprint from
-  the LEF.
+- Each product's SRAM has only a typical Liberty view. Both models of each product use it with a 10% derate, and
+  paths through an SRAM are estimates.
+- The ``area`` of the model cell is the area of its instances, 13,334.325 um² in the base and 13,321.001 um² in the
+  derivative (run R11). Take the footprint from the LEF.
 - The models' setup and hold arcs at inputs include the block's 5% derates, but their clock-to-output arcs do not.
   Apply the same cell-delay derates (0.95 early, 1.05 late) to the model at your level, or its outputs read about
-  5% early (``hn_vrd_flit[57]`` rising at SS: 588.40 ps without the derates, 617.82 ps with them, as the model check
-  in run R9 printed).
+  5% early. The model checks of run R11 printed, at SS, ``hn_vrd_flit[102]`` rising at 612.32 ps without the
+  derates and 642.93 ps with them in the base, and ``scan_out[5]`` rising at 623.81 and 655.00 ps in the
+  derivative.
 - The reset inputs are bounded inside the block by ``set_max_delay -ignore_clock_latency``. The model turns that into
-  a setup check against the clock with the insertion delay counted, so it accepts ``rst_n`` 269 ps later at SS
-  (1,107.5 against 838.9 ps at 1 GHz, run R9) and ``presetn`` 105 ps later than the block does, and it has no arc
-  for the asserting edge. Time the reset wires with the block's netlist and SPEF, or keep 270 ps of margin on them.
+  a setup check against the clock with the insertion delay counted, so it accepts the releasing edge later than the
+  block does, and it has no arc for the asserting edge. Time the reset wires with the block's netlist and SPEF, or
+  keep 285 ps of margin on them.
+
+  ==========  ==================================================  =================
+  Product     ``rst_n`` at SS, 1 GHz, model against block (R11)   ``presetn`` later
+  ==========  ==================================================  =================
+  base        1,218.8 against 967.6 ps, 251 ps later              106 ps
+  ``w128``    1,240.7 against 958.9 ps, 282 ps later              108 ps
+  ==========  ==================================================  =================
+
 - 36 input bits have no path to a register in either view, because the block ignores them:
   ``hn_snp_flit[63:58]``, ``ms_fill_flit[31:13]``, ``ms_rsp_flit[52:46]`` and ``ms_rsp_flit[63:60]``.
 
-The layout tool's runs that wrote the models in run R9 reported these worst slacks on the routed block, under the
-models' constraints (the 1 GHz grade).
+The layout tool's runs that wrote the models in run R11 reported these worst slacks on the routed block, under the
+models' constraints at 1 GHz.
 
-======  =====================  ====================
-Model   Worst setup slack      Worst hold slack
-======  =====================  ====================
-slow    40.6 ps                12.2 ps
-fast    268.1 ps               4.3 ps
-======  =====================  ====================
+==========  ======  =====================  ====================
+Product     Model   Worst setup slack      Worst hold slack
+==========  ======  =====================  ====================
+base        slow    62.5 ps                9.9 ps
+base        fast    269.9 ps               5.2 ps
+``w128``    slow    41.1 ps                5.1 ps
+``w128``    fast    261.3 ps               3.7 ps
+==========  ======  =====================  ====================
 
 Cell list
 ---------
 
-Every instance of the block is of a cell on the yield-approved list, and the SLVT share of its logic instances is far
-under the 32% limit. ``make check-cells`` checks the synthesized netlist and every saved layout checkpoint, and
-writes ``build/reports/cell_list.txt``. The list itself is derived from the installed Liberty by
-``scripts/cell_list.tcl`` (``make cells``), and you can check your own netlist against it with
-``tclsh scripts/check_cells.tcl -approved build/cells/approved.txt NETLIST``. The SLVT share counts logic instances
-only, since fill, decap and tap cells and the SRAMs would dilute it.
+Every instance of either product is of a cell on the yield-approved list, and the SLVT share of its logic instances
+is far under the 32% limit. ``make check-cells`` checks the synthesized netlist and every saved layout checkpoint,
+and writes ``build/reports/cell_list.txt`` (``build/w128/reports/cell_list.txt`` for the derivative). The list itself
+is derived from the installed Liberty by ``scripts/cell_list.tcl`` (``make cells``), and you can check your own
+netlist against it with ``tclsh scripts/check_cells.tcl -approved build/cells/approved.txt NETLIST``. The SLVT share
+counts logic instances only, since fill, decap and tap cells and the SRAMs would dilute it.
 
-==========================  ===============  ===================  ==========
-Checkpoint (run R9)         Logic instances  Outside the list     SLVT
-==========================  ===============  ===================  ==========
-synthesis                   47,359           0                    2.24%
-final layout                50,596           0                    5.79%
-==========================  ===============  ===================  ==========
+==========  ==========================  ===============  ===================  ==========
+Product     Checkpoint (run R11)        Logic instances  Outside the list     SLVT
+==========  ==========================  ===============  ===================  ==========
+base        synthesis                   47,606           0                    2.01%
+base        final layout                50,931           0                    6.29%
+``w128``    synthesis                   47,596           0                    2.66%
+``w128``    final layout                51,092           0                    2.70%
+==========  ==========================  ===============  ===================  ==========
 
-The final layout's count holds the 630 spare cells.
+The final layout's count holds the spare cells (675 in the base, 690 in the derivative).
 
 What your level must supply
 ---------------------------
@@ -375,39 +522,51 @@ What your level must supply
 - Power on the nine VDD and nine VSS M9 straps of the block, fed along their whole length, with at most the drop
   that the Power section leaves to you.
 - Every third M7 track over the block kept for your wiring, at an x that puts the block's tracks on yours.
-- ``clk`` and ``pclk`` balanced against the insertion delays above, with the reset wires timed against the block's
-  netlist.
+- ``clk`` and ``pclk`` balanced against the insertion delays of the product that you place, with the reset wires
+  timed against the block's netlist.
 - Drivers no weaker than ``BUFx4_ASAP7_75t_R`` on the inputs and at most 10 fF on each output, within the port
   budgets.
 - ``scan_mode`` and ``scan_en`` at 0 in functional operation, and the scan rules of the Scan section in test.
-- The SRAM layout for the eight ``fakeram_256x64`` instances.
+- The SRAM layout, for the eight ``fakeram_256x64`` instances of the base or the four ``fakeram_256x128`` instances
+  of the derivative.
 
 Known weaknesses
 ----------------
 
-- Units do not all sit where the floorplan intended. The occupancy table fills the band between the SRAM rows, and
-  the tracker lies east of them. Timing closes with this placement, and guides toward the intended places cost wire
-  and gained nothing (record Area and power recovery for release 1.1).
-- Every SRAM figure (timing, power, IR drop) rests on a typical-only Liberty view, and the GDS holds empty SRAM
-  cells.
+- Units do not all sit where the floorplan intended. In the base the occupancy table fills the band between the SRAM
+  rows, and the tracker lies east of them. Timing closes with this placement, and guides toward the intended places
+  cost wire and gained nothing (record Area and power recovery for release 1.1). In the derivative the occupancy
+  table spreads under all four SRAMs, and not every bank's logic sits beside its SRAM (record Derivative floorplan).
+- Every SRAM figure (timing, power, IR drop) rests on a typical-only Liberty view, and the GDS holds SRAM cells
+  without layout.
+- The power at the workload holds no SRAM access energy, because the testbench's workload defers no request and so
+  never reads or writes an SRAM (Power). The allowance per SRAM stands in for it. A workload that defers requests is
+  open, because the testbench is locked.
+- The testbench is locked and runs at 1.111 ns in every sign-off configuration, the 1 GHz ones included, and only
+  the power workload runs at 1.000 ns. At 1.000 ns its run reset_core fails on an expectation of the testbench about
+  where a refill edge falls, in both products and in the RTL of release 2.0 (record Testbench at the 1 GHz
+  period). The 1 GHz products are checked by the testbench at 1.111 ns and by sign-off's timing at 1.000 ns.
+- The layout flow places each bank's SRAM clock gate by a lead of 80 ps that it measures at the gate's input, not at
+  the SRAM pin, and a gate can go a whole level (32 to 44 ps) further up the tree than the lead asks (record Closing
+  the derivative at 1 GHz).
 - The crossing check verifies the reset crossing in shift mode by its written reason only, and does not check the
   ``gated_by`` entries of qualified crossings.
 - The DRC deck samples 56 of 280 windows, and LVS is a metal trace without device extraction.
 - The timing models leave out the crossing bounds and are optimistic on the reset inputs (Timing model caveats).
 - A ``presetn`` asserted while a configuration transfer is in flight can leave the core-side copies with a mix of
   programmed and reset values. Program the configuration again after a ``presetn`` (design review row F5).
-- The layout tool's model writer leaves out the arc between the two outputs of a full adder cell. No port path of
-  this build holds one, and the model check would show one that did.
+- The layout tool's model writer leaves out the arc between the two outputs of a full adder cell. The model check
+  would show a port path that holds one, and in run R11 it found none in either product.
 
 What was not checked at this level
 ----------------------------------
 
-- The SRAM has no layout in the kit. DRC and LVS take it as its LEF pins, and its timing and power rest on a typical
-  view only.
+- The SRAMs have no layout in the kit. DRC and LVS take them as their LEF pins, and their timing and power rest on a
+  typical view only.
 - The kit has no LVS deck and no antenna rules. LVS traces the metal and vias of the GDS to the cell pins and
   extracts no devices, and antennas are not checked.
 - IR drop is static only, with ideal supplies on the M9 pins. Dynamic drop and electromigration were not analysed,
-  and the power behind the drop leaves out glitch power.
+  and the power behind the drop leaves out glitch power and SRAM access power beyond the allowances.
 - One set of extraction rules serves both the slow and the fast corner.
 - Test mode is constrained as one mode, shift, with ``scan_mode`` at 1 and ``scan_en`` free, so it covers shift and
   capture at 10 ns. Capture at the core clock rate with ``scan_mode`` high is not timed. No test patterns were
@@ -416,5 +575,8 @@ What was not checked at this level
   out the scan outputs. The scan shift simulation on the final database covers the chains.
 - The clock-domain crossing check does not search shift mode, and leaves the stability of the data behind each
   handshake to the testbench.
+- Sign-off simulates the RTL and the netlists of both products at 1.111 ns only, the power workload aside. At
+  1.000 ns the testbench was run on the RTL alone, outside sign-off, where eleven of its twelve runs pass and
+  reset_core fails (record Testbench at the 1 GHz period).
 - These notes quote only the power-grid, power and IR-drop checks of this build's sign-off. The README gives the
   status of the full sign-off.
