@@ -6,11 +6,9 @@ VARIANT ?= base
 ifeq ($(VARIANT),base)
 BUILD ?= build
 RTL_FILES := rtl/files.f
-DESIGN_FILE := design.json
 else ifeq ($(VARIANT),w128)
 BUILD ?= build/w128
 RTL_FILES := rtl/files_w128.f
-DESIGN_FILE := design_w128.json
 else
 $(error VARIANT is base or w128, not $(VARIANT))
 endif
