@@ -299,6 +299,9 @@ function by a metal-only ECO on its base layout. Release 2.0 is a new layout on 
 change is part of its RTL (see `Class 3 redirect in the RTL`_), and RTL changes for timing are allowed, each naming
 the report path that called for it. None was needed for slack. One was made for the hand-off timing models: the APB
 registers derive their token fields one ``pclk`` cycle after a write (see `Release 2.0: the 1 GHz grade`_).
+Release 3.0 puts each bank's SRAMs behind one bank memory, ``sac_bank_memory``, so that the derivative can hold the
+same records in one 256x128 SRAM; the base's function is unchanged, as ``make equiv-release`` proves against the RTL
+of release 2.0 (see `Derivative: one 256x128 SRAM in each bank`_).
 
 Sizes and margins
 -----------------
