@@ -62,6 +62,17 @@ R9     900 MHz, sign-off --record    SIGNOFF PASS      +161.8 ps  0         +4.9
 R10    release 2.0, clone b6c4935    routed, filled    +40.6 ps   0         +6.6 ps   0         0      49,966  n/a
 R10    1 GHz, sign-off --release     SIGNOFF PASS      +50.8 ps   0         +4.9 ps   n/a       0      49,966  n/a
 R10    900 MHz, sign-off --release   SIGNOFF PASS      +161.8 ps  0         +4.9 ps   n/a       0      49,966  n/a
+W1     w128 floorplan A, cee77d7     global route      -0.6 ps    -0.6 ps   -12.7 ps  0         n/a    50,131  n/a
+W2     w128 floorplan B, cee77d7     global route      +19.1 ps   0         +8.0 ps   0         n/a    50,349  n/a
+W3     w128 B, sign-off at 1.000 ns  SIGNOFF FAIL      +47.5 ps   0         +7.2 ps   n/a       0      50,402  n/a
+R11    base 3.0, clone 7fe0956       routed, filled    +62.5 ps   0         +6.8 ps   0         0      50,256  n/a
+R11    base 1 GHz, --record          SIGNOFF PASS      +69.7 ps   0         +5.0 ps   n/a       0      50,256  n/a
+R11    base 900 MHz, --record        SIGNOFF PASS      +180.7 ps  0         +5.0 ps   n/a       0      50,256  n/a
+R11    w128 3.0, clone 7fe0956       routed, filled    +41.1 ps   0         +7.5 ps   0         0      50,402  n/a
+R11    w128, sign-off --record       SIGNOFF PASS      +47.5 ps   0         +7.2 ps   n/a       0      50,402  n/a
+R11    base 1 GHz, --release         SIGNOFF PASS      +69.7 ps   0         +5.0 ps   n/a       0      50,256  n/a
+R11    base 900 MHz, --release       SIGNOFF PASS      +180.7 ps  0         +5.0 ps   n/a       0      50,256  n/a
+R11    w128, sign-off --release      SIGNOFF PASS      +47.5 ps   0         +7.2 ps   n/a       0      50,402  n/a
 =====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
@@ -78,6 +89,13 @@ Runs G1 to G3 build release 2.0 at 1.000 ns; their sign-off rows are ``signoff r
 times but runs no other check. G3a is a trial that was not kept, and G3 is the release layout. R9 and R10 are clean clones that built release 2.0 with
 ``make signoff``; their rows give the layout by the flow's timer at 1 GHz, then each grade by the sign-off command. R9
 recorded both grades' figures, and R10 is release 2.0.
+
+Runs W1 and W2 lay out the derivative (one 256x128 SRAM in each bank) in floorplans A and B through global route
+with the same netlist; their cells leave out the spares. W3 is the first whole sign-off of the derivative's layout,
+which failed only on the testbench's reset_core run at 1.000 ns (and the checks that repeat that run) and on its
+record check, which had no figures for it yet. R11 is a clean clone that built both products with ``make signoff``;
+its rows give each layout by the flow's timer at 1 GHz, then each configuration by the sign-off command. R11 is
+release 3.0.
 
 Records:
 
@@ -104,7 +122,15 @@ Records:
   release 2.0 and the attempts that were not kept (G1 to G3).
 - ``release_2_0.rst``: release 2.0, ``make signoff`` with both grades' sign-offs, the record and release runs in
   clean clones, the threshold voltage mix and the growth of the cell count (R9, R10).
+- ``equiv_release_2_0.rst``: the RTL of release 2.0 proved equal to the base RTL with the bank memory level.
+- ``w128_floorplan.rst``: the derivative's floorplans A and B compared at global route, with their pictures
+  ``w128_floorplan_a.png`` and ``w128_floorplan_b.png`` (W1, W2).
+- ``bench_1ghz.rst``: the testbench at 1.000 ns, and why its run reset_core fails there (W3).
+- ``w128_closure.rst``: the derivative's paths by class, the SRAM clock measured on both products, what failed on
+  the way, and its cells against the base's.
+- ``release_3_0.rst``: release 3.0, ``make signoff`` of both products with the three sign-offs, the record and
+  release runs, and the two products' power and IR drop side by side (R11).
 
-The pictures ``sac_layout.png`` (the final layout without the power grid, ``make picture``) and ``sac_units.png``
-(the placement by unit, ``make unit-picture``, spare clusters in black) are generated from run R10. Those of
-release 1.2 stand at its commit.
+The pictures ``sac_layout.png`` and ``sac_w128_layout.png`` (the final layouts without the power grid, ``make
+picture``) and ``sac_units.png`` and ``sac_w128_units.png`` (the placements by unit, ``make unit-picture``, spare
+clusters in black) are generated from run R11. Those of earlier releases stand at their commits.
