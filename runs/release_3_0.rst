@@ -131,7 +131,8 @@ Small items
   -137.5 to -99.9 ps and stopped with its error (commit e11ce7b).
 - The layout period is set once, in ``flow/settings.tcl``; the Makefile reads it (and the SRAM master) from there.
 - CI (``.ci/run`` in a clean clone of 7fe0956 with ``env -i`` and only ``PATH`` and ``HOME``) passed in 977 s, with
-  the run of R11 beside it on the same machine.
+  the run of R11 beside it on the same machine, and in 1,078 s in a clean clone of b6daf4b, the commit that
+  completes this record, with nothing beside it.
 
 Not checked: neither layout was compared at a second placement seed, and the testbench ran at 1.111 ns in every
 sign-off (record Testbench at the 1 GHz period).
