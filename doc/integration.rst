@@ -546,9 +546,9 @@ Known weaknesses
   the power workload runs at 1.000 ns. At 1.000 ns its run reset_core fails on an expectation of the testbench about
   where a refill edge falls, in both products and in the RTL of release 2.0 (record Testbench at the 1 GHz
   period). The 1 GHz products are checked by the testbench at 1.111 ns and by sign-off's timing at 1.000 ns.
-- The layout flow places each bank's SRAM clock gate by a lead of 80 ps that it measures at the gate's input, not at
-  the SRAM pin, and a gate can go a whole level (32 to 44 ps) further up the tree than the lead asks (record Closing
-  the derivative at 1 GHz).
+- The layout flow places each bank's SRAM clock gate at least 80 ps ahead of the registers, measured at the gate's
+  input rather than at the SRAM pin, and a gate can go a whole level (32 to 44 ps) further up the tree than that
+  asks (record Closing the derivative at 1 GHz).
 - The crossing check verifies the reset crossing in shift mode by its written reason only, and does not check the
   ``gated_by`` entries of qualified crossings.
 - The DRC deck samples 56 of 280 windows, and LVS is a metal trace without device extraction.

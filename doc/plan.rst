@@ -597,7 +597,7 @@ products, so that no M5 shape reaches the die edge, where the abstract would tak
 the SRAM places.
 
 Clock, scan and spares. The four SRAM clock pins hang on the register tree behind each bank's clock gate, with the
-base's lead of 80 ps at the gate (record Closing the derivative at 1 GHz). Scan (16 chains, chain 15 on ``pclk``),
+base's 80 ps advance at the gate (record Closing the derivative at 1 GHz). Scan (16 chains, chain 15 on ``pclk``),
 clock gating, reset, the reserved M7 tracks, the approved cell list (with ``fakeram_256x128`` as its one macro) and
 the spare clusters with every logic cell within 25 um follow the base's rules on the new placement.
 

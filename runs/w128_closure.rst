@@ -30,10 +30,10 @@ The SRAM clock
 
 In the base's 2.0 sign-off the worst path lost about 78 ps between its launching flop's clock (0.286 ns) and the
 SRAM's (0.208 ns). The flow moves each bank's SRAM clock gate up the tree until the gate sees the edge at least
-``sram_clock_lead`` (80 ps) before the registers (``flow/cts.tcl``). A measurement of the 2.0 layout, one corner
-in each session with the constraints at 1.000 ns, split the 78 ps: 42.5 ps is skew between the two clock pins,
+80 ps before the registers (``flow/cts.tcl``). A measurement of the 2.0 layout, one corner in each session with the
+constraints at 1.000 ns, split the 78 ps: 42.5 ps is skew between the two clock pins,
 and 35.5 ps is the derate on the two branches, of which clock reconvergence gives back 20.3 ps. Because the
-lead is measured at the gate's input and the gate adds 52 to 59 ps, the SRAM pins of banks 0 to 2 arrived
+advance is measured at the gate's input and the gate adds 52 to 59 ps, the SRAM pins of banks 0 to 2 arrived
 within 6 ps of the register mean, and bank 3, whose gate went one level further up, arrived 31 ps early.
 
 The same measurement on the derivative's first layout (the flow's extraction, ps):
@@ -55,9 +55,9 @@ The read side has more than 200 ps of setup, so a later SRAM clock would not hur
 address class, by about the time it moves. The next class, the ingress at 41.8 ps, lies within 1 ps of the
 address class's 41.1 ps, so the block's worst setup would gain under 1 ps. Against that, a later clock takes hold
 from the inputs at about 0.55 ps at FF for each ps at SS: bank 0's write data (+10.6 ps) reaches the 6 ps hold
-margin after about 8 ps, and bank 2's write enable (+13.9 ps) after about 14 ps. The lead stays at 80 ps in both
-products. The measurement on the base found two flow weaknesses that are left: the lead is measured at the gate's
-input rather than at the SRAM pin, and a gate can go a whole level (32 to 44 ps) further than the lead asks (bank
+margin after about 8 ps, and bank 2's write enable (+13.9 ps) after about 14 ps. The advance stays at 80 ps in both
+products. The measurement on the base found two flow weaknesses that are left: the advance is measured at the gate's
+input rather than at the SRAM pin, and a gate can go a whole level (32 to 44 ps) further than the setting asks (bank
 3 of release 2.0).
 
 Both measurements used a timing script written for them and not kept in the repository. It reads one corner per

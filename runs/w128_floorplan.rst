@@ -41,7 +41,7 @@ logic cells and spares                         50,131 and 765        50,349 and 
 
 An earlier draw of both, before the M5 straps were stopped at the core edge, read the same way: -0.9 ps
 against +40.7 ps after the route's repair, and 18,364 against 13,126 tracks of first-route overflow. Draws
-of one netlist differ by 20 ps or so here, so B's lead of 20 to 41 ps in both draws is larger than the
+of one netlist differ by 20 ps or so here, so B's margin of 20 to 41 ps in both draws is larger than the
 noise, but only just in the second.
 
 .. image:: w128_floorplan_a.png
