@@ -20,14 +20,8 @@ if {$out_file eq "" || [llength $sources] == 0} {
 set_thread_count $threads
 
 # Read the slow corner of all three thresholds, SRAM last
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-    foreach family {INVBUF SIMPLE AO OA SEQ} {
-        lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]]
-    }
-}
-lappend libraries $lib_dir/$macro.lib
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+set libraries [slow_libraries $macro]
 read_liberty $libraries
 
 # Keep every register bit of the text under its own name and polarity

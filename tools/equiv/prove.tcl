@@ -80,15 +80,9 @@ if {$patch ne ""} {
     set sources $copies
 }
 
-# List the slow-corner libraries that synthesis maps to, SRAM last
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-    foreach family {INVBUF SIMPLE AO OA SEQ} {
-        lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]]
-    }
-}
-lappend libraries $lib_dir/$macro.lib
+# List the slow-corner libraries, the SRAM's last
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+set libraries [slow_libraries $macro]
 
 # Write the reference from the RTL
 set reference_options [list --top sac -o $run_dir/in/ref.v --findings $run_dir/in/ref.findings]
