@@ -14,10 +14,11 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each 256x128 SRAM taken as 3.2 mW for power and IR drop: the 1.5 mW of each of the two 256x64 SRAMs
-# whose reads it does, and the 0.13 mW Liberty leakage of the second, which its own Liberty leaves out
+# each 256x128 SRAM taken as 3.3 mW for power and IR drop: the 1.5 mW of each of the two 256x64 SRAMs whose
+# reads it does, and the Liberty power of the second 256x64 (leakage and accesses at the deferring workload),
+# which its own Liberty leaves out
 [power]
-macro_mw.fakeram_256x128 = 3.2
+macro_mw.fakeram_256x128 = 3.3
 
 # core clock, 1 GHz
 [[timing.clock]]
