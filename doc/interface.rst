@@ -13,9 +13,9 @@ Ports
 All ``hn_*`` and ``ms_*`` ports are synchronous to ``clk``, all ``apb_*`` ports to ``pclk``. Every input is sampled
 straight into a register and every output is driven straight from a register.
 
-======================  ====  =====  ==========================================================
+======================  ====  =====  ================================================================
 Port                    Dir   Width  Meaning
-======================  ====  =====  ==========================================================
+======================  ====  =====  ================================================================
 ``clk``                 in    1      core clock, 1.000 ns, or 1.111 ns in the 900 MHz grade
 ``rst_n``               in    1      reset of the ``clk`` domain, active low, asynchronous assert
 ``pclk``                in    1      APB clock, 10 ns, asynchronous to ``clk``
@@ -47,7 +47,7 @@ Port                    Dir   Width  Meaning
 ``scan_mode``           in    1      scan mode; bypasses the reset synchronizers
 ``scan_in``             in    16     scan chain inputs
 ``scan_out``            out   16     scan chain outputs (0 in RTL, chains are stitched in the layout)
-======================  ====  =====  ==========================================================
+======================  ====  =====  ================================================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are 0.
 
@@ -92,9 +92,9 @@ Verdict (``hn_vrd_flit``, 144 bits)
 
 The verdict has four sections, each with its own valid bit. Any combination can be valid in one cycle.
 
-=========  =====  ===========  ===============================================================
+=========  =====  ===========  ================================================================================================
 Bits       Width  Field        Use
-=========  =====  ===========  ===============================================================
+=========  =====  ===========  ================================================================================================
 [0]        1      ans_valid    answer section valid
 [2:1]      2      outcome      0 push, 1 defer, 2 redirect, 3 decline
 [5:3]      3      reason       reason code, see `Outcome of a request`_
@@ -110,7 +110,7 @@ Bits       Width  Field        Use
 [102:93]   10     buf          aged request's data-buffer id
 [112]      1      rel_valid    release section valid
 [124:113]  12     snp_id       id of the snoop notice that may now be sent
-=========  =====  ===========  ===============================================================
+=========  =====  ===========  ================================================================================================
 
 Stash snoop (``ms_stash_flit``, 96 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,15 +175,15 @@ Request pipeline
 A request at the port in cycle t, issued without delay, passes these stages. Its verdict answer is at the port in
 cycle t+5, and, if pushed, its stash snoop in cycle t+4.
 
-=======  ===============  ============================================================================
+=======  ===============  ==================================================================================
 Stage    Register loads   Work
-=======  ===============  ============================================================================
+=======  ===============  ==================================================================================
 I        edge t+1         the flit is written into the request FIFO
 L        edge t+2         the FIFO head issues; the target core's occupancy entry and pending count are read
 P        edge t+3         the outcome is decided (the decision cycle is t+2)
 A        edge t+4         tracker entry, token debit, pending-queue write, stash snoop
 V        edge t+5         verdict register
-=======  ===============  ============================================================================
+=======  ===============  ==================================================================================
 
 The FIFO head issues in every cycle unless a held snoop notice stalls it (see `Snoop notices`_). A request therefore
 waits in the FIFO only behind such a stall, and the home node's 8 credits cover the credit loop, so the block answers
@@ -204,13 +204,14 @@ In its decision cycle c, a request for core k with QoS class q sees these values
   decisions, counting the entry that a response at the port in cycle c-1 ends;
 - ``credit_ok``: at least one mesh credit is left after all earlier decisions. A credit at the port in cycle k counts
   from decision cycle k+2;
-- ``drain_go``: a drain takes this cycle's stash slot (see `Pending queue`_).
+- ``drain_forced``: a drain that has waited ``drain_wait`` cycles for the slot takes it in this cycle (see
+  `Pending queue`_).
 
 The outcome is the first row that applies, with the thresholds ``push``, ``defer`` and ``redirect`` of class q:
 
-============================================  ==========  ======  =======================
+============================================  ==========  ======  =====================================
 Condition                                     Outcome     Reason  Resource taken
-============================================  ==========  ======  =======================
+============================================  ==========  ======  =====================================
 fill >= redirect and q = 3                    redirect    1       none
 fill >= redirect                              decline     1       none
 fill >= defer                                 redirect    1       none
@@ -220,12 +221,13 @@ held, or fill >= push                         defer       1       queue slot
 tokens == 0                                   defer       2       queue slot
 not trk_ok                                    defer       4       queue slot
 not credit_ok                                 defer       5       queue slot
-drain_go                                      defer       6       queue slot
+drain_forced                                  redirect    6       none
 otherwise                                     push        0       tracker entry, mesh credit, one token
-============================================  ==========  ======  =======================
+============================================  ==========  ======  =====================================
 
 A request of class 3 is never answered decline. At or above its redirect threshold it is redirected with reason 1,
-and ``CNT_REDIR`` counts the answer. Reason 0 is only given with a push. The table is written so that a deferral
+and ``CNT_REDIR`` counts the answer. A would-be push that a forced drain displaces is redirected, not deferred, so that
+the drain shortens the backlog instead of starting a queue for another core. Reason 0 is only given with a push. The table is written so that a deferral
 always finds room: count is at most 7 whenever a request is deferred.
 
 Occupancy table
@@ -267,15 +269,30 @@ written at the next edge (a deferral of the previous decision cycle) starts no r
 - Otherwise a **drain** may start. A core is eligible when its queue is not empty, its release bit is set, and it was
   not drained in either of the two previous cycles. Each bank keeps a round-robin pointer over its cores and the
   banks take turns in a second round robin, so an eligible core is passed over by at most 31 drains of its bank
-  and an eligible bank by at most 3 drains of other banks. A drain
-  needs trk_ok and credit_ok, as a push does, and the stash slot: it takes the slot when no request is in its
-  decision cycle, or when a drain has waited ``drain_wait`` consecutive cycles for the slot. A cycle that starts an
-  age-out read restarts that count, and no drain is forced in it. In that case a request in its decision cycle that would have been pushed is deferred with
-  reason 6. A drain started in cycle d sends its stash snoop in cycle d+2, takes a tracker entry, a mesh credit and
-  one token at that edge, exactly as a push decided in cycle d.
+  and an eligible bank by at most 3 drains of other banks. A drain needs trk_ok and credit_ok, as a push does, and
+  the stash slot. It takes the slot in every cycle in which no request is pushed: when no request is in its decision
+  cycle, or when that request is deferred, redirected or declined by any row above ``drain_forced``. When the request
+  would be pushed, the drain waits, and after ``drain_wait`` consecutive cycles of waiting it is forced: it takes the
+  slot and the request is redirected with reason 6. A cycle that starts an age-out read restarts that count, and no
+  drain is forced in it. A drain started in cycle d sends its stash snoop in cycle d+2, takes a tracker entry, a mesh
+  credit and one token at that edge, exactly as a push decided in cycle d.
 
 The entry leaves the queue at the edge after the read starts. One core's stashes leave in the order of their requests,
 because a request for a core with deferred requests is itself deferred.
+
+Drain rate
+~~~~~~~~~~
+
+While some core is eligible in a bank that is not written at the next edge, no age-out is due, and trk_ok and
+credit_ok hold, a drain starts in every cycle whose request is not pushed, and in at least one cycle of every
+``drain_wait`` + 1 when every request would be pushed. A request in every cycle therefore leaves the drains at least
+one slot in ``drain_wait`` + 1 cycles.
+
+A backlog of N entries in released cores, with a request in every cycle for cores outside the backlog, empties
+within N x (``drain_wait`` + 1) + 4 cycles of the edge at which its last core is released. Sixteen cores with full
+queues, four in each bank, hold N = 128 entries and empty within 1,156 cycles at the reset ``drain_wait`` of 8. Each
+drain takes a stash slot, so the bound holds while the mesh round trip keeps trk_ok true (M at most 21, see
+`In-flight tracker`_) and the mesh stop returns its credits.
 
 In-flight tracker
 -----------------
@@ -335,20 +352,21 @@ reach the core after the snoop.
 Where requests meet
 -------------------
 
-===================================================  ======================================================================
+===================================================  =================================================================================================================
 Case                                                 Outcome
-===================================================  ======================================================================
+===================================================  =================================================================================================================
 request and notice to one line, request older        the request issues; a push holds the notice until its completion; a deferral breaks rule 1
 request and notice to one line, notice older         the request waits in the FIFO until the notice is released
 two requests to one core back to back                the later sees the earlier's token debit and deferral (`Outcome of a request`_)
 core at 7 deferred, three deferrals back to back     the first is deferred, the next two see count 8 and are redirected with reason 7
 fill report and debit to one core at one edge        both apply
 deferral write and drain read to one bank            the write goes first; the bank starts no read in that cycle
-drain and push for the stash slot                    the push wins unless the drain has waited ``drain_wait`` cycles
+drain and push for the stash slot                    the push wins unless the drain has waited ``drain_wait`` cycles, and then the request is redirected with reason 6
+drain and a request that is not pushed               the drain takes the slot in that cycle
 drain and push for the last tracker entry            only one decision is made in a cycle, so they never share one
 response and notice to one line in one cycle         the notice hits in that cycle and is released one cycle after the completion
 two responses with one tag                           the first ends the entry; the second matches no valid entry and is dropped
-===================================================  ======================================================================
+===================================================  =================================================================================================================
 
 Resets
 ------
@@ -371,18 +389,49 @@ Reset                      What you see
                            The transfer after the reset then brings its value.
 ``presetn`` alone          ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 from the first ``pclk`` edge of the
                            reset until it ends, and APB accesses are ignored. An access whose setup cycle falls in
-                           the reset is decoded in its first access cycle after it, one cycle late. Every APB register returns to its reset value, and after the release a configuration
-                           transfer loads these values into the ``clk`` domain. Request handling goes on throughout.
-                           The counters keep counting; the snapshot reads 0 until the next ``SNAP``.
+                           the reset is decoded in its first access cycle after it, one cycle late. Every APB
+                           register returns to its reset value, and after the release a configuration transfer loads
+                           these values into the ``clk`` domain. Request handling goes on throughout. The counters
+                           keep counting; the snapshot reads 0 until the next ``SNAP``.
+
+                           The copies keep one whole set at every point of a transfer. A reset that reaches the
+                           ``pclk`` side before the request rises (edges s to s+2) leaves them with the set they
+                           held, and the write does not complete. A reset after the request has risen lets the
+                           ``clk`` side load the transfer's set, since the request stays up for at least one
+                           ``pclk`` cycle, and the write does not complete either. In both cases the transfer after
+                           the release loads the reset values, and it starts at the first ``pclk`` edge out of
+                           reset, so the copies hold them from about the fourth ``pclk`` edge after the release
+                           on. A write that completed before the reset is undone by that transfer.
+``rst_n`` and ``presetn``  The ``clk`` side behaves as for ``rst_n`` alone, and its copies hold the reset values until
+overlapping                the first transfer after both releases, which loads the APB registers' reset values.
 =========================  ===========================================================================================
 
 Configuration
 -------------
 
-The APB registers live in the ``pclk`` domain. A handshake copies all of them at once into the ``clk`` domain. A
-write to a configuration register completes (``apb_pready`` high) only when the ``clk`` side has loaded the new value,
-so it is in effect for every request decided after the write completes. A transfer also follows each release of either
-reset.
+The APB registers live in the ``pclk`` domain. A handshake copies all of them at once into the ``clk`` domain, where
+the copies decide every request. A write to a configuration register completes (``apb_pready`` high) only when the
+``clk`` side has loaded the new value, so it is in effect for every request decided after the write completes. A
+transfer also follows each release of either reset.
+
+A transfer takes these steps, counted in ``pclk`` edges from the edge s that starts it:
+
+=====================  ===========================================================================================
+Edge                   Step
+=====================  ===========================================================================================
+s                      a write is accepted and lands in its register
+s+1                    the token fields derived from ``TOKEN`` (refill on, last refill count, refill limit) follow
+s+2                    the transfer register takes every register, written and derived fields
+s+3                    the request to the ``clk`` side rises
+two or three ``clk``   the ``clk`` side loads every copy from the transfer register and raises its acknowledge
+edges later
+two or three ``pclk``  the ``pclk`` side sees the acknowledge, drops the request and completes the write
+edges later
+=====================  ===========================================================================================
+
+No reset changes the transfer register, and it is loaded only while no request is up and no acknowledge is seen.
+The ``clk`` side therefore always loads one whole set, the one of the transfer's write (or of the reset that started
+it), and never a mix of two. The crossing assumes only that a ``clk`` period is shorter than a ``pclk`` period.
 
 Registers
 ---------
@@ -402,7 +451,7 @@ Offset  Name        Acc   Fields                                                
 0x01C   THR3        RW    same for class 3                                               0x0038_3020
 0x020   HOLD        RW    [5:0] hold_high, [13:8] hold_low                               0x0000_2030
 0x024   TOKEN       RW    [7:0] token_add, [15:8] token_max, [31:16] token_period        0x0040_1001
-0x028   AGE         RW    [7:0] age_limit in ticks of 16 cycles, 0 turns age-out off      0x0000_0040
+0x028   AGE         RW    [7:0] age_limit in ticks of 16 cycles, 0 turns age-out off     0x0000_0040
 0x02C   DRAIN       RW    [7:0] drain_wait                                               0x0000_0008
 0x030   QUIET       RW    [15:0] quiet cycles after a reset of the ``clk`` domain        0x0000_0040
 0x040   SNAP        WO    any write copies all counters into the snapshot                n/a
