@@ -202,7 +202,7 @@ module sac_apb_regs
       end
       // The derived token fields follow the written ones one pclk cycle later, so that no adder lies between
       // apb_pwdata and a register, where the hand-off timing model would leave out the adder cell's inner
-      // arc. They have settled by the edge that raises the transfer request, one cycle after the write.
+      // arc. They have settled one cycle before the edge that loads the transfer register.
       cfg_apb.refill_on <= cfg_apb.token_period != '0;
       cfg_apb.refill_last <= cfg_apb.token_period - 1'b1;
       {cfg_apb.refill_always_max, cfg_apb.refill_limit} <= {1'b0, cfg_apb.token_max} - {1'b0, cfg_apb.token_add};
@@ -210,7 +210,7 @@ module sac_apb_regs
   end
 
   // Check the derived token fields against the written ones outside the cycle after a write
-  // The transfer request rises one cycle after the write at the earliest, so it always carries settled fields.
+  // The transfer register loads two cycles after the write, so it always takes settled fields.
   assert property (@(posedge pclk) disable iff (!presetn_sync)
     !$past(write_accept) |-> cfg_apb.refill_on == (cfg_apb.token_period != '0)
                              && cfg_apb.refill_last == cfg_apb.token_period - 1'b1
