@@ -159,6 +159,8 @@ module sac
   logic quiet_over;
   logic credit_ok;
   logic drain_go;
+  logic drain_forced;
+  logic l_push;
   logic drain_p;
   logic [CORE_W-1:0] drain_p_core;
   logic drain_a;
@@ -186,11 +188,13 @@ module sac
     .trk_ok(trk_ok),
     .credit_ok(credit_ok),
     .drain_go(drain_go),
+    .drain_forced(drain_forced),
     .drain_p(drain_p),
     .drain_p_core(drain_p_core),
     .drain_a(drain_a),
     .drain_a_core(drain_a_core),
     .take(take),
+    .l_push(l_push),
     .l_valid(l_valid),
     .l_addr(l_addr),
     .p_valid(p_valid),
@@ -217,6 +221,7 @@ module sac
   logic [BANKS-1:0][4:0] candidate_index;
   logic [BANKS-1:0][CORES_PER_BANK-1:0] drained_mask;
   logic [BANKS-1:0] read_select;
+  logic [BANKS-1:0] read_enable;
   logic [BANKS-1:0] pop;
   sac_record_t [BANKS-1:0] bank_record;
 
@@ -247,6 +252,7 @@ module sac
       .candidate(candidate[b]),
       .candidate_index(candidate_index[b]),
       .read_select(read_select[b]),
+      .read_enable(read_enable[b]),
       .pop(pop[b]),
       .read_record(bank_record[b])
     );
@@ -266,14 +272,16 @@ module sac
     .candidate(candidate),
     .candidate_index(candidate_index),
     .bank_record(bank_record),
-    .l_valid(l_valid),
+    .l_push(l_push),
     .trk_ok(trk_ok),
     .quiet_over(quiet_over),
     .credit_ok(credit_ok),
     .read_select(read_select),
+    .read_enable(read_enable),
     .pop(pop),
     .drained_mask(drained_mask),
     .drain_go(drain_go),
+    .drain_forced(drain_forced),
     .drain_p(drain_p),
     .drain_p_core(drain_p_core),
     .drain_a(drain_a),

@@ -14,15 +14,17 @@ module sac_drain_arbiter
   input  logic [BANKS-1:0][4:0] candidate_index,
   input  sac_record_t [BANKS-1:0] bank_record,
 
-  input  logic l_valid,
+  input  logic l_push,
   input  logic trk_ok,
   input  logic quiet_over,
   input  logic credit_ok,
 
   output logic [BANKS-1:0] read_select,
+  output logic [BANKS-1:0] read_enable,
   output logic [BANKS-1:0] pop,
   output logic [BANKS-1:0][CORES_PER_BANK-1:0] drained_mask,
   output logic drain_go,
+  output logic drain_forced,
 
   output logic drain_p,
   output logic [CORE_W-1:0] drain_p_core,
@@ -60,27 +62,32 @@ module sac_drain_arbiter
   assign bank_upper = drain_any & {bank_above, 1'b0};
   assign drain_bank = |bank_upper ? BANKS'(lowest_one(64'(bank_upper))) : BANKS'(lowest_one(64'(drain_any)));
 
-  // Claim the stash slot
-  // The read is started from registered state alone, so a drain that then finds no tracker entry only wastes the read.
+  // Claim the stash slot unless the request pushes, or after waiting drain_wait cycles
+  // Only the chip enable and the bookkeeping wait for the push decision. The address and the clock enables are
+  // formed from registered state, so a drain that then finds no tracker entry only wastes the read.
   logic [7:0] wait_count;
   logic waited;
   logic slot_free;
   logic drain_ready;
 
   assign waited = wait_count >= drain_wait;
-  assign slot_free = !l_valid || waited;
+  assign slot_free = !l_push || waited;
   assign drain_ready = !age_out && |drain_any && credit_ok && trk_ok;
   assign drain_go = drain_ready && slot_free;
+  assign drain_forced = drain_ready && waited;
 
   always_comb begin
     if (age_out) begin
       read_select = age_bank;
+      read_enable = age_bank;
       pop = age_bank;
-    end else if (credit_ok && quiet_over && slot_free) begin
+    end else if (credit_ok && quiet_over) begin
       read_select = drain_bank;
+      read_enable = slot_free ? drain_bank : '0;
       pop = drain_go ? drain_bank : '0;
     end else begin
       read_select = '0;
+      read_enable = '0;
       pop = '0;
     end
   end

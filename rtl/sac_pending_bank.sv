@@ -26,6 +26,7 @@ module sac_pending_bank
   output logic [4:0] candidate_index,
 
   input  logic read_select,
+  input  logic read_enable,
   input  logic pop,
   output sac_record_t read_record
 );
@@ -223,16 +224,19 @@ module sac_pending_bank
   assign l_count = count[l_index];
 
   // Drive the bank memory
+  // The clock runs for every read that the bank may start, and the late chip enable decides whether it does.
+  logic sram_clock_enable;
   logic sram_enable;
   logic [7:0] sram_addr;
   logic sram_clk;
 
-  assign sram_enable = write || read_select;
+  assign sram_clock_enable = write || read_select;
+  assign sram_enable = write || read_enable;
   assign sram_addr = write ? {write_index, write_tail} : {candidate_index, candidate_head};
 
   sac_clock_gate u_sram_gate (
     .clk(clk),
-    .enable(sram_enable),
+    .enable(sram_clock_enable),
     .test_enable(scan_en),
     .gated_clk(sram_clk)
   );

@@ -17,12 +17,14 @@ module sac_policy
   input  logic trk_ok,
   input  logic credit_ok,
   input  logic drain_go,
+  input  logic drain_forced,
   input  logic drain_p,
   input  logic [CORE_W-1:0] drain_p_core,
   input  logic drain_a,
   input  logic [CORE_W-1:0] drain_a_core,
 
   output logic take,
+  output logic l_push,
 
   output logic l_valid,
   output logic [ADDR_W-1:0] l_addr,
@@ -152,13 +154,15 @@ module sac_policy
       outcome = OUT_PUSH;
       reason = WHY_NONE;
     end
-    if (would_push && drain_go) begin
-      outcome = OUT_DEFER;
+    if (would_push && drain_forced) begin
+      outcome = OUT_REDIRECT;
       reason = WHY_DRAIN;
     end
   end
 
-  assign push = l_valid && would_push && !drain_go;
+  // Give the slot to a forced drain, else to the push, and to a drain when no request pushes
+  assign l_push = l_valid && would_push;
+  assign push = l_push && !drain_forced;
   assign take = push || drain_go;
 
   // Stage P register
