@@ -1,6 +1,6 @@
 include = ["signoff/sac_1ghz.limits.toml", "signoff/sac_logic.toml", "signoff/sac_common.toml"]
 name = "sac-1ghz"
-design = "design.json"
+design = "design_1ghz.json"
 
 # The 1 GHz grade of the same layout: both modes read the core clock period of 1000 ps
 [[mode]]
