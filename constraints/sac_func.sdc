@@ -117,10 +117,18 @@ if {$scan_en_free} {
 # Clock-domain crossings
 # clk and pclk are asynchronous. Every bit that crosses goes through a two-flop synchronizer or is
 # held stable until a synchronized request loads it, so only its setup delay needs a bound.
+# The configuration copies load from the transfer register of sac_config_sync. It changes one pclk
+# period before the request rises and never again until the acknowledge is seen low, and no reset
+# changes it, so a presetn at any edge of a transfer leaves it whole. The copies load at the second
+# or third clk edge after the request rises, over one pclk period after the register's last change.
+# After a presetn the register changes again three pclk edges after the release at the earliest,
+# while a load in flight ends within three clk edges of the request's fall. Both bounds hold while
+# a core period is shorter than a pclk period.
 # Bound clk to pclk paths (acknowledge, ready, snapshot) to one core period, well inside the
 # two-cycle latency of the handshake.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# Bound pclk to clk paths (request, configuration copies) to one core period for the same reason.
+# Bound pclk to clk paths (request, transfer register to the copies) to one core period for the
+# same reason.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold from clk to pclk, because no edge of one clock has a fixed place against the other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
