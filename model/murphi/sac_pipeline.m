@@ -179,8 +179,12 @@ begin
   if count >= QUEUE then
     return Redirect;
   end;
-  if tokens_seen() <= 0 | !tracker_ok() | drain_go then
+  if tokens_seen() <= 0 | !tracker_ok() then
     return Defer;
+  end;
+  -- A forced drain takes the slot of a would-be push, which is redirected
+  if drain_go then
+    return Redirect;
   end;
   return Push;
 end;
