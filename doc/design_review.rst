@@ -12,7 +12,10 @@ the RTL, and its bench checks are part of the bench. Rows F1 to F7 come from the
 release 2.0 (the APB registers derive the token fields one ``pclk`` cycle after a write), by a reviewer who had only
 the requirements, the plan and the change and who ran no tool. Rows D1 to D5 come from the review of the derivative
 with one 256x128 SRAM in each bank, by one reviewer who had the requirements, the plan with its section on the
-derivative and the derivative's limits. The last column names the testbench runs, layout runs (recorded in
+derivative and the derivative's limits. Rows G1 to G4 come from the review of release 3.1 (the configuration crossing
+under ``presetn``, drains under a request in every cycle, the bench at each grade's period and a deferring workload),
+by one reviewer who had the requirements, the plan with its section on release 3.1, the crossing's RTL, the
+specification's sections on resets, configuration and outcomes, and the bench's reset_core and workload runs. The last column names the testbench runs, layout runs (recorded in
 ``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
@@ -48,8 +51,9 @@ derivative and the derivative's limits. The last column names the testbench runs
      - high
      - Under one push a cycle, a drain never finds a free stash slot and an age-out never finds the single completion
        section, so deferred requests neither drain nor age out and hold home-node buffers.
-     - A drain takes the slot after waiting ``drain_wait`` cycles, and the request it displaces is deferred. A second
-       completion section carries pending-queue age-outs.
+     - A drain takes the slot after waiting ``drain_wait`` cycles. A second completion section carries pending-queue
+       age-outs. Since release 3.1 a drain also takes every slot that no push takes, and the request that a forced
+       drain displaces is redirected rather than deferred (row G3).
      - Bench run drain (sustained pushes to other cores while one core's fill falls, the queue drains within the
        stated bound and an aged head leaves as an LLC write).
    * - R4
@@ -225,9 +229,9 @@ derivative and the derivative's limits. The last column names the testbench runs
      - The crossing's written reason spoke of three derived fields where there are four, gave no bound, and like
        the old text does not cover ``presetn`` asserted during a transfer, which can leave the copies with a mix of
        programmed and reset values.
-     - The reason now names four fields and the bound. A ``pclk`` reset during a transfer predates this change and
-       is listed as open in the integration notes (Known weaknesses).
-     - None for the ``pclk`` reset case; the crossings check takes the reason as written.
+     - The reason now names four fields and the bound. The ``pclk`` reset during a transfer was left open in release
+       2.0 and is closed in release 3.1 by the transfer register (row G1).
+     - The crossings check takes the reason as written. The ``presetn`` case is covered by row G1.
    * - F6
      - low
      - Nothing checked that the request rises no earlier than one cycle after the write.
@@ -279,3 +283,52 @@ derivative and the derivative's limits. The last column names the testbench runs
      - The derivative's limits also bound the die's width and height.
      - Sign-off goals die_width_um and die_height_um of ``sac-w128``, the floorplan check's die width and height
        lines, and ``make w128-check-abstract-pins``, which compares the abstract with the base's pin by pin.
+   * - G1
+     - high
+     - A write lands in the APB registers at the edge that starts its transfer, and its derived token fields one edge
+       later. A transfer register loaded at the start edge carries the old value, so a THR0 write completes while the
+       copies keep the old thresholds. Loaded at the request edge it carries the old derived fields, so a TOKEN write
+       of period 99 keeps a last refill count of 63 and a period of 0 leaves the refill on.
+     - ``sac_config_sync`` loads the transfer register two ``pclk`` edges after the start, once the derived fields have
+       settled, and raises the request one edge later. No reset changes the register, and it loads only while no
+       request is up and no acknowledge is seen. One RTL assertion holds it stable from its load until the
+       acknowledge is seen low. Another compares every load of the copies with the APB registers' settled value,
+       taken when the request rises with the token fields derived again from the written ones.
+     - Both assertions in every bench run. The load comparison fails the registers run with the transfer register
+       loaded at the start edge or one edge after it (record Configuration crossing and each grade's period). The
+       presetn run at every ``pclk`` edge of a transfer, and the registers run's directed writes of every
+       configuration register, both checked through the verdicts against the reference model.
+   * - G2
+     - high
+     - A level at or above the defer threshold is redirected with reason 1 before any defer row, so a workload whose
+       hot cores report 50 against thresholds 32, 48 and 56 defers nothing, and every SRAM pin stands still during the
+       power run. Held cores at one request in 128 cycles also fill their queue after about 1,024 cycles, which the
+       reset age limit reaches as well.
+     - The hot cores report ``hold_high`` and then a level between the push and defer thresholds. The first part of
+       the window stays short of a full queue and of the age limit, and the run checks with the reference model that
+       every queue empties with no age-out.
+     - Bench run workload (record Drains and the deferring workload: share deferred, SRAM writes and reads per bank,
+       age-outs 0, queues empty at the end, throughput 100).
+   * - G3
+     - high
+     - With a request in every cycle a drain took the slot at most once in ``drain_wait`` + 1 = 9 cycles, while 16
+       queued cores received one request in eight, each deferred by order, and each forced drain deferred the
+       would-be push of a new core with reason 6. The backlog spread by about one core in ten cycles and left as
+       age-outs. This reopened row R3.
+     - A drain also takes the slot in every decision cycle whose request is not pushed. Only the SRAM chip enable and
+       the drain's bookkeeping wait for that outcome, and the SRAM clock enable and address are formed as before. A
+       would-be push that a forced drain displaces is redirected with reason 6. The specification states the drain
+       rate and the bound for a backlog of 16 full queues (Drain rate).
+     - Bench run drain: 16 cores backlogged to full queues, then released with a request in every cycle, empty within
+       the stated bound, against the reference model at both periods. ``sac_pipeline`` with the forced drain's
+       redirect.
+   * - G4
+     - medium
+     - The 3.2 mW of each 256x128 counted the second 256x64's leakage alone, which held only while no SRAM was
+       accessed. With accesses, a base bank clocks two 256x64 for each access and the derivative one 256x128 of the
+       same Liberty energy, so ``sac-w128`` left out one 256x64's access power in each bank. A deferring workload
+       outside sign-off would also leave the 3% drop unchecked with the SRAMs active.
+     - The deferring run is the sign-off power workload of all three configurations. Each 256x128 is taken as
+       3.3 mW, with the second 256x64's leakage and accesses estimated at under 0.3 mW.
+     - Sign-off's power and IR drop of all three configurations at the new workload, and the base's busiest 256x64
+       Liberty power against the 0.3 mW estimate (record Release 3.1).

@@ -301,7 +301,9 @@ the report path that called for it. None was needed for slack. One was made for 
 registers derive their token fields one ``pclk`` cycle after a write (see `Release 2.0: the 1 GHz grade`_).
 Release 3.0 puts each bank's SRAMs behind one bank memory, ``sac_bank_memory``, so that the derivative can hold the
 same records in one 256x128 SRAM; the base's function is unchanged, as ``make equiv-release`` proves against the RTL
-of release 2.0 (see `Derivative: one 256x128 SRAM in each bank`_).
+of release 2.0 (see `Derivative: one 256x128 SRAM in each bank`_). Release 3.1 changes the function: the configuration crossing loads from a
+transfer register, and drains take every slot that no push takes (see `Release 3.1: crossing, drains, bench periods
+and a deferring workload`_).
 
 Sizes and margins
 -----------------
@@ -616,6 +618,62 @@ IR drop, SLVT share, cell list         the specification's limits   with the mac
 outline and pins                       the base's slot              die width and height goals, and the pin check
 =====================================  ===========================  ==================================================
 
+Release 3.1: crossing, drains, bench periods and a deferring workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 changes the function of both products in two places and lays both out again on their floorplans, with
+the outline, pins and release 3.0 targets kept. Design review rows G1 to G4 give the failing cases behind it.
+
+Configuration crossing. Until release 3.0 the ``clk`` side loaded its copies straight from the APB registers, which
+the handshake held still while a transfer was in flight. A ``presetn`` after the request had risen reset those
+registers at the next ``pclk`` edge, asynchronously to ``clk``, so a load could take some fields programmed, some reset
+and a bit caught as it changed. The copies now load from a transfer register in ``sac_config_sync`` that no reset
+changes (174 flops behind one ``pclk`` clock gate). A transfer steps through four ``pclk`` edges: the write lands at
+the start edge s, the derived token fields at s+1, the transfer register loads at s+2 and the request rises at s+3.
+The register loads only while no request is up and no acknowledge is seen, so it is still for at least one ``pclk``
+period before the request rises and until the acknowledge is seen low. The copies load two or three ``clk`` edges
+after the request rises. After a ``presetn`` the register loads again three ``pclk`` edges after the release at the
+earliest, while a load still in flight ends within three ``clk`` edges of the request's fall. Both bounds hold for
+any phase while a ``clk`` period is shorter than a ``pclk`` period, here 1.000 or 1.111 ns against 10 ns. The
+specification's section Resets states what the copies hold at each point of a transfer. A write now completes about
+two ``pclk`` cycles later than before, which no budget counts.
+
+Drains under sustained traffic. A drain took the slot only when no request was in its decision cycle, or after
+waiting ``drain_wait`` cycles, and deferred the would-be push that it displaced. With a request in every cycle a
+backlog spread to new cores instead of draining and left as age-outs. A drain now takes every slot that no push takes,
+and a forced drain redirects the would-be push with reason 6. The SRAM address and the clock enables of the bank's
+SRAM and state groups are formed as before from registered state. Only the chip enable, the pop of the queue state
+and the drain's other bookkeeping wait for the push decision, so the address path, the worst class at 1 GHz, does not
+grow. With a request in every cycle the drains take at least one slot in ``drain_wait`` + 1, so a backlog of N entries
+whose cores are released empties within N x (``drain_wait`` + 1) + 4 cycles while the other requests push, 1,156
+cycles for 16 full queues at the reset ``drain_wait`` of 8. That is below the reset age limit of 64 ticks (1,024
+cycles) for every head, because each of the 16 cores pops once in 16 x 9 = 144 cycles. The pipeline protocol model
+redirects the push that a drain displaces and finds no error.
+
+Bench at each grade's period. Sign-off runs the bench at the first clock period of each configuration's design
+description: ``design_1ghz.json`` (``sac-1ghz``) and ``design_w128.json`` (``sac-w128``) at 1.000 ns, and
+``design.json`` (``sac``) at 1.111 ns. The three differ only in that period and in the derivative's SRAM files.
+
+Deferring workload. In the power workload 16 cores, four in each bank, first report ``hold_high`` and then a level
+between their push and defer thresholds, so that about one request in eight is deferred by fill, and then a level
+below ``hold_low``, so that their queues drain. Every SRAM is written and read, and power and IR drop are judged with
+the SRAMs active. Each 256x128 is now taken as 3.3 mW: twice the 1.5 mW of a 256x64, and the Liberty power of the
+second 256x64 at this workload (leakage 0.129 mW and its accesses, with a bank's SRAM clock running in about one cycle
+in 30), estimated at under 0.3 mW. The base's busiest 256x64 at this workload checks the estimate.
+
+=====================================  ===========================  ==================================================
+Target of release 3.1                  Value                        Derivation
+=====================================  ===========================  ==================================================
+``sac-1ghz``, ``sac``, ``sac-w128``    SIGNOFF PASS                 each at its bench period
+setup slack at SS, func, 1.000 ns      at least +15 ps              as release 2.0, for ``sac-1ghz`` and ``sac-w128``
+hold slack at FF, both modes           above 0 with 8 ps            as release 2.0, in all three configurations
+logic cells, spares apart              at most 52,000               as release 3.0; the crossing adds about 174 flops
+IR drop at the deferring workload      at most 3% per rail          the specification's limit, SRAMs active
+SLVT share, cell list                  the specification's limits   as release 2.0
+outline, pins, die width and height    the base's slot              as release 3.0
+bench                                  seeds 1 to 16 pass           both periods, both simulators (``make bench-seeds``)
+=====================================  ===========================  ==================================================
+
 Tracker round trip
 ~~~~~~~~~~~~~~~~~~
 
@@ -709,9 +767,9 @@ at least once, either in a negative variant or in a copy of the model broken for
 =====================================  ==========================================  ========  =======  ==============
 Run                                    Configuration                               States    Time     Result
 =====================================  ==========================================  ========  =======  ==============
-``sac_messages``                       2 lines, 2 cores, tracker 2, queue 2        383,785   11 s     no error
-``sac_pipeline``                       1 core, line X and its notices, 2 tokens    85,611    14 s     no error
-``sac_pipeline_two_cores``             2 cores, no notices, 1 token                243,468   78 s     no error
+``sac_messages``                       2 lines, 2 cores, tracker 2, queue 2        383,785   7 s      no error
+``sac_pipeline``                       1 core, line X and its notices, 2 tokens    85,611    11 s     no error
+``sac_pipeline_two_cores``             2 cores, no notices, 1 token                245,448   58 s     no error
 =====================================  ==========================================  ========  =======  ==============
 
 Message model
@@ -785,7 +843,9 @@ The modeller had to decide these points:
 - The request FIFO has one entry, and a request may arrive in the cycle its predecessor issues, so requests still
   arrive back to back. The tracker has two entries.
 - Drains and age-outs are free choices in every cycle in which they are allowed. This covers the round robin and
-  every value of ``drain_wait`` and ``age_limit``.
+  every value of ``drain_wait`` and ``age_limit``, and a drain in the decision cycle of a request that is not
+  pushed. Since release 3.1 a drain chosen in the decision cycle of a would-be push redirects that request, as a
+  forced drain does, which adds about 2,000 states to the two-core run.
 - A response may arrive in any cycle after its stash snoop, one per cycle. Accept and decline free the entry alike.
 - The home node keeps rule 2, so at most one request to the watched line is open, but sends notices at any time. This
   makes the FIFO and stage compares reachable, which a home node keeping rule 1 never reaches, and shows that a
