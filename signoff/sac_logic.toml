@@ -30,10 +30,10 @@ reason = "each bit passes a two-flop synchronizer as a level: the request is hel
 # Held configuration
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cfg_apb"]
+from = ["u_apb_regs.u_config_sync.transfer"]
 to = ["u_apb_regs.u_config_sync.cfg"]
 gated_by = ["u_apb_regs.u_config_sync.u_clk_sync.q"]
-reason = "the written APB registers stay unchanged from one pclk cycle before the request rises, and the four token fields derived from them from the edge that raises it, until its acknowledge has returned; the clk copies load them only in the first clk cycle of the synchronized request, at least two clk periods after that edge while each path is bounded to one, through a clock gate that is otherwise open only in reset, when the copies take their reset values"
+reason = "the transfer register, which no reset changes, loads two pclk edges after a transfer starts, once the written APB registers and the four token fields derived from them have settled, and only while no request is up and no acknowledge is seen; it then stays unchanged from one pclk period before the request rises until the acknowledge is seen low, and after a presetn it loads again three pclk edges after the release at the earliest, while a load in flight ends within three clk edges of the request's fall. The clk copies load it only in the first clk cycle of the synchronized request, at least one pclk period after its last change while each path is bounded to one core period, through a clock gate that is otherwise open only in reset, when the copies take their reset values. The bounds hold while a clk period is shorter than a pclk period"
 
 # Snapshot handshake
 [[crossing]]
