@@ -351,13 +351,17 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/function
 
+# The base's 1 GHz grade runs the bench at its own period
+signoff-function-1ghz:
+	signoff run $(SIGNOFF_1GHZ_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_1ghz
+
 signoff-early: $(PNR_DIR)/7_repair.def
 	signoff run $(SIGNOFF_1GHZ_CONFIG) --early $(PNR_DIR)/7_repair.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Continuous integration of each product: the bench, coverage and mutants, the flow to the repaired
 # placement with its floorplan and scan check and the cell-list check of its checkpoints, equivalence of
 # its netlist, the early sign-off of its constraints and the four-state reset check
-.PHONY: ci-product product-steps product-signoff-runs product-signoff
+.PHONY: ci-product product-steps product-signoff-runs product-signoff signoff-function-1ghz
 ci:
 	$(MAKE) --no-print-directory VARIANT=base ci-product
 	$(MAKE) --no-print-directory VARIANT=w128 ci-product
@@ -366,6 +370,7 @@ ci:
 ci-product:
 	@echo "ci: $(VARIANT): sign-off of the RTL and bench"
 	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=6
+	$(if $(filter base,$(VARIANT)),$(MAKE) --no-print-directory signoff-function-1ghz SIGNOFF_JOBS=6)
 	@echo "ci: $(VARIANT): flow to the repaired placement"
 	$(MAKE) --no-print-directory repair
 	$(MAKE) --no-print-directory check_floorplan
