@@ -21,7 +21,8 @@ equiv: $(EQUIV_NETLIST)
 	tclsh $(TOOLS_DIR)equiv/prove.tcl -netlist $(EQUIV_NETLIST) -scan $(EQUIV_SCAN) -out $(EQUIV_DIR) \
 		$(EQUIV_OPTIONS)
 
-# Prove that the check finds one gate changed in the RTL
+# Prove that the check finds one gate changed in the RTL. EQUIV_FAULT can also name a case in a product's own
+# RTL folder (tests/cases/equiv_bank_high_read_dropped.patch, or equiv_w128_read_dropped.patch with VARIANT=w128).
 equiv-fault: $(EQUIV_NETLIST)
 	tclsh $(TOOLS_DIR)equiv/prove.tcl -netlist $(EQUIV_NETLIST) -scan $(EQUIV_SCAN) -out $(EQUIV_DIR)_fault \
 		-patch $(EQUIV_FAULT) -expect different $(EQUIV_OPTIONS)

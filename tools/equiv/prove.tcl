@@ -63,20 +63,43 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Apply a deliberate test bug to a copy of the sources, laid out as rtl/ of the repository
+# Apply a deliberate test bug to a copy of the sources. Each source keeps its path under the folder
+# above the file list's own (the repository for rtl/files.f, the source copy for an ECO's list), so
+# that the patch names it as rtl/NAME or rtl/base/NAME.
 if {$patch ne ""} {
     set copy $run_dir/patched
-    file mkdir $copy/rtl
+    set tree [file dirname [file dirname [file normalize $file_list]]]
     set copies {}
     foreach source $sources {
-        file copy $source $copy/rtl/[file tail $source]
-        lappend copies $copy/rtl/[file tail $source]
+        set path [file normalize $source]
+        if {[string first $tree/ $path] != 0} {
+            puts "equiv: FAIL, $source of $file_list lies outside $tree"
+            exit 1
+        }
+        set relative [string range $path [string length $tree/] end]
+        file mkdir [file dirname $copy/$relative]
+        file copy $source $copy/$relative
+        lappend copies $copy/$relative
     }
     puts "equiv: applying [file tail $patch] to a copy of the RTL"
-    if {[catch {exec patch -p1 -s -d $copy -i [file normalize $patch] >@ stdout 2>@ stderr} message]} {
+    # Force the patch, because without -f it asks on the terminal for a file that the copy lacks.
+    if {[catch {exec patch -p1 -s -f -d $copy -i [file normalize $patch] >@ stdout 2>@ stderr} message]} {
         puts "equiv: FAIL, [file tail $patch] does not apply: $message"
         exit 1
     }
+
+    # Name the sources that the patch changed, and stop if it changed none
+    set changed {}
+    foreach source $sources copied $copies {
+        if {[catch {exec cmp -s $source $copied}]} {
+            lappend changed $source
+        }
+    }
+    if {[llength $changed] == 0} {
+        puts "equiv: FAIL, [file tail $patch] changes no source of $file_list"
+        exit 1
+    }
+    puts "equiv: [file tail $patch] changed [join $changed {, }]"
     set sources $copies
 }
 
