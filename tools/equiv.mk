@@ -35,7 +35,7 @@ EQUIV_RELEASE ?= b6c4935
 EQUIV_RELEASE_FILES ?= rtl/files.f
 EQUIV_RELEASE_MACRO ?= fakeram_256x64
 EQUIV_RELEASE_RENAME ?= u_bank.u_sram_ u_bank.u_memory.u_sram_
-EQUIV_RELEASE_DIR ?= build/equiv_release/$(EQUIV_RELEASE)
+EQUIV_RELEASE_DIR ?= $(BUILD)/equiv_release/$(EQUIV_RELEASE)
 EQUIV_RELEASE_FAULT ?= tests/cases/equiv_release_halves_swapped.patch
 
 EQUIV_RELEASE_OPTIONS = -release $(EQUIV_RELEASE) -files $(EQUIV_RELEASE_FILES) -macro $(EQUIV_RELEASE_MACRO) \
