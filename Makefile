@@ -448,4 +448,4 @@ signoff-run-1ghz:
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS) \
-		$(BUILD)/reports $(VIEW_CHECK_DIR) $(BUILD)/equiv $(BUILD)/equiv_final
+		$(BUILD)/reports $(VIEW_CHECK_DIR) $(BUILD)/equiv $(BUILD)/equiv_fault $(BUILD)/equiv_final $(BUILD)/equiv_release
