@@ -21,7 +21,8 @@ equiv: $(EQUIV_NETLIST)
 	tclsh $(TOOLS_DIR)equiv/prove.tcl -netlist $(EQUIV_NETLIST) -scan $(EQUIV_SCAN) -out $(EQUIV_DIR) \
 		$(EQUIV_OPTIONS)
 
-# Prove that the check finds one gate changed in the RTL
+# Prove that the check finds one gate changed in the RTL. EQUIV_FAULT can also name a case in a product's own
+# RTL folder (tests/cases/equiv_bank_high_read_dropped.patch, or equiv_w128_read_dropped.patch with VARIANT=w128).
 equiv-fault: $(EQUIV_NETLIST)
 	tclsh $(TOOLS_DIR)equiv/prove.tcl -netlist $(EQUIV_NETLIST) -scan $(EQUIV_SCAN) -out $(EQUIV_DIR)_fault \
 		-patch $(EQUIV_FAULT) -expect different $(EQUIV_OPTIONS)
@@ -34,7 +35,7 @@ EQUIV_RELEASE ?= b6c4935
 EQUIV_RELEASE_FILES ?= rtl/files.f
 EQUIV_RELEASE_MACRO ?= fakeram_256x64
 EQUIV_RELEASE_RENAME ?= u_bank.u_sram_ u_bank.u_memory.u_sram_
-EQUIV_RELEASE_DIR ?= build/equiv_release/$(EQUIV_RELEASE)
+EQUIV_RELEASE_DIR ?= $(BUILD)/equiv_release/$(EQUIV_RELEASE)
 EQUIV_RELEASE_FAULT ?= tests/cases/equiv_release_halves_swapped.patch
 
 EQUIV_RELEASE_OPTIONS = -release $(EQUIV_RELEASE) -files $(EQUIV_RELEASE_FILES) -macro $(EQUIV_RELEASE_MACRO) \
