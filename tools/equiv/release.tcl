@@ -88,7 +88,7 @@ foreach source $current_sources {
 }
 if {$patch ne ""} {
     puts "equiv-release: applying [file tail $patch] to the copy of the current RTL"
-    if {[catch {exec patch -p1 -s -d $run_dir/current -i [file normalize $patch] >@ stdout 2>@ stderr} message]} {
+    if {[catch {exec patch -p1 -f -s -d $run_dir/current -i [file normalize $patch] >@ stdout 2>@ stderr} message]} {
         puts "equiv-release: FAIL, [file tail $patch] does not apply: $message"
         exit 1
     }
