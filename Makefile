@@ -297,6 +297,18 @@ vt-mix:
 	@python3 scripts/vt_mix.py $(VT_POWER) > $(BUILD)/reports/vt_mix.txt; status=$$?; cat $(BUILD)/reports/vt_mix.txt; \
 		exit $$status
 
+# SRAM power at the workload of the 1 GHz sign-off, Liberty part and allowance apart. The base holds its
+# busiest 256x64 to the 0.3 mW by which the derivative's limits estimate the second 256x64 of each bank.
+SRAM_POWER ?= $(VT_POWER)
+SRAM_ALLOWANCE := $(if $(filter base,$(VARIANT)),1.5,3.3)
+SRAM_ESTIMATE := $(if $(filter base,$(VARIANT)),--estimate 0.3)
+
+.PHONY: sram-power
+sram-power:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/sram_power.py $(SRAM_POWER) --allowance $(SRAM_ALLOWANCE) $(SRAM_ESTIMATE) \
+		> $(BUILD)/reports/sram_power.txt; status=$$?; cat $(BUILD)/reports/sram_power.txt; exit $$status
+
 # Hold from scan_en to each clock's registers in shift mode at the fast corner, which fails where a clock's
 # registers have no timed hold path from scan_en or a negative slack. SHIFT_SDC may name a damaged copy.
 SHIFT_SDC ?= constraints/sac_shift.sdc
@@ -391,10 +403,10 @@ PRODUCT_STEPS := layout check-cells check-floorplan-final check-views clock-figu
 ifeq ($(VARIANT),base)
 PRODUCT_STEPS += equiv-release $(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final \
 	eco-scan-shift-final eco-check-views eco-picture)
-SIGNOFF_RUNS := signoff-run-1ghz vt-mix signoff-run $(if $(ECO_NAMES),signoff-run-eco)
+SIGNOFF_RUNS := signoff-run-1ghz vt-mix sram-power signoff-run $(if $(ECO_NAMES),signoff-run-eco)
 else
 PRODUCT_STEPS += check-abstract-pins
-SIGNOFF_RUNS := signoff-run vt-mix
+SIGNOFF_RUNS := signoff-run vt-mix sram-power
 endif
 
 # Run each step of a list, then fail if any did
