@@ -286,13 +286,16 @@ Drain rate
 While some core is eligible in a bank that is not written at the next edge, no age-out is due, and trk_ok and
 credit_ok hold, a drain starts in every cycle whose request is not pushed, and in at least one cycle of every
 ``drain_wait`` + 1 when every request would be pushed. A request in every cycle therefore leaves the drains at least
-one slot in ``drain_wait`` + 1 cycles.
+one slot in ``drain_wait`` + 1 cycles. A core drained in either of the two previous cycles is not eligible, and the
+wait restarts while no core is eligible, so a core that is the only one eligible drains once in ``drain_wait`` + 3
+cycles when every request would be pushed.
 
 A backlog of N entries in released cores, with a request in every cycle for cores outside the backlog, empties
-within N x (``drain_wait`` + 1) + 4 cycles of the edge at which its last core is released. Sixteen cores with full
-queues, four in each bank, hold N = 128 entries and empty within 1,156 cycles at the reset ``drain_wait`` of 8. Each
-drain takes a stash slot, so the bound holds while the mesh round trip keeps trk_ok true (M at most 21, see
-`In-flight tracker`_) and the mesh stop returns its credits.
+within N x (``drain_wait`` + 1) + 4 cycles of the edge at which its last core is released, while at least three of
+its cores stay eligible. Sixteen cores with full queues, four in each bank, hold N = 128 entries and empty within
+1,156 cycles at the reset ``drain_wait`` of 8. A backlog of N entries in one core empties within N x
+(``drain_wait`` + 3) + 4 cycles. Each drain takes a stash slot, so both bounds hold while the mesh round trip keeps
+trk_ok true (M at most 21, see `In-flight tracker`_) and the mesh stop returns its credits.
 
 In-flight tracker
 -----------------
