@@ -740,7 +740,8 @@ package sac_ref_pkg;
           if (eligible(k, c, blocked_bank)) drain_ready = 1;
         end
       end
-      slot_free = !have_req || wait_run >= drain_wait;
+      // The slot is free in every cycle whose request is not pushed, and forced after drain_wait cycles of waiting
+      slot_free = !would_push || wait_run >= drain_wait;
 
       tag = lowest_free_tag();
       expected = stash_of(req, tag);
@@ -755,7 +756,7 @@ package sac_ref_pkg;
                                    req.txn, eligible_text(c, blocked_bank), wait_run, drain_wait));
           end
         end else begin
-          why = drain_fault(c, seen, have_req, trk_ok, credit_ok, blocked_bank, aged_seen, due_open, tag);
+          why = drain_fault(c, seen, would_push, trk_ok, credit_ok, blocked_bank, aged_seen, due_open, tag);
           if (why != "") begin
             if (would_push) begin
               error(c + 2, $sformatf("stash snoop %s, expected the push %s (%s)",
@@ -792,7 +793,7 @@ package sac_ref_pkg;
         if (queue[core].size() > 0) read_core = core;
         count(CNT_DRAIN, c + 2);
         if (would_push) begin
-          outcome = OUT_DEFER;
+          outcome = OUT_REDIRECT;
           reason = 6;
         end
       end else if (pushed) begin
@@ -810,8 +811,8 @@ package sac_ref_pkg;
                  label, c, have_req, req.core, would_push, outcome, reason, drain_ready, slot_free, wait_run, drain_wait, trk_ok, credit_ok,
                  stash_seen, drained, pushed, aged_seen, blocked_bank, eligible_text(c, blocked_bank));
       end
-      // A cycle counts toward drain_wait only when the drain competes for the slot, not when an age-out has the read
-      if (drain_ready && have_req && !drained && !aged_seen) wait_run++;
+      // A cycle counts toward drain_wait only when a push holds the slot, not when an age-out has the read
+      if (drain_ready && would_push && !drained && !aged_seen) wait_run++;
       else wait_run = 0;
 
       if (have_req) begin
@@ -836,7 +837,7 @@ package sac_ref_pkg;
       end
     endfunction
 
-    function string drain_fault(int c, stash_t seen, bit have_req, bit trk_ok, bit credit_ok,
+    function string drain_fault(int c, stash_t seen, bit would_push, bit trk_ok, bit credit_ok,
                                 int blocked_bank, bit aged_seen, bit due_open, int tag);
       int core;
       request_t head;
@@ -854,8 +855,8 @@ package sac_ref_pkg;
       if (!credit_ok) return "no mesh credit";
       if (aged_seen) return "an age-out read starts in the same cycle";
       if (due_open) return "an aged head is due";
-      if (have_req && wait_run < int'(cfg.drain[7:0])) begin
-        return $sformatf("a request holds the slot and the drain waited %0d of %0d cycles", wait_run, cfg.drain[7:0]);
+      if (would_push && wait_run < int'(cfg.drain[7:0])) begin
+        return $sformatf("a push holds the slot and the drain waited %0d of %0d cycles", wait_run, cfg.drain[7:0]);
       end
       if (seen.tag != tag) return $sformatf("tag %0d, lowest free is %0d", seen.tag, tag);
       return "";

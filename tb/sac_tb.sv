@@ -850,7 +850,7 @@ module sac_tb;
       record = hn.request(3, 0, hn.fresh_line());
       wait_answer(record);
       expect_answer(record, OUT_DEFER, 1, "held core 3");
-      displaced = hn.answers[OUT_DEFER][6];
+      displaced = hn.answers[OUT_REDIRECT][6];
       stream_all(-1, -1, 3);
       hn.stream_on = 1;
       wait_cycles(20);
@@ -863,7 +863,7 @@ module sac_tb;
       hn.stream_on = 0;
       check(record.stash_cycle >= 0, $sformatf("core 3 not drained with a drain wait of %0d", waits[i]));
       wait_idle();
-      check(hn.answers[OUT_DEFER][6] > displaced, $sformatf("no push displaced with a drain wait of %0d", waits[i]));
+      check(hn.answers[OUT_REDIRECT][6] > displaced, $sformatf("no push displaced with a drain wait of %0d", waits[i]));
       note($sformatf("drain forced with a drain wait of %0d", waits[i]));
     end
     config_write(REG_DRAIN, DRAIN_RESET);
@@ -1149,28 +1149,155 @@ module sac_tb;
 
   // Tests
 
+  // Sixteen cores, four in each bank, spread over the core numbers
+  function automatic void spread_cores(ref int cores[$]);
+    cores.delete();
+    for (int j = 0; j < 16; j++) cores.push_back(8 * j + j % BANKS);
+  endfunction
+
+  // Stream to every core outside a set
+  function automatic void stream_except(int excluded[$]);
+    hn.stream_cores.delete();
+    for (int k = 0; k < CORES; k++) begin
+      if (!(k inside {excluded})) hn.stream_cores.push_back(k);
+    end
+    hn.stream_index = 0;
+  endfunction
+
+  // Sustained traffic in which 16 hot cores are held and deferred in the first part of the window and
+  // released and drained in the second
   task automatic run_workload();
     int window;
+    int first_part;
     int percent;
-    window = 3000;
+    int hot[$];
+    int cool[$];
+    int part_start;
+    int part_end;
+    int release_edge;
+    int offered;
+    int deferred;
+    int hot_offered;
+    int writes[BANKS];
+    int reads[BANKS];
+    int drains;
+    int aged;
+    int queued;
+    int bank;
+    sac_ref_model model;
+
+    // The first part gives each hot core five entries, and its first head leaves by drain within
+    // 50 of the 64 ticks of the age limit. The second part drains 80 entries at the forced rate.
+    window = 1600;
+    first_part = 640;
     start_run();
     ms.round_trip_min = TRACKER_DEPTH - 3;
     ms.round_trip_max = TRACKER_DEPTH - 3;
     ms.decline_permille = 100;
-    for (int k = 0; k < CORES; k++) ms.report_fill(k, rng.range(0, 31));
-    wait_cycles(CORES + 10);
-    ms.fill_cores.delete();
-    for (int k = 0; k < CORES; k++) ms.fill_cores.push_back(k);
+    spread_cores(hot);
+    for (int k = 0; k < CORES; k++) if (!(k inside {hot})) cool.push_back(k);
+
+    // Report the levels, the hot cores at hold_high and then between push and defer
+    foreach (cool[i]) ms.report_fill(cool[i], rng.range(0, 31));
+    foreach (hot[i]) begin
+      ms.report_fill(hot[i], shadow.hold[5:0]);
+      ms.report_fill(hot[i], shadow.thr[0][5:0] + 8);
+    end
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    wait_cycles(4);
+
+    // Warm up on the other cores, with random reports below the push threshold
+    ms.fill_cores = cool;
     ms.fill_permille = 200;
     ms.fill_level_max = 31;
-    stream_all();
+    stream_except(hot);
+    hn.stream_random_core = 0;
+    hn.stream_permille = 1000;
+    hn.line_pool.delete();
     hn.notice_permille = 20;
     hn.stream_on = 1;
-    note($sformatf("request offered every cycle, mesh round trip %0d cycles", TRACKER_DEPTH - 3));
+    note($sformatf("request offered every cycle, mesh round trip %0d cycles, 16 hot cores held", TRACKER_DEPTH - 3));
     wait_cycles(100);
-    window_start = cycle + 2;
+
+    // First part: every core in turn, the hot ones deferred
+    window_start = cycle + 5;
     window_end = window_start + window;
-    wait_cycles(window + 4);
+    part_start = cycle + 1;
+    hn.stream_cores.delete();
+    for (int k = 0; k < CORES; k++) hn.stream_cores.push_back(k);
+    hn.stream_index = 0;
+    wait_cycles(first_part);
+
+    // Second part: release the hot cores and keep their requests out, since a request for a core with a
+    // queued entry is deferred by order and would join its queue
+    part_end = cycle + 1;
+    stream_except(hot);
+    foreach (hot[i]) ms.report_fill(hot[i], rng.range(0, int'(shadow.hold[13:8]) - 1));
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    release_edge = ms.fill_sent + 2;
+    note($sformatf("hot cores released, the last at edge %0d", release_edge));
+    while (cycle < window_end + 4) wait_cycles(1);
+
+    // Share deferred in the first part
+    offered = 0;
+    deferred = 0;
+    hot_offered = 0;
+    foreach (hn.log[i]) begin
+      if (hn.log[i].sent < part_start || hn.log[i].sent >= part_end) continue;
+      offered++;
+      if (hn.log[i].req.core inside {hot}) begin
+        hot_offered++;
+        check(hn.log[i].outcome == OUT_DEFER, $sformatf("request of hot core %0d answered %s reason %0d in the first part",
+                                                       hn.log[i].req.core, outcome_name(hn.log[i].outcome),
+                                                       hn.log[i].reason));
+      end
+      if (hn.log[i].outcome == OUT_DEFER) deferred++;
+    end
+    note($sformatf("first part: %0d of %0d requests deferred (%0d.%0d%%), %0d to hot cores", deferred, offered,
+                   deferred * 100 / offered, (deferred * 1000 / offered) % 10, hot_offered));
+    check(deferred == hot_offered, $sformatf("%0d deferrals in the first part, %0d requests to hot cores", deferred,
+                                             hot_offered));
+    check(deferred * 8 >= offered * 7 / 8 && deferred * 8 <= offered * 9 / 8,
+          $sformatf("%0d of %0d requests deferred, not about one in eight", deferred, offered));
+
+    // SRAM writes are deferrals, reads are drains and age-outs
+    for (int b = 0; b < BANKS; b++) begin
+      writes[b] = 0;
+      reads[b] = 0;
+    end
+    drains = 0;
+    aged = 0;
+    foreach (hn.log[i]) begin
+      if (hn.log[i].outcome != OUT_DEFER) continue;
+      bank = hn.log[i].req.core % BANKS;
+      writes[bank]++;
+      if (hn.log[i].stashed) begin
+        reads[bank]++;
+        drains++;
+      end
+      if (hn.log[i].aged) begin
+        reads[bank]++;
+        aged++;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      note($sformatf("bank %0d: %0d SRAM writes, %0d SRAM reads", b, writes[b], reads[b]));
+      check(writes[b] > 0 && reads[b] == writes[b], $sformatf("bank %0d: %0d writes and %0d reads", b, writes[b],
+                                                              reads[b]));
+    end
+    note($sformatf("%0d drains, %0d age-outs", drains, aged));
+    check(aged == 0, $sformatf("%0d deferred requests aged out", aged));
+
+    // Every queue empty in the model at the end of the window
+    model = lead_model();
+    queued = 0;
+    if (model != null) begin
+      for (int k = 0; k < CORES; k++) queued += model.queue[k].size();
+      check(model.counts[CNT_AGED] == 0, $sformatf("the model counts %0d age-outs", model.counts[CNT_AGED]));
+    end
+    note($sformatf("%0d entries queued at the end of the window", queued));
+    check(queued == 0, $sformatf("%0d entries still queued at the end of the window", queued));
+
     percent = window_answers * 100 / window;
     note($sformatf("%0d answers in %0d cycles", window_answers, window));
     $display("FIGURE throughput_pct %0d", percent);
@@ -1453,6 +1580,102 @@ module sac_tb;
     neighbour_sweep();
   endtask
 
+  // Sixteen full queues, four in each bank, released under a request in every cycle for the other cores.
+  // Every entry must leave by drain within the specification's bound, counted from the edge that
+  // releases the last core to the cycle in which its stash snoop is at the port.
+  task automatic backlog_drain();
+    int backlog[$];
+    sac_hn_request entries[$];
+    int report_start;
+    int first_edge;
+    int last_edge;
+    int bound;
+    int last_stash;
+    int left;
+    int drained;
+    int aged;
+    int displaced;
+    longint aged_before;
+    sac_ref_model model;
+
+    note("sixteen full queues drain under a request in every cycle");
+    ms.round_trip_min = TRACKER_DEPTH - 3;
+    ms.round_trip_max = TRACKER_DEPTH - 3;
+    spread_cores(backlog);
+    model = lead_model();
+    aged_before = (model != null) ? model.counts[CNT_AGED] : 0;
+
+    // Hold the cores and fill their queues
+    foreach (backlog[j]) begin
+      ms.report_fill(backlog[j], 50);
+      ms.report_fill(backlog[j], 40);
+    end
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    wait_cycles(4);
+    for (int d = 0; d < QUEUE_SLOTS; d++) begin
+      foreach (backlog[j]) entries.push_back(hn.request(backlog[j], 0, hn.fresh_line()));
+    end
+    foreach (entries[i]) wait_answer(entries[i]);
+    foreach (entries[i]) expect_answer(entries[i], OUT_DEFER, (i < backlog.size()) ? 1 : 3, "filling the backlog");
+
+    // Request every cycle for the other cores, then release the backlog one core a cycle
+    stream_except(backlog);
+    hn.stream_random_core = 0;
+    hn.stream_permille = 1000;
+    hn.line_pool.delete();
+    hn.stream_on = 1;
+    wait_cycles(40);
+    displaced = hn.answers[OUT_REDIRECT][6];
+    report_start = cycle + 4;
+    foreach (backlog[j]) ms.report_fill(backlog[j], 0, report_start + j);
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    check(ms.fill_sent == report_start + backlog.size() - 1,
+          $sformatf("the last release report went out in cycle %0d, planned for %0d", ms.fill_sent,
+                    report_start + backlog.size() - 1));
+    first_edge = report_start + 2;
+    last_edge = ms.fill_sent + 2;
+    bound = entries.size() * (int'(shadow.drain[7:0]) + 1) + 4;
+
+    // Wait for every entry or the bound
+    left = entries.size();
+    while (left > 0 && cycle <= last_edge + bound + 8) begin
+      wait_cycles(1);
+      left = 0;
+      foreach (entries[i]) if (entries[i].state != HN_DONE && !entries[i].stashed) left++;
+    end
+    hn.stream_on = 0;
+
+    // Count how the entries left
+    last_stash = -1;
+    drained = 0;
+    aged = 0;
+    foreach (entries[i]) begin
+      if (entries[i].stashed) drained++;
+      if (entries[i].aged) aged++;
+      if (entries[i].stashed && entries[i].stash_cycle > last_stash) last_stash = entries[i].stash_cycle;
+    end
+    note($sformatf("%0d of %0d backlog entries drained, %0d aged out, %0d still queued", drained, entries.size(), aged,
+                   left));
+    note($sformatf("last backlog stash snoop in cycle %0d: %0d cycles after the last release edge %0d, %0d after the first",
+                   last_stash, last_stash - last_edge, last_edge, last_stash - first_edge));
+    note($sformatf("%0d pushes redirected with reason 6 while the backlog drained", hn.answers[OUT_REDIRECT][6] - displaced));
+    check(drained == entries.size() && aged == 0,
+          $sformatf("%0d of %0d backlog entries left by drain and %0d aged out", drained, entries.size(), aged));
+    check(left == 0,
+          $sformatf("backlog of %0d entries: %0d still queued %0d cycles after the last release, bound %0d",
+                    entries.size(), left, cycle - last_edge, bound));
+    check(left > 0 || last_stash - last_edge <= bound,
+          $sformatf("backlog of %0d entries empties %0d cycles after the last release, bound %0d", entries.size(),
+                    last_stash - last_edge, bound));
+    check(hn.answers[OUT_REDIRECT][6] > displaced, "no push was redirected by a forced drain");
+    wait_idle();
+    model = lead_model();
+    if (model != null) begin
+      check(model.counts[CNT_AGED] == aged_before,
+            $sformatf("the model counts %0d age-outs in the backlog", model.counts[CNT_AGED] - aged_before));
+    end
+  endtask
+
   task automatic run_drain();
     sac_hn_request record;
     sac_hn_request waiting[$];
@@ -1463,6 +1686,8 @@ module sac_tb;
     int last;
     int drained;
     start_run();
+    backlog_drain();
+
     // Refills that add no token change nothing, and the period stays at 64 for the later sweeps
     config_write(REG_TOKEN, 32'h0040_1000);
     config_write(REG_AGE, 32'h0);
@@ -1477,22 +1702,22 @@ module sac_tb;
       wait_answer(record);
       wait_cycles(2);
     end
-    // Pushes go to the other three banks. Every forced drain turns the push it displaces into a
-    // deferral there, and the banks take turns, so bank 3 drains at least once in every four drains.
+    // Pushes go to the other three banks, and every forced drain redirects the push that it displaces,
+    // so core 3 alone holds a backlog and drains within the bound counted from its release edge
     stream_all(-1, -1, 3);
     hn.stream_on = 1;
     wait_cycles(100);
-    released = cycle;
     free_core(3);
-    bound = 6 * BANKS * (shadow.drain[7:0] + 3) + 20;
-    while (cycle < released + bound && waiting[5].stash_cycle < 0) wait_cycles(1);
+    released = ms.fill_sent + 2;
+    bound = waiting.size() * (int'(shadow.drain[7:0]) + 1) + 4;
+    while (cycle < released + bound + 8 && waiting[5].stash_cycle < 0) wait_cycles(1);
     foreach (waiting[i]) begin
       check(waiting[i].stash_cycle >= 0 && waiting[i].stash_cycle <= released + bound,
-            $sformatf("deferred request %0d of core 3 not drained within %0d cycles", i, bound));
+            $sformatf("deferred request %0d of core 3 not drained within %0d cycles of its release", i, bound));
     end
-    note($sformatf("core 3 drained %0d cycles after its fill fell", waiting[5].stash_cycle - released));
+    note($sformatf("core 3 drained %0d cycles after its release edge", waiting[5].stash_cycle - released));
     hn.stream_on = 0;
-    check(hn.answers[OUT_DEFER][6] > 0, "no request was displaced by a waiting drain");
+    check(hn.answers[OUT_REDIRECT][6] > 0, "no push was redirected by a forced drain");
     wait_idle();
 
     note("drain wait of 0 and 1 cycles");
@@ -1873,7 +2098,7 @@ module sac_tb;
     ms.junk_permille = 0;
     note($sformatf("%0d answers: %0d push, %0d defer, %0d redirect, %0d decline", hn.answer_total,
                    hn.answers[0][0], hn.answers[1][1] + hn.answers[1][2] + hn.answers[1][3] + hn.answers[1][4] +
-                   hn.answers[1][5] + hn.answers[1][6], hn.answers[2][1] + hn.answers[2][7], hn.answers[3][1]));
+                   hn.answers[1][5] + hn.answers[1][6], hn.answers[2][1] + hn.answers[2][6] + hn.answers[2][7], hn.answers[3][1]));
   endtask
 
   task automatic run_reset_skew();
