@@ -1184,6 +1184,9 @@ module sac_tb;
     int aged;
     int queued;
     int bank;
+    int last_drain;
+    int head_wait;
+    int restart;
     sac_ref_model model;
 
     // The first part gives each hot core five entries, and its first head leaves by drain within
@@ -1287,6 +1290,22 @@ module sac_tb;
     end
     note($sformatf("%0d drains, %0d age-outs", drains, aged));
     check(aged == 0, $sformatf("%0d deferred requests aged out", aged));
+
+    // Longest wait of a queue head, from its first entry or the previous removal to its own drain
+    last_drain = -1;
+    head_wait = 0;
+    foreach (hot[j]) begin
+      restart = -1;
+      foreach (hn.log[i]) begin
+        if (hn.log[i].req.core != hot[j] || hn.log[i].outcome != OUT_DEFER || !hn.log[i].stashed) continue;
+        if (restart < 0) restart = hn.log[i].answered - 1;
+        if (hn.log[i].stash_cycle - 1 - restart > head_wait) head_wait = hn.log[i].stash_cycle - 1 - restart;
+        restart = hn.log[i].stash_cycle - 1;
+        if (hn.log[i].stash_cycle > last_drain) last_drain = hn.log[i].stash_cycle;
+      end
+    end
+    note($sformatf("longest head wait %0d cycles (age limit %0d ticks of %0d), last drain in cycle %0d, %0d after the release",
+                   head_wait, shadow.age[7:0], AGE_TICK, last_drain, last_drain - release_edge));
 
     // Every queue empty in the model at the end of the window
     model = lead_model();
@@ -1703,19 +1722,23 @@ module sac_tb;
       wait_cycles(2);
     end
     // Pushes go to the other three banks, and every forced drain redirects the push that it displaces,
-    // so core 3 alone holds a backlog and drains within the bound counted from its release edge
+    // so core 3 alone holds a backlog. A core drained in either of the two previous cycles is not
+    // eligible, so one core drains at most once in drain_wait + 3 cycles, not drain_wait + 1.
     stream_all(-1, -1, 3);
     hn.stream_on = 1;
     wait_cycles(100);
     free_core(3);
     released = ms.fill_sent + 2;
-    bound = waiting.size() * (int'(shadow.drain[7:0]) + 1) + 4;
+    bound = waiting.size() * (int'(shadow.drain[7:0]) + 3) + 4;
     while (cycle < released + bound + 8 && waiting[5].stash_cycle < 0) wait_cycles(1);
     foreach (waiting[i]) begin
       check(waiting[i].stash_cycle >= 0 && waiting[i].stash_cycle <= released + bound,
             $sformatf("deferred request %0d of core 3 not drained within %0d cycles of its release", i, bound));
     end
-    note($sformatf("core 3 drained %0d cycles after its release edge", waiting[5].stash_cycle - released));
+    if (waiting[5].stash_cycle >= 0) begin
+      note($sformatf("core 3 drained %0d cycles after its release edge, bound %0d", waiting[5].stash_cycle - released,
+                     bound));
+    end
     hn.stream_on = 0;
     check(hn.answers[OUT_REDIRECT][6] > 0, "no push was redirected by a forced drain");
     wait_idle();
