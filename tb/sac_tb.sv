@@ -521,7 +521,10 @@ module sac_tb;
     logic [31:0] data;
     longint low;
     longint high;
+    int tail;
     sac_ref_model model;
+    // Count the clk cycles from done to the pclk edge that ends the access
+    tail = int'($ceil(5.0 / period_ns));
     start = cycle;
     apb_write(REG_SNAP, 32'h1, error, done);
     check(error === 1'b0, "SNAP write completes with pslverr");
@@ -531,10 +534,9 @@ module sac_tb;
       apb_read(REG_COUNT0 + 12'(4 * i), data, error);
       check(error === 1'b0, $sformatf("counter %0d read completes with pslverr", i));
       if (model == null) continue;
-      // The access ends within five cycles of done, and the counters may count up to three
-      // cycles ahead of the port at which the model counts
+      // The counters may count up to three cycles ahead of the port at which the model counts
       low = model.count_at(i, exact ? done : start - 4);
-      high = model.count_at(i, done + 8);
+      high = model.count_at(i, done + tail + 3);
       if (i == CNT_PUSH) note($sformatf("snapshot of CNT_PUSH %0d, model %0d to %0d", data, low, high));
       if (exact) begin
         check(data === low[31:0], $sformatf("counter %0d reads %0d, expected %0d", i, data, low));
