@@ -234,6 +234,8 @@ All on the release 3.1 RTL unless marked, with the simulator limited to 4 thread
 - The sign-off command with ``--only design,bench`` on ``sac``, ``sac-1ghz`` and ``sac-w128`` (the bench at their
   own periods, 1.111, 1.000 and 1.000 ns): design passed in all three, and the bench passed 15 of 16 items in each.
   The item that failed is the run reset_core, which is not one of the six runs of this record.
+- Verilator, the six runs on the derivative's RTL (``VARIANT=w128``) at seed 1 at 1.111 and 1.000 ns: 12 of 12
+  passed, with the same workload figures as the base.
 - Verilator, drain and workload on the release 3.0 RTL at both periods: both failed, with the lines quoted above.
 
 What failed or stays open
@@ -245,5 +247,4 @@ What failed or stays open
   change are outside this record.
 - The specification's backlog bound in section Drain rate is wrong for a backlog held by fewer than three cores (one
   core measured 66 cycles for six entries against 58). The specification itself is unchanged here.
-- Gate-level simulation, coverage and mutants were not run. The derivative's RTL ran only inside its sign-off bench
-  check at 1.000 ns, with the seeds that its description lists.
+- Gate-level simulation, coverage and mutants were not run, and the derivative's RTL ran at seed 1 only.
