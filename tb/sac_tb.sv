@@ -1191,8 +1191,8 @@ module sac_tb;
     int restart;
     sac_ref_model model;
 
-    // The first part gives each hot core five entries, and its first head leaves by drain within
-    // 50 of the 64 ticks of the age limit. The second part drains 80 entries at the forced rate.
+    // The first part gives each hot core five entries, short of a full queue, and leaves its first head
+    // well inside the age limit. The second part has room for 80 drains at one in drain_wait + 1 cycles.
     window = 1600;
     first_part = 640;
     start_run();
@@ -1206,7 +1206,7 @@ module sac_tb;
     foreach (cool[i]) ms.report_fill(cool[i], rng.range(0, 31));
     foreach (hot[i]) begin
       ms.report_fill(hot[i], shadow.hold[5:0]);
-      ms.report_fill(hot[i], shadow.thr[0][5:0] + 8);
+      ms.report_fill(hot[i], (shadow.thr[0][5:0] + shadow.thr[0][13:8]) / 2);
     end
     while (ms.fill_queue.size() > 0) wait_cycles(1);
     wait_cycles(4);
