@@ -46,7 +46,8 @@ stash snoop (none ages out, none is left), that the last stash snoop is at the p
 of N x (``drain_wait`` + 1) + 4 = 1,156 cycles of the edge that releases the last core, that the model counts no
 age-out, and that forced drains redirect pushes with reason 6. The reference model checks every cycle of it.
 
-On the release 3.1 RTL it prints, at both periods and at every seed from 1 to 16::
+On the release 3.1 RTL it prints these lines at 1.111 ns. At 1.000 ns every cycle number is one higher, and the
+figures are the same at both periods and at every seed from 1 to 16::
 
    128 of 128 backlog entries drained, 0 aged out, 0 still queued
    last backlog stash snoop in cycle 1468: 1139 cycles after the last release edge 329, 1154 after the first
@@ -77,7 +78,8 @@ One core's backlog
 The run's older case (core 3 held with six entries, pushes to the three other banks) used a bound of
 6 x 4 x (``drain_wait`` + 3) + 20 = 284 cycles, which rested on the old rule (each forced drain queued a push in
 another bank, and the banks took turns). It was first replaced by the specification's bound of
-6 x 9 + 4 = 58 cycles from the release edge, and the run drain then failed on the release 3.1 RTL at both periods::
+6 x 9 + 4 = 58 cycles from the release edge, and the run drain then failed on the release 3.1 RTL (1.111 ns,
+seed 1)::
 
    BENCH FAIL cycle 1897: deferred request 5 of core 3 not drained within 58 cycles of its release
    [1897] core 3 drained 66 cycles after its release edge
@@ -85,7 +87,7 @@ another bank, and the banks took turns). It was first replaced by the specificat
 The model agreed with the block in every cycle. A core drained in either of the two previous cycles is not eligible
 (section Pending queue), so after each drain of core 3 the drain is not ready for two cycles, its wait starts again
 after them, and one core drains once in ``drain_wait`` + 3 = 11 cycles. The measured figure is exactly 11 x 6 = 66
-cycles from the release edge to the last stash snoop. The specification's bound in section Drain rate is therefore
+cycles from the release edge to the last stash snoop, at both periods and every seed. The specification's bound in section Drain rate is therefore
 wrong for a backlog held by one core, and it holds for the 16-core backlog above, where another core is always
 eligible. The check now uses 6 x (``drain_wait`` + 3) + 4 = 70 cycles, which is tighter than the 284 before this
 release. The specification's bound holds only while another core is eligible two cycles after each drain, which
@@ -115,8 +117,9 @@ second part            960           hot cores released (a level below ``hold_lo
 The throughput window is the 1,600 cycles of both parts. In the first part each hot core gets five requests, so no
 queue comes near its eight entries, and the longest wait of a queue head, from its first entry or the previous
 removal to its own drain, is 660 cycles (41 ticks of the limit of 64). That head is the first of its queue, whose
-wait spans the first part and the first drains of the second. In the second part every request would be pushed, so the drains run at
-the forced rate of one in ``drain_wait`` + 1 = 9 cycles and the 80 entries need about 720 cycles. The hot cores'
+wait spans the first part and the first drains of the second. In the second part every request would be pushed, so
+the drains run at the forced rate of one in ``drain_wait`` + 1 = 9 cycles and the 80 entries need about 720 cycles.
+The hot cores'
 own requests are kept out of the second part, because a request for a core with a queued entry is deferred by order
 and joins its queue, which would keep the queues from emptying.
 
@@ -161,7 +164,7 @@ are written far more often than read::
 Token refill phase and clock ratio
 ----------------------------------
 
-Every directed expectation of the six runs, and of the shared tasks that they use, was read for a dependence on the
+Every directed expectation of the six runs, and of the common tasks that they use, was read for a dependence on the
 phase of the token refill or on the ratio of ``clk`` to ``pclk``. One rested on the ratio and was changed. The others
 hold at any phase and ratio, for the reasons in the table.
 
@@ -220,8 +223,8 @@ with reason 6
 ================================================  ==========================================================================
 
 The two runs changed length. At 1.111 ns the run drain went from 14,344 to 16,153 cycles and the run workload
-from 2,329 to 1,989. The twelve runs took 1.9 s together in the sign-off bench check of ``sac``, against its
-limit of 40 s.
+from 2,329 to 1,989. The twelve runs took 2.4 to 2.7 s together in the sign-off bench checks of the three
+configurations, against the limit of 40 s.
 
 Runs made
 ---------
