@@ -239,6 +239,8 @@ All on the release 3.1 RTL unless marked, with the simulator limited to 4 thread
   The item that failed is the run reset_core, which is not one of the six runs of this record.
 - Verilator, the six runs on the derivative's RTL (``VARIANT=w128``) at seed 1 at 1.111 and 1.000 ns: 12 of 12
   passed, with the same workload figures as the base.
+- ``make bench`` at 1.111 ns, seed 1 (the twelve runs in both simulators): 22 of 24 passed, and reset_core failed
+  in both.
 - Verilator, drain and workload on the release 3.0 RTL at both periods: both failed, with the lines quoted above.
 
 What failed or stays open
