@@ -322,6 +322,25 @@ package sac_ref_pkg;
       config_value.push_back(value);
     endfunction
 
+    // The set that the copies hold, or will hold once the pending changes are in
+    function config_t latest_config();
+      if (config_value.size() > 0) return config_value[config_value.size() - 1];
+      return cfg;
+    endfunction
+
+    // presetn reached the pclk side in the cycle that begins at edge s + step of a transfer of sent, whose
+    // write landed at edge s (step -1 is the cycle before s, and a reset then stops the write from landing).
+    // The request rises at s + 3, so a reset in the cycles s - 1 to s + 2 leaves the copies with the set they
+    // held, and a later one lets the transfer's set load. Either way the copies keep one whole set until the
+    // transfer after the release loads the reset values (apb_release_loaded).
+    function void apb_reset(int cycle, int step, config_t sent);
+      set_config(cycle, (step <= 2) ? latest_config() : sent);
+    endfunction
+
+    function void apb_release_loaded(int cycle);
+      set_config(cycle, reset_config());
+    endfunction
+
     // Accept either age limit while a write of AGE is in flight
     function void age_window(int old_limit, int new_limit);
       int low;

@@ -64,6 +64,14 @@ package sac_score_pkg;
       foreach (models[i]) models[i].set_config(cycle, cfg);
     endfunction
 
+    function void apb_reset(int cycle, int step, config_t sent);
+      foreach (models[i]) models[i].apb_reset(cycle, step, sent);
+    endfunction
+
+    function void apb_release_loaded(int cycle);
+      foreach (models[i]) models[i].apb_release_loaded(cycle);
+    endfunction
+
     function void age_window(int old_limit, int new_limit);
       foreach (models[i]) models[i].age_window(old_limit, new_limit);
     endfunction
