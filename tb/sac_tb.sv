@@ -169,13 +169,23 @@ module sac_tb;
     end
   end
 
-  // APB clock, 10 ns
+  // APB clock, 10 ns. A run moves pclk against clk by setting pclk_slip_ps, which stretches one low phase.
+  localparam int PCLK_PS = 10000;
+  int pclk_slip_ps = 0;
+  longint pclk_rise_ps = 0;
 
   initial begin
+    pclk_rise_ps = 370 - PCLK_PS / 2;
     #370ps;
     forever begin
       #5ns pclk = 1;
       #5ns pclk = 0;
+      pclk_rise_ps += PCLK_PS;
+      if (pclk_slip_ps > 0) begin
+        #(pclk_slip_ps * 1ps);
+        pclk_rise_ps += pclk_slip_ps;
+        pclk_slip_ps = 0;
+      end
     end
   end
 
@@ -311,6 +321,17 @@ module sac_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  // Whole clk cycles that cover a time, so that a wait or bound given in pclk time holds at every clk period
+  function automatic int cycles_for(int time_ps);
+    int clk_ps;
+    clk_ps = int'(period_ns * 1000.0);
+    return (time_ps + clk_ps - 1) / clk_ps;
+  endfunction
 
   task automatic wait_answer(sac_hn_request record, int limit = 400);
     int waited;
@@ -531,10 +552,10 @@ module sac_tb;
       apb_read(REG_COUNT0 + 12'(4 * i), data, error);
       check(error === 1'b0, $sformatf("counter %0d read completes with pslverr", i));
       if (model == null) continue;
-      // The access ends within five cycles of done, and the counters may count up to three
+      // The access ends half a pclk cycle after done, and the counters may count up to three
       // cycles ahead of the port at which the model counts
       low = model.count_at(i, exact ? done : start - 4);
-      high = model.count_at(i, done + 8);
+      high = model.count_at(i, done + cycles_for(PCLK_PS / 2) + 3);
       if (i == CNT_PUSH) note($sformatf("snapshot of CNT_PUSH %0d, model %0d to %0d", data, low, high));
       if (exact) begin
         check(data === low[31:0], $sformatf("counter %0d reads %0d, expected %0d", i, data, low));
@@ -1590,11 +1611,14 @@ module sac_tb;
     wait_cycles(150);
     check(board.lead() != null && board.lead().tracker_in_use() > 20, "few stashes outstanding before the reset");
 
+    // Hold rst_n for eight pclk cycles, so that the transfer after the release has its request up when the
+    // clk side leaves reset and loads the period of 99 within a few edges. A reset of 20 clk cycles left
+    // that load to the pclk side's pace, up to about 50 cycles after the release at 1.000 ns.
     note("rst_n alone in mid-traffic");
     hn.stream_on = 0;
     write_done = 0;
     write_cycle = 0;
-    plan_core_reset(20);
+    plan_core_reset(cycles_for(8 * PCLK_PS));
     while (cycle < assert_at + 2) wait_cycles(1);
     fork
       begin
@@ -1611,7 +1635,7 @@ module sac_tb;
 
     // Every other core right after the reset, with a push threshold of 1 for class 1. At the reset
     // values (level 0, not held, 16 tokens) each is pushed, deferred with reason 4 in the quiet time, or
-    // deferred with reason 6 when a drain of a core deferred in the quiet time takes its slot.
+    // redirected with reason 6 when a forced drain of a core deferred in the quiet time takes its slot.
     for (int k = 0; k < CORES; k++) begin
       if (k != 1) fresh.push_back(hn.request(k, 1, hn.fresh_line()));
     end
@@ -1622,7 +1646,8 @@ module sac_tb;
     foreach (fresh[i]) wait_answer(fresh[i]);
     foreach (fresh[i]) begin
       check((fresh[i].outcome == OUT_PUSH && fresh[i].reason == 0) ||
-            (fresh[i].outcome == OUT_DEFER && (fresh[i].reason == 4 || fresh[i].reason == 6)),
+            (fresh[i].outcome == OUT_DEFER && fresh[i].reason == 4) ||
+            (fresh[i].outcome == OUT_REDIRECT && fresh[i].reason == 6),
             $sformatf("core %0d after the reset answered %s reason %0d", fresh[i].req.core,
                       outcome_name(fresh[i].outcome), fresh[i].reason));
     end
@@ -1646,13 +1671,244 @@ module sac_tb;
     // The period of 99 counts from the first edge out of reset, because the transfer after the reset loads
     // it before the refill counter reaches 63, the last count of the reset value's period.
     note("refill at an odd token period");
-    check(hn.first_credit - release_at < 60, $sformatf("first credit %0d cycles after the reset", hn.first_credit - release_at));
+    check(hn.first_credit < release_at + 2 + 63,
+          $sformatf("first credit %0d cycles after the reset, past the reset period's first refill edge",
+                    hn.first_credit - release_at));
     wait_idle();
+
+    // Start the burst at a refill edge, so that the next one comes 99 cycles later and none falls among its
+    // decisions, whatever the clock period
+    wait_refill(99 + 8);
     for (int i = 0; i <= lead_model().tokens[77]; i++) first = hn.request(77, 0, hn.fresh_line());
     wait_answer(first);
     expect_answer(first, OUT_DEFER, 2, "core 77 without tokens");
     wait_done(first, 300);
     check(first.stashed, "core 77 did not drain after a refill");
+  endtask
+
+  // Crossing under resets
+
+  // With the probe levels below, the set the copies held (THR0 and THR1 at CROSS_OLD), the transfer's set
+  // (THR0 at CROSS_NEW) and the reset values each give other answers
+  localparam logic [31:0] CROSS_OLD = 32'h003C_342C;
+  localparam logic [31:0] CROSS_NEW = 32'h0028_2414;
+  localparam int PROBES = 7;
+  localparam int PROBE_CORE[PROBES] = '{16, 17, 18, 19, 20, 21, 22};
+  localparam int PROBE_LEVEL[PROBES] = '{20, 36, 40, 44, 47, 36, 44};
+  localparam int PROBE_QOS[PROBES] = '{0, 0, 0, 0, 0, 1, 1};
+
+  // Answer to a lone request of a core that is not held, has tokens and has an empty queue
+  function automatic int threshold_answer(logic [31:0] thr, int level, int qos);
+    if (level >= int'(thr[21:16])) return (qos == 3) ? OUT_REDIRECT : OUT_DECLINE;
+    if (level >= int'(thr[13:8])) return OUT_REDIRECT;
+    if (level >= int'(thr[5:0])) return OUT_DEFER;
+    return OUT_PUSH;
+  endfunction
+
+  task automatic report_probe_levels();
+    for (int i = 0; i < PROBES; i++) ms.report_fill(PROBE_CORE[i], PROBE_LEVEL[i]);
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    wait_cycles(4);
+  endtask
+
+  // Send one request to each probe core and name the candidate set whose thresholds give every answer. The
+  // scoreboard checks each answer against the model, which holds the set that the copies must hold.
+  task automatic probe_copies(config_t sets[3], string what);
+    string names[3];
+    sac_hn_request records[PROBES];
+    config_t expected_set;
+    int expected;
+    int found;
+    bit match;
+    names = '{"the set they held", "the transfer's set", "the reset values"};
+    expected_set = lead_model().latest_config();
+    expected = -1;
+    for (int c = 2; c >= 0; c--) if (sets[c] == expected_set) expected = c;
+    check(expected >= 0, $sformatf("%s: the model holds none of the candidate sets", what));
+    for (int i = 0; i < PROBES; i++) records[i] = hn.request(PROBE_CORE[i], PROBE_QOS[i], hn.fresh_line());
+    for (int i = 0; i < PROBES; i++) wait_answer(records[i]);
+    found = -1;
+    for (int c = 2; c >= 0; c--) begin
+      match = 1;
+      for (int i = 0; i < PROBES; i++) begin
+        if (records[i].outcome != threshold_answer(sets[c].thr[PROBE_QOS[i]], PROBE_LEVEL[i], PROBE_QOS[i])) match = 0;
+      end
+      if (match) found = c;
+    end
+    if (found < 0 || found != expected) begin
+      fail($sformatf("%s: the copies hold %s, expected %s", what, found < 0 ? "no whole candidate set" : names[found],
+                     expected < 0 ? "?" : names[expected]));
+    end
+    wait_idle();
+  endtask
+
+  task automatic close_access();
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  // Write a register and put a reset on the pclk cycle that begins at edge s + step, where s is the first
+  // access edge, at which the write lands (step -1 is the setup cycle). The master takes presetn too and
+  // drops the access. A write cut by rst_n alone goes on until it completes.
+  // kind: 0 presetn, 1 rst_n, 2 both
+  task automatic cut_write(int kind, int step, logic [11:0] addr, logic [31:0] data, output bit completed,
+                           output int done);
+    bit open;
+    bit ready;
+    int waited;
+    completed = 0;
+    done = -1;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1;
+    open = 1;
+    ready = 0;
+
+    // Follow the access to the negedge in the cycle of edge s + step
+    for (int at = -1; at <= step; at++) begin
+      if (at >= 0) @(negedge pclk);
+      if (ready) begin
+        close_access();
+        open = 0;
+        ready = 0;
+      end
+      if (open && apb_pready === 1'b1) begin
+        ready = 1;
+        completed = 1;
+        done = cycle;
+      end
+    end
+
+    // Assert the resets
+    if (kind != 1) begin
+      presetn = 0;
+      close_access();
+      open = 0;
+    end
+    if (kind != 0) begin
+      assert_at = cycle + 2;
+      release_at = assert_at + cycles_for(8 * PCLK_PS);
+      hn_release_at = release_at;
+      ms_release_at = release_at;
+    end
+
+    // Finish a write that rst_n alone cut
+    waited = 0;
+    while (open && waited < 400) begin
+      @(negedge pclk);
+      waited++;
+      if (ready) begin
+        close_access();
+        open = 0;
+      end else if (apb_pready === 1'b1) begin
+        ready = 1;
+        completed = 1;
+        done = cycle;
+      end
+    end
+    if (open) fail($sformatf("APB write of 0x%03h cut by rst_n never completes", addr));
+  endtask
+
+  // One transfer of THR0 cut by a reset at one step. The copies are checked while presetn is low and once
+  // both resets are over.
+  task automatic crossing_case(int kind, int step, bit core_first);
+    string kind_name[3];
+    config_t held;
+    config_t sent;
+    config_t sets[3];
+    bit completed;
+    int done;
+    string what;
+    kind_name = '{"presetn", "rst_n", "presetn and rst_n"};
+
+    // Program the set that the copies start from
+    if (shadow.thr[1] != CROSS_OLD) config_write(REG_THR0 + 12'h4, CROSS_OLD);
+    if (shadow.thr[0] != CROSS_OLD) config_write(REG_THR0, CROSS_OLD);
+    held = shadow;
+    sent = with_register(held, REG_THR0, CROSS_NEW);
+    sets[0] = held;
+    sets[1] = sent;
+    sets[2] = reset_config();
+    what = $sformatf("%s at step %0d", kind_name[kind], step);
+
+    // The clk side restarts with the APB registers' values
+    if (kind == 1) shadow = sent;
+    if (kind == 2) shadow = reset_config();
+    cut_write(kind, step, REG_THR0, CROSS_NEW, completed, done);
+
+    // The request rises at s + 3 and the acknowledge takes two synchronizers, so no write cut before s + 5
+    // completes while presetn is low
+    if (kind != 1) check(step >= 5 || !completed, $sformatf("%s: the write completed", what));
+
+    if (kind == 0) begin
+      // Let a load that the request started finish, then probe the copies while presetn is low
+      wait_pclk(3);
+      board.apb_reset(cycle, step, sent);
+      probe_copies(sets, {what, ", presetn low"});
+      check(apb_pready === 1'b0 && apb_prdata === 32'h0 && apb_pslverr === 1'b0, "an APB output is not 0 in reset");
+      @(negedge pclk);
+      presetn = 1;
+
+      // The transfer after the release starts at the first pclk edge out of reset and loads within about
+      // four edges
+      wait_pclk(8);
+      shadow = reset_config();
+      board.apb_release_loaded(cycle);
+      probe_copies(sets, {what, ", after the release"});
+      return;
+    end
+
+    if (kind == 1) begin
+      check(done > release_at || done <= assert_at + cycles_for(3 * PCLK_PS),
+            $sformatf("%s: the write completed at %0d, in the reset from %0d to %0d", what, done, assert_at, release_at));
+    end else if (core_first) begin
+      while (cycle < release_at + 1) wait_cycles(1);
+      wait_pclk(2);
+      @(negedge pclk);
+      presetn = 1;
+    end else begin
+      wait_pclk(4);
+      @(negedge pclk);
+      presetn = 1;
+    end
+    while (cycle < release_at + 1) wait_cycles(1);
+    wait_credits();
+    wait_quiet_time();
+    report_probe_levels();
+    probe_copies(sets, {what, ", after the release"});
+  endtask
+
+  // Move pclk against clk in steps of a quarter or a half clk period, and cut one transfer at each pclk
+  // edge from the cycle before it lands to past its completion
+  task automatic crossing_sweep();
+    int clk_ps;
+    int offset_ps;
+    int phases;
+    clk_ps = int'(period_ns * 1000.0);
+    note("configuration transfers cut by a reset at each pclk edge");
+    pause_traffic();
+    wait_idle();
+    report_probe_levels();
+    for (int kind = 0; kind < 3; kind++) begin
+      phases = (kind == 0) ? 4 : 2;
+      for (int phase = 0; phase < phases; phase++) begin
+        pclk_slip_ps = clk_ps / phases;
+        @(posedge pclk);
+        @(posedge pclk);
+        offset_ps = int'((pclk_rise_ps + PCLK_PS - (clk_ps - int'(period_ns * 500.0))) % clk_ps);
+        note($sformatf("%s, pclk rises %0d ps after clk", kind == 0 ? "presetn" : (kind == 1 ? "rst_n" : "both resets"),
+                       offset_ps));
+        for (int step = -1; step <= 8; step++) crossing_case(kind, step, phase % 2 == 0);
+      end
+    end
+    config_write(REG_THR0, THR_RESET);
+    config_write(REG_THR0 + 12'h4, THR_RESET);
   endtask
 
   task automatic run_reset_apb();
@@ -1680,10 +1936,13 @@ module sac_tb;
       @(negedge pclk);
       check(apb_pready === 1'b0 && apb_prdata === 32'h0 && apb_pslverr === 1'b0, "an APB output is not 0 in reset");
     end
+
+    // Empty the pipeline before the release, so that no decision meets the transfer that loads the reset values
+    pause_traffic();
+    @(negedge pclk);
+    check(apb_pready === 1'b0 && apb_prdata === 32'h0 && apb_pslverr === 1'b0, "an APB output is not 0 in reset");
     presetn = 1;
     released = cycle;
-    hn.stream_on = 0;
-    ms.fill_permille = 0;
     shadow = reset_config();
 
     // Access in the first cycle after the synchronizer lets go
@@ -1694,10 +1953,10 @@ module sac_tb;
 
     for (int i = 0; i < COUNTERS; i++) expect_register(REG_COUNT0 + 12'(4 * i), 32'h0);
 
-    // Hold decisions off for 300 cycles while the reset values reach the clk side. No port shows the
-    // end of that transfer, so this is a bound and not a checked time.
-    wait_cycles(300);
-    board.set_config(cycle, shadow);
+    // Hold decisions off until the transfer after the release has loaded the reset values, about four pclk
+    // edges after the release. No port shows its end, so this is a bound in pclk edges and not a checked time.
+    wait_pclk(8);
+    board.apb_release_loaded(cycle);
     wait_cycles(4);
     note("traffic with the reset values");
     ms.fill_permille = 300;
@@ -1719,6 +1978,8 @@ module sac_tb;
     hn.stream_on = 0;
     ms.fill_permille = 0;
     note($sformatf("presetn released at cycle %0d", released));
+
+    crossing_sweep();
   endtask
 
   task automatic run_full();
@@ -2013,6 +2274,182 @@ module sac_tb;
     level_sweep();
     threshold_sweep();
     class_redirect_check();
+    register_verdicts();
+  endtask
+
+  // Directed writes of every configuration register, each seen in the answers against the model
+  task automatic register_verdicts();
+    int levels[4];
+    int outcomes[4];
+    sac_hn_request records[$];
+    sac_hn_request record;
+    sac_hn_request early;
+    sac_hn_request late;
+    int fill_cycle;
+    int waited;
+
+    note("every configuration register seen in the answers");
+    wait_idle();
+    ms.round_trip_min = 8;
+    ms.round_trip_max = 8;
+
+    // Push 10, defer 20 and redirect 30 for one class at a time, met by levels 9, 10, 20 and 30. At the reset
+    // thresholds every one of these levels is pushed.
+    levels = '{9, 10, 20, 30};
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < 4; i++) ms.report_fill(64 + 4 * q + i, levels[i]);
+      while (ms.fill_queue.size() > 0) wait_cycles(1);
+      wait_cycles(4);
+      config_write(REG_THR0 + 12'(4 * q), 32'h001E_140A);
+      outcomes = '{OUT_PUSH, OUT_DEFER, OUT_REDIRECT, (q == 3) ? OUT_REDIRECT : OUT_DECLINE};
+      records.delete();
+      for (int i = 0; i < 4; i++) records.push_back(hn.request(64 + 4 * q + i, q, hn.fresh_line()));
+      foreach (records[i]) wait_answer(records[i]);
+      foreach (records[i]) begin
+        expect_answer(records[i], outcomes[i], (i == 0) ? 0 : 1, $sformatf("THR%0d written, level %0d", q, levels[i]));
+      end
+      wait_idle();
+      config_write(REG_THR0 + 12'(4 * q), THR_RESET);
+    end
+
+    // hold_high 40 and hold_low 20: a level of 42 and then 30 holds a core, a level of 30 alone does not
+    config_write(REG_HOLD, 32'h0000_1428);
+    ms.report_fill(80, 42);
+    ms.report_fill(80, 30);
+    ms.report_fill(81, 30);
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    wait_cycles(4);
+    early = hn.request(80, 0, hn.fresh_line());
+    late = hn.request(81, 0, hn.fresh_line());
+    wait_answer(early);
+    wait_answer(late);
+    expect_answer(early, OUT_DEFER, 1, "HOLD written, level 30 after 42");
+    expect_answer(late, OUT_PUSH, 0, "HOLD written, level 30 alone");
+    ms.report_fill(80, 10);
+    wait_done(early);
+    check(early.stashed, "core 80 did not drain below hold_low");
+    config_write(REG_HOLD, HOLD_RESET);
+    wait_idle();
+
+    // An age limit of 3 ticks, where the reset limit of 64 ticks keeps the entry for over 1,000 cycles
+    config_write(REG_AGE, 32'h3);
+    hold_core(82);
+    record = hn.request(82, 0, hn.fresh_line());
+    wait_answer(record);
+    expect_answer(record, OUT_DEFER, 1, "held core 82");
+    wait_done(record, 5 * AGE_TICK);
+    check(record.aged && record.done_cycle - record.answered >= 2 * AGE_TICK,
+          $sformatf("AGE written as 3 ticks, entry of core 82 aged %0d, answered %0d, done %0d", record.aged,
+                    record.answered, record.done_cycle));
+    free_core(82);
+    config_write(REG_AGE, AGE_RESET);
+    wait_idle();
+
+    // A drain wait of 40 cycles under a push in every cycle, where the reset wait of 8 drains within 15
+    config_write(REG_DRAIN, 32'd40);
+    hold_core(83);
+    record = hn.request(83, 0, hn.fresh_line());
+    wait_answer(record);
+    expect_answer(record, OUT_DEFER, 1, "held core 83");
+    stream_all(-1, -1, 83 % BANKS);
+    hn.stream_on = 1;
+    wait_cycles(20);
+    ms.report_fill(83, 0);
+    while (ms.fill_queue.size() > 0) wait_cycles(1);
+    fill_cycle = ms.fill_sent;
+    waited = 0;
+    while (record.stash_cycle < 0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    hn.stream_on = 0;
+    note($sformatf("core 83 drained %0d cycles after its fill report, with a drain wait of 40",
+                   record.stash_cycle - fill_cycle));
+    check(record.stash_cycle >= fill_cycle + 40 && record.stash_cycle <= fill_cycle + 40 + 10,
+          $sformatf("DRAIN written as 40, core 83 drained at %0d after a fill report at %0d", record.stash_cycle,
+                    fill_cycle));
+    wait_idle();
+    config_write(REG_DRAIN, DRAIN_RESET);
+
+    // A quiet time of 100 cycles after rst_n: a decision 82 cycles after the release is deferred with reason 4,
+    // where the reset quiet time of 64 would push it
+    config_write(REG_QUIET, 32'd100);
+    core_reset(cycles_for(8 * PCLK_PS));
+    wait_credits();
+    early = hn.request(90, 0, hn.fresh_line(), release_at + 80);
+    late = hn.request(91, 0, hn.fresh_line(), release_at + 3 + 100 + 2);
+    wait_answer(early);
+    wait_answer(late);
+    check(early.sent == release_at + 80 && late.sent == release_at + 105,
+          $sformatf("quiet probes sent at %0d and %0d, reset released at %0d", early.sent, late.sent, release_at));
+    expect_answer(early, OUT_DEFER, 4, "QUIET written as 100, decision 82 cycles after the release");
+    expect_answer(late, OUT_PUSH, 0, "QUIET written as 100, decision after the quiet time");
+    wait_idle();
+    config_write(REG_QUIET, QUIET_RESET);
+
+    // TOKEN periods of 99 and 0, each written in a transfer that rst_n cuts. The refill counter then starts
+    // with the reset, and the copies take the write's own transfer, with its derived fields, a few edges
+    // after the release and before any refill edge.
+    token_verdict({16'd99, 8'd16, 8'd1}, 84);
+    token_verdict({16'd0, 8'd16, 8'd1}, 85);
+    config_write(REG_AGE, AGE_RESET);
+  endtask
+
+  // Write TOKEN into a transfer cut by rst_n, then spend one core's tokens and follow its deferrals
+  task automatic token_verdict(logic [31:0] token, int core);
+    bit completed;
+    int done;
+    int count;
+    int period;
+    sac_hn_request records[$];
+    sac_hn_request deferred[$];
+
+    period = token[31:16];
+    note($sformatf("TOKEN 0x%08h in a transfer cut by rst_n", token));
+    wait_idle();
+    shadow = with_register(shadow, REG_TOKEN, token);
+    cut_write(1, 0, REG_TOKEN, token, completed, done);
+    check(done > release_at || done <= assert_at + cycles_for(3 * PCLK_PS),
+          $sformatf("TOKEN write cut by rst_n completed at %0d, in the reset from %0d to %0d", done, assert_at, release_at));
+    while (cycle < release_at + 1) wait_cycles(1);
+    wait_credits();
+    check(hn.first_credit < release_at + 2 + 63,
+          $sformatf("first credit %0d cycles after the reset, past the reset period's first refill edge",
+                    hn.first_credit - release_at));
+    wait_quiet_time();
+
+    // Spend the core's 16 tokens right after a refill edge and defer three more requests
+    if (period != 0) wait_refill(period + 8);
+    count = lead_model().tokens[core];
+    for (int i = 0; i < count + 3; i++) records.push_back(hn.request(core, 0, hn.fresh_line()));
+    foreach (records[i]) wait_answer(records[i]);
+    for (int i = 0; i < count; i++) expect_answer(records[i], OUT_PUSH, 0, $sformatf("core %0d spending tokens", core));
+    for (int i = count; i < count + 3; i++) begin
+      expect_answer(records[i], OUT_DEFER, (i == count) ? 2 : 3, $sformatf("core %0d without tokens", core));
+      deferred.push_back(records[i]);
+    end
+
+    if (period != 0) begin
+      // One refill of one token drains one entry, so the drains are one period apart
+      foreach (deferred[i]) wait_done(deferred[i], period + 50);
+      note($sformatf("core %0d drained at %0d, %0d and %0d", core, deferred[0].stash_cycle, deferred[1].stash_cycle,
+                     deferred[2].stash_cycle));
+      for (int i = 1; i < 3; i++) begin
+        check(deferred[i].stash_cycle - deferred[i - 1].stash_cycle == period,
+              $sformatf("TOKEN period %0d, drains of core %0d %0d cycles apart", period, core,
+                        deferred[i].stash_cycle - deferred[i - 1].stash_cycle));
+      end
+    end else begin
+      // No refill, so nothing drains until the entries age out
+      wait_cycles(3 * 99 + 20);
+      foreach (deferred[i]) begin
+        check(deferred[i].stash_cycle < 0, $sformatf("TOKEN period 0, core %0d got a token", core));
+      end
+      config_write(REG_AGE, 32'h1);
+      foreach (deferred[i]) wait_done(deferred[i], 600);
+      foreach (deferred[i]) check(deferred[i].aged, $sformatf("deferred request of core %0d did not age out", core));
+    end
+    wait_idle();
   endtask
 
   // Settle, check that every credit came home, and give the verdict
