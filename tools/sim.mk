@@ -69,3 +69,63 @@ bench-poppy:
 		if [ $$exit_code -ne 0 ]; then echo "poppy $$run: FAIL (exit $$exit_code, an error or assertion)"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Seed sweep, outside CI: every run with seeds 1 to 16 at both clock periods in both simulators, on at most
+# BENCH_SEED_JOBS jobs at once. A name such as random.2 takes seeds 16 x (2 - 1) + 1 to 32, so that the two random
+# runs never repeat each other. Each run writes one line to the summary, and the target fails if any run fails.
+BENCH_SEED_LIST ?= $(shell seq 1 16)
+BENCH_SEED_PERIODS ?= 1.000 1.111
+BENCH_SEED_JOBS ?= $(BENCH_THREADS)
+BENCH_SEED_TIMEOUT ?= 600
+BENCH_SEED_DIR := $(BENCH_DIR)/seeds
+BENCH_SEED_SUMMARY := $(BENCH_SEED_DIR)/summary.txt
+
+# One run, from its job line: simulator, period, run name and seed
+define bench_seed_job
+simulator=$$1
+period=$$2
+run=$$3
+seed=$$4
+test=$${run%%.*}
+case $$run in *.*) seed=$$((16 * ($${run##*.} - 1) + seed));; esac
+log=$(BENCH_SEED_DIR)/logs/$${simulator}_$${run}_$${period}_$${seed}.log
+start=$$(date +%s.%N)
+if [ $$simulator = verilator ]; then
+	timeout $(BENCH_SEED_TIMEOUT) $(BENCH_BINARY) +test=$$test +seed=$$seed +period_ns=$$period > $$log 2>&1
+else
+	timeout $(BENCH_SEED_TIMEOUT) $(POPPY) sim --top $(BENCH_TOP) --threads 1 --build-threads 1 \
+		-f $(BENCH_SEED_DIR)/sources.f +test=$$test +seed=$$seed +period_ns=$$period > $$log 2>&1
+fi
+code=$$?
+end=$$(date +%s.%N)
+if [ $$code -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then
+	verdict=pass
+else
+	verdict="FAIL (exit $$code, see $$log)"
+fi
+awk -v s=$$simulator -v p=$$period -v r=$$run -v n=$$seed -v v="$$verdict" -v t0=$$start -v t1=$$end \
+	'BEGIN { printf "%-9s %s ns %-12s seed %2d: %s, %.1f s\n", s, p, r, n, v, t1 - t0 }' >> $(BENCH_SEED_SUMMARY)
+endef
+
+.PHONY: bench-seeds
+
+bench-seeds: $(BENCH_BINARY)
+	@rm -rf $(BENCH_SEED_DIR)
+	@mkdir -p $(BENCH_SEED_DIR)/logs
+	@printf '%s\n' $(BENCH_SOURCES) > $(BENCH_SEED_DIR)/sources.f
+	@for simulator in verilator poppy; do for period in $(BENCH_SEED_PERIODS); do for run in $(BENCH_RUNS); do \
+		for seed in $(BENCH_SEED_LIST); do echo "$$simulator $$period $$run $$seed"; done; done; done; done \
+		> $(BENCH_SEED_DIR)/jobs.txt
+	@echo "bench-seeds: $$(wc -l < $(BENCH_SEED_DIR)/jobs.txt) runs on $(BENCH_SEED_JOBS) jobs"
+	$(file >$(BENCH_DIR)/bench_seed_job.sh,$(bench_seed_job))
+	@xargs -P $(BENCH_SEED_JOBS) -L 1 sh $(BENCH_DIR)/bench_seed_job.sh < $(BENCH_SEED_DIR)/jobs.txt
+	@sort -o $(BENCH_SEED_SUMMARY) $(BENCH_SEED_SUMMARY)
+	@total=$$(wc -l < $(BENCH_SEED_SUMMARY)); jobs=$$(wc -l < $(BENCH_SEED_DIR)/jobs.txt); \
+	for simulator in verilator poppy; do for period in $(BENCH_SEED_PERIODS); do \
+		awk -v s=$$simulator -v p=$$period '$$1 == s && $$2 == p { n++; if ($$7 == "pass,") ok++ } \
+			END { printf "bench-seeds: %s at %s ns: %d of %d pass\n", s, p, ok, n }' $(BENCH_SEED_SUMMARY); \
+	done; done; \
+	grep 'FAIL' $(BENCH_SEED_SUMMARY) || true; \
+	echo "bench-seeds: summary in $(BENCH_SEED_SUMMARY)"; \
+	if [ $$total -ne $$jobs ]; then echo "bench-seeds: $$total summary lines for $$jobs runs"; exit 1; fi; \
+	if grep -q 'FAIL' $(BENCH_SEED_SUMMARY); then exit 1; fi
