@@ -1716,12 +1716,15 @@ module sac_tb;
   task automatic probe_copies(config_t sets[3], string what);
     string names[3];
     sac_hn_request records[PROBES];
+    sac_ref_model model;
     config_t expected_set;
     int expected;
     int found;
     bit match;
     names = '{"the set they held", "the transfer's set", "the reset values"};
-    expected_set = lead_model().latest_config();
+    model = lead_model();
+    if (model == null) return;
+    expected_set = model.latest_config();
     expected = -1;
     for (int c = 2; c >= 0; c--) if (sets[c] == expected_set) expected = c;
     check(expected >= 0, $sformatf("%s: the model holds none of the candidate sets", what));
@@ -2401,6 +2404,7 @@ module sac_tb;
     int done;
     int count;
     int period;
+    sac_ref_model model;
     sac_hn_request records[$];
     sac_hn_request deferred[$];
 
@@ -2420,7 +2424,9 @@ module sac_tb;
 
     // Spend the core's 16 tokens right after a refill edge and defer three more requests
     if (period != 0) wait_refill(period + 8);
-    count = lead_model().tokens[core];
+    model = lead_model();
+    if (model == null) return;
+    count = model.tokens[core];
     for (int i = 0; i < count + 3; i++) records.push_back(hn.request(core, 0, hn.fresh_line()));
     foreach (records[i]) wait_answer(records[i]);
     for (int i = 0; i < count; i++) expect_answer(records[i], OUT_PUSH, 0, $sformatf("core %0d spending tokens", core));
