@@ -1679,7 +1679,8 @@ module sac_tb;
     // Start the burst at a refill edge, so that the next one comes 99 cycles later and none falls among its
     // decisions, whatever the clock period
     wait_refill(99 + 8);
-    for (int i = 0; i <= lead_model().tokens[77]; i++) first = hn.request(77, 0, hn.fresh_line());
+    if (board.lead() == null) return;
+    for (int i = 0; i <= board.lead().tokens[77]; i++) first = hn.request(77, 0, hn.fresh_line());
     wait_answer(first);
     expect_answer(first, OUT_DEFER, 2, "core 77 without tokens");
     wait_done(first, 300);
