@@ -1602,8 +1602,10 @@ module sac_tb;
     config_write(REG_TOKEN, 32'h0063_1001);
     config_write(REG_THR0, 32'h001E_140A);
     config_write(REG_THR0 + 12'h4, 32'h003F_3E01);
+    // Responses to stashes sent before the reset go on arriving up to 180 cycles past its release, so that some
+    // fall both in and after the quiet time, however many clk cycles the reset of eight pclk cycles lasts
     ms.round_trip_min = 30;
-    ms.round_trip_max = 200;
+    ms.round_trip_max = 180 + cycles_for(8 * PCLK_PS);
     ms.decline_permille = 200;
     ms.keep_stale = 1;
     stream_all();
@@ -1613,7 +1615,7 @@ module sac_tb;
 
     // Hold rst_n for eight pclk cycles, so that the transfer after the release has its request up when the
     // clk side leaves reset and loads the period of 99 within a few edges. A reset of 20 clk cycles left
-    // that load to the pclk side's pace, up to about 50 cycles after the release at 1.000 ns.
+    // the time of that load to the pclk side's pace.
     note("rst_n alone in mid-traffic");
     hn.stream_on = 0;
     write_done = 0;
