@@ -1858,7 +1858,13 @@ module sac_tb;
     ms.keep_stale = 1;
     stream_all();
     hn.stream_on = 1;
-    wait_cycles(150);
+    wait_cycles(130);
+    // The stashes of the last 20 cycles before the reset answer 30 to 60 cycles after the quiet time would end
+    // had they been sent at the reset, so that whatever the seed some answer after the quiet time. Drawn from
+    // the whole range, no stash of a seed could answer that late (seeds 5, 10 and 16 of the sweep).
+    ms.round_trip_min = cycles_for(8 * PCLK_PS) + 3 + int'(shadow.quiet[15:0]) + 30;
+    ms.round_trip_max = ms.round_trip_min + 30;
+    wait_cycles(20);
     check(board.lead() != null && board.lead().tracker_in_use() > 20, "few stashes outstanding before the reset");
 
     // Hold rst_n for eight pclk cycles, so that the transfer after the release has its request up when the
@@ -1913,6 +1919,9 @@ module sac_tb;
     check_counters(1);
     note("traffic after the quiet time");
     ms.keep_stale = 0;
+    // Round trips of the start of the run again, so that the drain after a refill below answers within its bound
+    ms.round_trip_min = TRACKER_DEPTH - 3;
+    ms.round_trip_max = TRACKER_DEPTH - 3;
     stream_all();
     hn.stream_on = 1;
     wait_cycles(200);
