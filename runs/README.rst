@@ -130,6 +130,9 @@ Records:
   the way, and its cells against the base's.
 - ``release_3_0.rst``: release 3.0, ``make signoff`` of both products with the three sign-offs, the record and
   release runs, and the two products' power and IR drop side by side (R11).
+- ``bench_crossing.rst``: the testbench's runs of the configuration crossing under each reset, the directed writes
+  of every configuration register, release 3.0's failure on them, the expectations that rested on the clock ratio
+  or the refill phase, and the seed sweep, whose summary is ``bench_seeds_summary.txt`` (``make bench-seeds``).
 
 The pictures ``sac_layout.png`` and ``sac_w128_layout.png`` (the final layouts without the power grid, ``make
 picture``) and ``sac_units.png`` and ``sac_w128_units.png`` (the placements by unit, ``make unit-picture``, spare
