@@ -130,6 +130,9 @@ Records:
   the way, and its cells against the base's.
 - ``release_3_0.rst``: release 3.0, ``make signoff`` of both products with the three sign-offs, the record and
   release runs, and the two products' power and IR drop side by side (R11).
+- ``bench_drain_workload.rst``: the drain rule in the reference model, the backlog of 16 full queues under a request
+  in every cycle with its bound and release 3.0's failure, and the deferring power workload's figures at both
+  periods.
 - ``bench_crossing.rst``: the testbench's runs of the configuration crossing under each reset, the directed writes
   of every configuration register, release 3.0's failure on them, the expectations that rested on the clock ratio
   or the refill phase, and the seed sweep, whose summary is ``bench_seeds_summary.txt`` (``make bench-seeds``).
