@@ -18,6 +18,24 @@ base        eight ``fakeram_256x64``    1 GHz, 900 MHz   50,256       675
 Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports, flits and cycle timing that you connect to
 are defined in the Umangite-SAC interface, and hold for both products.
 
+Changes in release 3.1
+----------------------
+
+Release 3.1 changes the function of both products; the die, the pins and the floorplans stay as in release 3.0.
+
+- The configuration crossing loads the ``clk``-domain copies from a transfer register that no reset changes, so a
+  ``presetn`` during a transfer no longer leaves a mix of programmed and reset values (Clocks and resets). Drop any
+  step that programs the configuration again after a ``presetn``.
+- A drain takes the stash slot in every decision cycle whose request is not pushed, so a backlog empties while the
+  block answers one request every cycle. A would-be push that a forced drain displaces is now redirected with
+  reason 6 where release 3.0 deferred it. The interface's section Drain rate gives the rate and the bound.
+- The bench runs at 1.000 ns for the 1 GHz products and at 1.111 ns for the 900 MHz grade, and the sign-off power
+  workload defers about one request in eight, so the power figures include the SRAMs' access power.
+- Both products were laid out again from the new RTL, so the clock insertion delays, the port-group skews and the
+  timing models come from the new build. Balance your tree against the new figures. Until release 3.1's clean
+  sign-off run has been made, the figures in the sections below are still those of release 3.0's run R11, and say
+  so.
+
 Changes in release 3.0
 ----------------------
 
@@ -352,6 +370,12 @@ of its clock after the release. The wire from ``rst_n`` to its synchronizer is c
 the wire from ``presetn`` to one ``pclk`` period. While ``rst_n`` is low, all ``clk``-domain outputs are 0 and the
 ``clk``-domain inputs are ignored. A reset of one domain alone leaves the other running.
 
+The ``clk``-domain copies of the configuration load from a ``pclk``-side transfer register that no reset changes.
+A ``presetn`` at any point of a transfer leaves the copies one whole set: the set they held when it comes before the
+transfer's request rises, the transfer's set when it comes after, and the reset values once the transfer after the
+release has loaded (the Umangite-SAC interface, section Resets). There is no need to program the configuration
+again after a ``presetn``; the registers read their reset values after it, and the copies follow them.
+
 ``rst_n`` is the reset of the whole home-node slice. Connect the same reset to the home-node pipeline and to this
 slice's mesh-stop port, and release it so that all three leave reset within 12 ``clk`` cycles of each other. After
 each reset these rules hold (the Umangite-SAC interface gives them in its section Links and credits):
@@ -539,13 +563,9 @@ Known weaknesses
   table spreads under all four SRAMs, and not every bank's logic sits beside its SRAM (record Derivative floorplan).
 - Every SRAM figure (timing, power, IR drop) rests on a typical-only Liberty view, and the GDS holds SRAM cells
   without layout.
-- The power at the workload holds no SRAM access energy, because the testbench's workload defers no request and so
-  never reads or writes an SRAM (Power). The allowance per SRAM stands in for it. A workload that defers requests is
-  open, because the testbench is locked.
-- The testbench is locked and runs at 1.111 ns in every sign-off configuration, the 1 GHz ones included, and only
-  the power workload runs at 1.000 ns. At 1.000 ns its run reset_core fails on an expectation of the testbench about
-  where a refill edge falls, in both products and in the RTL of release 2.0 (record Testbench at the 1 GHz
-  period). The 1 GHz products are checked by the testbench at 1.111 ns and by sign-off's timing at 1.000 ns.
+- The SRAMs' Liberty views give their access power per access, and the sign-off power of the deferring workload
+  counts it; the allowance per SRAM stays on top of it in the limits (record Drains under sustained requests and
+  the deferring workload).
 - The layout flow places each bank's SRAM clock gate at least 80 ps ahead of the registers, measured at the gate's
   input rather than at the SRAM pin, and a gate can go a whole level (32 to 44 ps) further up the tree than that
   asks (record Closing the derivative at 1 GHz).
@@ -553,8 +573,6 @@ Known weaknesses
   ``gated_by`` entries of qualified crossings.
 - The DRC deck samples 56 of 280 windows, and LVS is a metal trace without device extraction.
 - The timing models leave out the crossing bounds and are optimistic on the reset inputs (Timing model caveats).
-- A ``presetn`` asserted while a configuration transfer is in flight can leave the core-side copies with a mix of
-  programmed and reset values. Program the configuration again after a ``presetn`` (design review row F5).
 - The layout tool's model writer leaves out the arc between the two outputs of a full adder cell. The model check
   would show a port path that holds one, and in run R11 it found none in either product.
 
