@@ -295,9 +295,9 @@ specification's sections on resets, configuration and outcomes, and the bench's 
        acknowledge is seen low. Another compares every load of the copies with the APB registers' settled value,
        taken when the request rises with the token fields derived again from the written ones.
      - Both assertions in every bench run. The load comparison fails the registers run with the transfer register
-       loaded at the start edge or one edge after it (record Configuration crossing and each grade's period). The
-       presetn run at every ``pclk`` edge of a transfer, and the registers run's directed writes of every
-       configuration register, both checked through the verdicts against the reference model.
+       loaded at the start edge or one edge after it (record Configuration crossing under resets, and the bench at
+       each grade's period). The presetn run at every ``pclk`` edge of a transfer, and the registers run's directed
+       writes of every configuration register, both checked through the verdicts against the reference model.
    * - G2
      - high
      - A level at or above the defer threshold is redirected with reason 1 before any defer row, so a workload whose
@@ -307,8 +307,8 @@ specification's sections on resets, configuration and outcomes, and the bench's 
      - The hot cores report ``hold_high`` and then a level between the push and defer thresholds. The first part of
        the window stays short of a full queue and of the age limit, and the run checks with the reference model that
        every queue empties with no age-out.
-     - Bench run workload (record Drains and the deferring workload: share deferred, SRAM writes and reads per bank,
-       age-outs 0, queues empty at the end, throughput 100).
+     - Bench run workload (record Drains under sustained requests and the deferring workload: share deferred, SRAM
+       writes and reads per bank, age-outs 0, queues empty at the end, throughput 100).
    * - G3
      - high
      - With a request in every cycle a drain took the slot at most once in ``drain_wait`` + 1 = 9 cycles, while 16

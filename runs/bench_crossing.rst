@@ -99,6 +99,27 @@ is up, after the clk side has loaded the transfer's set, where release 3.1 leave
 simulation without delays the load samples the registers wholly before or wholly after that edge, so the copies
 still hold a whole set; the mix of fields that the race can leave in silicon is what the assertion stands for.
 
+The load comparison on a planted fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison of every load with the settled APB registers was run on two planted faults, each loading the
+transfer register too early (``tests/cases/crossing_load_at_start.patch``: at the start edge, before the write has
+landed; ``tests/cases/crossing_load_at_arm.patch``: one edge later, before the derived token fields have settled).
+In a scratch clone of commit cbd0495 with each patch applied, ``make bench-build`` and the runs with seed 1:
+
+=====================  ===========================================  ===========================================
+Run, period            Load at the start edge                       Load one edge later
+=====================  ===========================================  ===========================================
+registers, 1.000 ns    assertion fails at 699,000 ps                assertion fails at 4,799,000 ps
+registers, 1.111 ns    assertion fails at 709,000 ps                assertion fails at 4,829,000 ps
+reset_apb, both        assertion fails at 159,000 / 169,000 ps      passes
+random.1, both         assertion fails at 159,000 / 169,000 ps      passes
+=====================  ===========================================  ===========================================
+
+Each failure reads ``Assertion failed in sac_tb.dut.u_apb_regs.u_config_sync: configuration copies differ from the
+settled APB registers``. Only the registers run catches the later load, through its TOKEN writes, whose derived
+fields are the ones that settle one edge after the write.
+
 Configuration registers through the answers
 -------------------------------------------
 
