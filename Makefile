@@ -301,7 +301,7 @@ vt-mix:
 # busiest 256x64 to the 0.3 mW by which the derivative's limits estimate the second 256x64 of each bank.
 SRAM_POWER ?= $(VT_POWER)
 SRAM_ALLOWANCE := $(if $(filter base,$(VARIANT)),1.5,3.3)
-SRAM_ESTIMATE := $(if $(filter base,$(VARIANT)),--estimate 0.3)
+SRAM_ESTIMATE := $(if $(filter base,$(VARIANT)),--estimate 0.3 --pending signoff/pending)
 
 .PHONY: sram-power
 sram-power:

@@ -7,6 +7,19 @@ import sys
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
+def pending_row(path, key):
+    # The reason of the row whose first field is key, or None; a missing file holds no row
+    try:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if fields and fields[0] == key:
+                    return fields[1].strip() if len(fields) > 1 else ""
+    except FileNotFoundError:
+        return None
+    return None
+
+
 def read_srams(path, prefix):
     srams = []
     with open(path) as handle:
@@ -33,6 +46,8 @@ def main():
     parser.add_argument("--allowance", type=float, required=True, help="allowance per SRAM (mW)")
     parser.add_argument("--prefix", default="fakeram_", help="cell names of the SRAMs")
     parser.add_argument("--estimate", type=float, help="estimate that the busiest SRAM is held to (mW)")
+    parser.add_argument("--pending", help="open items file, whose row KEY keeps an exceeded estimate open")
+    parser.add_argument("--key", default="project:sram-power:estimate", help="key of that row")
     arguments = parser.parse_args()
 
     # Read the SRAM rows
@@ -53,10 +68,18 @@ def main():
     busiest = max(srams, key=lambda row: row[5])
     print(f"sram power: busiest {busiest[0]}, Liberty {busiest[5]:.4f} mW")
     if arguments.estimate is not None:
+        listed = pending_row(arguments.pending, arguments.key) if arguments.pending else None
         if busiest[5] > arguments.estimate:
+            if listed is not None:
+                print(f"sram power: OPEN, the busiest SRAM draws {busiest[5]:.4f} mW, over the estimate of "
+                      f"{arguments.estimate} mW; listed in {arguments.pending} as {arguments.key}: {listed}")
+                return
             print(f"sram power: FAIL, the busiest SRAM draws {busiest[5]:.4f} mW, over the estimate of "
                   f"{arguments.estimate} mW")
             sys.exit(1)
+        if listed is not None:
+            sys.exit(f"sram power: FAIL, the estimate of {arguments.estimate} mW holds, so the row {arguments.key} "
+                     f"must leave {arguments.pending}")
         print(f"sram power: PASS, the busiest SRAM is within the estimate of {arguments.estimate} mW")
 
 
