@@ -29,18 +29,18 @@ sac-1ghz,setup_slack_ns,0.069728
 sac-1ghz,synth_cells,47606
 sac-1ghz,timed_endpoints,51134
 sac-1ghz,wire_length_um,377996
-sac-w128,bench_cycles,3374
+sac-w128,bench_cycles,1990
 sac-w128,bench_throughput_pct,100
-sac-w128,cell_area_um2,7817.21
+sac-w128,cell_area_um2,7874.64
 sac-w128,core_area_um2,25092.9
 sac-w128,die_area_um2,25443.3
-sac-w128,excepted_endpoints,43532
+sac-w128,excepted_endpoints,44019
 sac-w128,exceptions,18
-sac-w128,hold_slack_ns,0.007233
+sac-w128,hold_slack_ns,0.006223
 sac-w128,max_delays_ns,16
 sac-w128,period_ns,1
-sac-w128,power_mw,21.8215
-sac-w128,setup_slack_ns,0.047459
-sac-w128,synth_cells,47596
-sac-w128,timed_endpoints,51054
-sac-w128,wire_length_um,390630
+sac-w128,power_mw,23.2121
+sac-w128,setup_slack_ns,0.062418
+sac-w128,synth_cells,47447
+sac-w128,timed_endpoints,51857
+sac-w128,wire_length_um,383186
