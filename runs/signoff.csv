@@ -14,21 +14,21 @@ sac,setup_slack_ns,0.180728
 sac,synth_cells,47606
 sac,timed_endpoints,51134
 sac,wire_length_um,377996
-sac-1ghz,bench_cycles,3374
+sac-1ghz,bench_cycles,1990
 sac-1ghz,bench_throughput_pct,100
-sac-1ghz,cell_area_um2,7830.52
+sac-1ghz,cell_area_um2,7885.27
 sac-1ghz,core_area_um2,25092.9
 sac-1ghz,die_area_um2,25443.3
-sac-1ghz,excepted_endpoints,43532
+sac-1ghz,excepted_endpoints,44019
 sac-1ghz,exceptions,18
-sac-1ghz,hold_slack_ns,0.005031
+sac-1ghz,hold_slack_ns,0.005284
 sac-1ghz,max_delays_ns,16
 sac-1ghz,period_ns,1
-sac-1ghz,power_mw,21.5138
-sac-1ghz,setup_slack_ns,0.069728
-sac-1ghz,synth_cells,47606
-sac-1ghz,timed_endpoints,51134
-sac-1ghz,wire_length_um,377996
+sac-1ghz,power_mw,23.7647
+sac-1ghz,setup_slack_ns,0.062525
+sac-1ghz,synth_cells,47714
+sac-1ghz,timed_endpoints,51937
+sac-1ghz,wire_length_um,382290
 sac-w128,bench_cycles,1990
 sac-w128,bench_throughput_pct,100
 sac-w128,cell_area_um2,7874.64
