@@ -54,5 +54,5 @@ What stays open
 
 The testbench is locked, so the run stays as it is and fails at 1.000 ns. A bench change that waits for a refill
 edge before the burst (``wait_refill(99 + 8)`` ahead of it) passed reset_core with seeds 1 to 8 at both periods,
-and the other eleven runs at 1.000 ns, in Verilator on a copy. It needs a change of the locked testbench. Until then the
+and the other eleven runs at 1.000 ns, in the two-state simulator on a copy. It needs a change of the locked testbench. Until then the
 1 GHz products are checked by the bench at 1.111 ns, and their 1 GHz timing by sign-off at 1.000 ns.

@@ -81,18 +81,15 @@ both periods::
    make bench-one TEST=reset_apb BENCH_PERIOD=1.000
    make bench-one TEST=reset_apb BENCH_PERIOD=1.111
 
-Both fail in the third case (``presetn`` at step 1), and the simulator stops at the assertion::
+Both fail in the third case (``presetn`` at step 1): the two-state simulator stops at the assertion, at 3,686,000
+ps at 1.000 ns and 3,806,000 ps at 1.111 ns, with the assertion's message "APB registers changed during a
+transfer". The four-state simulator, given the same files and ``+test=reset_apb +seed=1 +period_ns=1.000`` as its
+bench target gives them, goes on past the assertion to the bench's own verdict, and exits 1::
 
-   [3686000] %Error: sac_config_sync.sv:109: Assertion failed in sac_tb.dut.u_apb_regs.u_config_sync: APB registers changed during a transfer
-   [3806000] %Error: sac_config_sync.sv:109: Assertion failed in sac_tb.dut.u_apb_regs.u_config_sync: APB registers changed during a transfer
-
-The four-state simulator, given the same files and ``+test=reset_apb +seed=1 +period_ns=1.000`` as ``make
-bench-poppy`` gives them, goes on past the assertion to the bench's own verdict, and exits 1::
-
-   ERROR: rtl/sac_config_sync.sv:109: APB registers changed during a transfer
-          Time: 3675620  Scope: sac_tb.dut.u_apb_regs.u_config_sync
    BENCH FAIL cycle 3690: [out of reset at edge 2] cycle 3690: push of txn 0x527 for core 16 has no stash snoop
    BENCH FAIL cycle 3697: presetn at step 1, presetn low: the copies hold the transfer's set, expected the set they held
+
+The simulators' own lines are kept with the tools (``tools/README.rst``).
 
 In release 3.0 the request rises at s + 1. A reset at step 1 resets the APB registers at s + 2 while the request
 is up, after the clk side has loaded the transfer's set, where release 3.1 leaves the set the copies held. In
@@ -116,8 +113,8 @@ reset_apb, both        assertion fails at 159,000 / 169,000 ps      passes
 random.1, both         assertion fails at 159,000 / 169,000 ps      passes
 =====================  ===========================================  ===========================================
 
-Each failure reads ``Assertion failed in sac_tb.dut.u_apb_regs.u_config_sync: configuration copies differ from the
-settled APB registers``. Only the registers run catches the later load, through its TOKEN writes, whose derived
+Each failure is the assertion in ``u_apb_regs.u_config_sync`` with its message "configuration copies differ from
+the settled APB registers". Only the registers run catches the later load, through its TOKEN writes, whose derived
 fields are the ones that settle one edge after the write.
 
 Configuration registers through the answers
@@ -249,16 +246,9 @@ both simulators, on ``BENCH_SEED_JOBS`` jobs (``BENCH_THREADS`` unless set), and
 its simulator exits 0 and its last line is BENCH PASS with no BENCH FAIL, and the target fails when any run fails
 or a summary line is missing. It is not part of CI.
 
-Run of this record: ``make bench-seeds BENCH_SEED_JOBS=10`` on commit 6581615, all 768 runs pass::
-
-   bench-seeds: 768 runs on 10 jobs
-   bench-seeds: verilator at 1.000 ns: 192 of 192 pass
-   bench-seeds: verilator at 1.111 ns: 192 of 192 pass
-   bench-seeds: poppy at 1.000 ns: 192 of 192 pass
-   bench-seeds: poppy at 1.111 ns: 192 of 192 pass
-
-The summary of that run is ``bench_seeds_summary.txt`` beside this record (written by ``make bench-seeds``, copied
-unchanged). The two simulators' names stand in it as the target writes them.
+Run of this record: ``make bench-seeds BENCH_SEED_JOBS=10`` on commit 6581615. All 768 runs pass: 192 of 192 in
+each simulator at each period. The target's tally lines and its summary of every run are kept with the tools
+(``tools/README.rst``), since they name the simulators.
 
 The first sweep, on the merge commit 9b58547, failed 12 runs, all of them reset_core, the same seeds in both
 simulators::

@@ -231,17 +231,17 @@ Runs made
 
 All on the release 3.1 RTL unless marked, with the simulator limited to 4 threads.
 
-- Verilator, ``make bench-one TEST=run SEED=n BENCH_PERIOD=p`` for workload, drain, full and back_to_back at
+- The two-state simulator, ``make bench-one TEST=run SEED=n BENCH_PERIOD=p`` for workload, drain, full and back_to_back at
   seeds 1 to 16, and random.1 to random.16, each at 1.111 and 1.000 ns: 160 of 160 passed.
 - The four-state simulator, the six runs at seed 1 at 1.111 and 1.000 ns: 12 of 12 passed.
 - The sign-off command with ``--only design,bench`` on ``sac``, ``sac-1ghz`` and ``sac-w128`` (the bench at their
   own periods, 1.111, 1.000 and 1.000 ns): design passed in all three, and the bench passed 15 of 16 items in each.
   The item that failed is the run reset_core, which is not one of the six runs of this record.
-- Verilator, the six runs on the derivative's RTL (``VARIANT=w128``) at seed 1 at 1.111 and 1.000 ns: 12 of 12
+- The two-state simulator, the six runs on the derivative's RTL (``VARIANT=w128``) at seed 1 at 1.111 and 1.000 ns: 12 of 12
   passed, with the same workload figures as the base.
 - ``make bench`` at 1.111 ns, seed 1 (the twelve runs in both simulators): 22 of 24 passed, and reset_core failed
   in both.
-- Verilator, drain and workload on the release 3.0 RTL at both periods: both failed, with the lines quoted above.
+- The two-state simulator, drain and workload on the release 3.0 RTL at both periods: both failed, with the lines quoted above.
 
 What failed or stays open
 -------------------------
