@@ -1846,14 +1846,17 @@ module sac_tb;
     sac_hn_request fresh[$];
     bit write_done;
     int write_cycle;
+    int reset_cycles;
     start_run();
+    // rst_n is held for eight pclk cycles, in clk cycles at this period
+    reset_cycles = cycles_for(8 * PCLK_PS);
     config_write(REG_TOKEN, 32'h0063_1001);
     config_write(REG_THR0, 32'h001E_140A);
     config_write(REG_THR0 + 12'h4, 32'h003F_3E01);
     // Responses to stashes sent before the reset go on arriving up to 180 cycles past its release, so that some
     // fall both in and after the quiet time, however many clk cycles the reset of eight pclk cycles lasts
     ms.round_trip_min = 30;
-    ms.round_trip_max = 180 + cycles_for(8 * PCLK_PS);
+    ms.round_trip_max = 180 + reset_cycles;
     ms.decline_permille = 200;
     ms.keep_stale = 1;
     stream_all();
@@ -1862,7 +1865,7 @@ module sac_tb;
     // The stashes of the last 20 cycles before the reset answer 30 to 60 cycles after the quiet time would end
     // had they been sent at the reset, so that whatever the seed some answer after the quiet time. Drawn from
     // the whole range, no stash of a seed could answer that late (seeds 5, 10 and 16 of the sweep).
-    ms.round_trip_min = cycles_for(8 * PCLK_PS) + 3 + int'(shadow.quiet[15:0]) + 30;
+    ms.round_trip_min = reset_cycles + 3 + int'(shadow.quiet[15:0]) + 30;
     ms.round_trip_max = ms.round_trip_min + 30;
     wait_cycles(20);
     check(board.lead() != null && board.lead().tracker_in_use() > 20, "few stashes outstanding before the reset");
@@ -1874,7 +1877,7 @@ module sac_tb;
     hn.stream_on = 0;
     write_done = 0;
     write_cycle = 0;
-    plan_core_reset(cycles_for(8 * PCLK_PS));
+    plan_core_reset(reset_cycles);
     while (cycle < assert_at + 2) wait_cycles(1);
     fork
       begin
