@@ -73,6 +73,10 @@ R11    w128, sign-off --record       SIGNOFF PASS      +47.5 ps   0         +7.2
 R11    base 1 GHz, --release         SIGNOFF PASS      +69.7 ps   0         +5.0 ps   n/a       0      50,256  n/a
 R11    base 900 MHz, --release       SIGNOFF PASS      +180.7 ps  0         +5.0 ps   n/a       0      50,256  n/a
 R11    w128, sign-off --release      SIGNOFF PASS      +47.5 ps   0         +7.2 ps   n/a       0      50,402  n/a
+W1     81f7ca7 base, working build   routed, filled    +58.8 ps   0         +6.8 ps   0         0      50,232  n/a
+W1     base 1 GHz, sign-off --record SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
+W2     81f7ca7 w128, working build   routed, filled    +52.9 ps   0         +6.9 ps   0         0      50,064  n/a
+W2     w128, sign-off --record       SIGNOFF PASS      +62.4 ps   0         +6.2 ps   n/a       0      50,064  n/a
 =====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
@@ -130,6 +134,8 @@ Records:
   the way, and its cells against the base's.
 - ``release_3_0.rst``: release 3.0, ``make signoff`` of both products with the three sign-offs, the record and
   release runs, and the two products' power and IR drop side by side (R11).
+- ``release_3_1_working.rst``: release 3.1's layouts and sign-offs on a working build, before the clean-clone run
+  (W1, W2).
 - ``bench_drain_workload.rst``: the drain rule in the reference model, the backlog of 16 full queues under a request
   in every cycle with its bound and release 3.0's failure, and the deferring power workload's figures at both
   periods.
