@@ -15,7 +15,7 @@ EQUIV_FAULT ?= tests/cases/equiv_verdict_valid.patch
 EQUIV_OPTIONS = -files $(EQUIV_FILES) -stages $(EQUIV_STAGES) -macro $(SRAM_MASTER) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) \
 	$(if $(EQUIV_TRACKER_DEPTH),-depth $(EQUIV_TRACKER_DEPTH))
 
-.PHONY: equiv equiv-fault
+.PHONY: equiv equiv-fault equiv-patched
 
 equiv: $(EQUIV_NETLIST)
 	tclsh $(TOOLS_DIR)equiv/prove.tcl -netlist $(EQUIV_NETLIST) -scan $(EQUIV_SCAN) -out $(EQUIV_DIR) \
@@ -26,6 +26,14 @@ equiv: $(EQUIV_NETLIST)
 equiv-fault: $(EQUIV_NETLIST)
 	tclsh $(TOOLS_DIR)equiv/prove.tcl -netlist $(EQUIV_NETLIST) -scan $(EQUIV_SCAN) -out $(EQUIV_DIR)_fault \
 		-patch $(EQUIV_FAULT) -expect different $(EQUIV_OPTIONS)
+
+# Prove the netlist equal to the RTL with EQUIV_PATCH applied, for a change that must leave the design's
+# behaviour as the netlist has it (a surviving mutant of the mutation check)
+EQUIV_PATCH ?=
+equiv-patched: $(EQUIV_NETLIST)
+	@test -n "$(EQUIV_PATCH)" || { echo "equiv: FAIL, EQUIV_PATCH names no patch"; exit 1; }
+	tclsh $(TOOLS_DIR)equiv/prove.tcl -netlist $(EQUIV_NETLIST) -scan $(EQUIV_SCAN) -out $(EQUIV_DIR) \
+		-patch $(EQUIV_PATCH) -expect equivalent $(EQUIV_OPTIONS)
 
 # Equivalence of a release's RTL, taken out of git, with the base's current RTL (release 2.0 by default)
 # The checker reads RTL on the golden side alone, so both RTLs are proved register by register against
