@@ -401,11 +401,11 @@ ci-product:
 PRODUCT_STEPS := layout check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final \
 	scan-shift-final scan-enable-hold equiv equiv-final picture unit-picture cell-growth
 ifeq ($(VARIANT),base)
-PRODUCT_STEPS += equiv-release $(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final \
+PRODUCT_STEPS += mutant-proofs mutant-proofs-fault equiv-release $(if $(ECO_NAMES),ecos eco-gds eco-equiv-synth eco-equiv-final eco-reset-x-final \
 	eco-scan-shift-final eco-check-views eco-picture)
 SIGNOFF_RUNS := signoff-run-1ghz vt-mix sram-power signoff-run $(if $(ECO_NAMES),signoff-run-eco)
 else
-PRODUCT_STEPS += check-abstract-pins
+PRODUCT_STEPS += mutant-proofs mutant-proofs-fault check-abstract-pins
 SIGNOFF_RUNS := signoff-run vt-mix sram-power
 endif
 
@@ -444,6 +444,41 @@ signoff:
 w128-%:
 	$(MAKE) --no-print-directory VARIANT=w128 $*
 
+# The surviving mutant of the user field (design review row M2) changes no port: the SRAMs' read data of the user
+# field (record bits 127 to 92) has no load in the synthesized netlist, and that netlist with the stored bit 110
+# tied to 0 at each bank's SRAM equals the RTL with the mutant. USER_READ_INSTANCE and USER_READ_BITS name the SRAM
+# outputs of the user field, and USER_STORED_BIT the SRAM input of record bit 110, in the product's bank memory.
+ifeq ($(VARIANT),base)
+USER_READ_INSTANCE := u_sram_high.u_ram
+USER_READ_BITS := 28-63
+USER_READ_FAULT_BITS := 27-63
+USER_STORED_BIT := 46
+else
+USER_READ_INSTANCE := u_sram.u_ram
+USER_READ_BITS := 92-127
+USER_READ_FAULT_BITS := 91-127
+USER_STORED_BIT := 110
+endif
+MUTANT_DIR := $(BUILD)/mutant_proofs
+
+.PHONY: mutant-proofs mutant-proofs-fault
+mutant-proofs: $(NETLIST)
+	@mkdir -p $(MUTANT_DIR)
+	python3 scripts/macro_pins.py loads $(NETLIST) --macro $(SRAM_MASTER) --instance $(USER_READ_INSTANCE) \
+		--pin rd_out --bits $(USER_READ_BITS) --count 4
+	python3 scripts/macro_pins.py tie $(NETLIST) $(MUTANT_DIR)/sac_bit_110_tied.v --macro $(SRAM_MASTER) \
+		--instance $(USER_READ_INSTANCE) --pin wd_in --bit $(USER_STORED_BIT) --count 4
+	$(MAKE) --no-print-directory equiv-patched EQUIV_NETLIST=$(MUTANT_DIR)/sac_bit_110_tied.v \
+		EQUIV_DIR=$(MUTANT_DIR)/head_request_bit_110 EQUIV_PATCH=tests/cases/mutant_head_request_bit_110.patch
+
+# The load check fails once the range takes in record bit 91, the top bit of the attributes, which the stash snoop
+# carries (USER_READ_FAULT_BITS)
+mutant-proofs-fault: $(NETLIST)
+	@if python3 scripts/macro_pins.py loads $(NETLIST) --macro $(SRAM_MASTER) --instance $(USER_READ_INSTANCE) \
+		--pin rd_out --bits $(USER_READ_FAULT_BITS) --count 4; then \
+		echo "mutant proofs: FAIL, the load of record bit 91 was not found"; exit 1; \
+	else echo "mutant proofs: PASS, the load of record bit 91 was found"; fi
+
 .PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run signoff-run-1ghz
 check-floorplan-final:
 	$(MAKE) --no-print-directory check_floorplan CHECK_STAGE=final
@@ -465,4 +500,5 @@ signoff-run-1ghz:
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS) \
-		$(BUILD)/reports $(VIEW_CHECK_DIR) $(BUILD)/equiv $(BUILD)/equiv_fault $(BUILD)/equiv_final $(BUILD)/equiv_release
+		$(BUILD)/reports $(VIEW_CHECK_DIR) $(BUILD)/equiv $(BUILD)/equiv_fault $(BUILD)/equiv_final $(BUILD)/equiv_release \
+		$(MUTANT_DIR)
