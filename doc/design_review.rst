@@ -154,9 +154,16 @@ specification's sections on resets, configuration and outcomes, and the bench's 
        36-bit user field of the request record.
      - No fix is needed, because no port returns the user field. The record is written to the pending queue whole
        (bits 127 to 0 of the request), but a drained record leaves the block only as a stash snoop, which carries the
-       address, transaction, data buffer, core, opcode, attributes and tag, and never the user field. No port could
-       show this mutant, so it is not a weakness of the testbench.
-     - The mutation check (``mutants``) reports it as surviving.
+       address, transaction, data buffer, core, opcode, attributes and tag, and never the user field. Since release
+       3.1 this is proved for each product rather than argued: in the synthesized netlist the SRAMs' read data of
+       the user field (record bits 127 to 92) has no load, and that netlist with the stored bit 110 tied to 0 at each
+       bank's SRAM is proved equal to the RTL with the mutant. The mutant therefore changes only a stored bit that
+       nothing reads, and no test at the ports can catch it. A probe inside the design is no way out either,
+       because the mutation check runs the bench unchanged on a flattened copy of the mutated RTL, and the gate
+       simulations run it on the netlists.
+     - ``make mutant-proofs`` in each product (the load check and the equivalence proof), and ``make
+       mutant-proofs-fault``, in which the load check fails once the range takes in record bit 91, which the stash
+       snoop carries. The mutation check (``mutants``) reports the mutant as surviving.
    * - E1
      - high
      - The change came without a testbench patch. With THR3 at reset (redirect 56), a fill of 56 and a class 3
