@@ -481,6 +481,21 @@ mutant-proofs-fault: $(NETLIST)
 		echo "mutant proofs: FAIL, the load of record bit 91 was not found"; exit 1; \
 	else echo "mutant proofs: PASS, the load of record bit 91 was found"; fi
 
+# The surviving clock-gate mutant (design review row M1) changes no port: bank 1's pending-queue bank and its copy with
+# the mutant keep every output and flip-flop equal from reset (a proof by induction), given that a bank is popped
+# only when it is selected for reading, which the drain arbiter is proved to keep. Each proof has a planted case
+# that must be refuted. Outside make signoff and CI; the proofs take about two minutes.
+FORMAL_DIR := $(BUILD)/formal
+
+.PHONY: formal-proofs
+formal-proofs:
+	python3 scripts/formal_proof.py gate --patch tests/cases/mutant_group_gate_test_enable.patch \
+		--out $(FORMAL_DIR)/gate_mutant --expect proved
+	python3 scripts/formal_proof.py gate --patch tests/cases/mutant_proof_group_age_dropped.patch \
+		--out $(FORMAL_DIR)/gate_mutant_fault --expect refuted
+	python3 scripts/formal_proof.py arbiter --out $(FORMAL_DIR)/arbiter_pop --expect proved
+	python3 scripts/formal_proof.py arbiter --fault --out $(FORMAL_DIR)/arbiter_pop_fault --expect refuted
+
 .PHONY: check-floorplan-final scan-shift-final equiv-final signoff-run signoff-run-1ghz
 check-floorplan-final:
 	$(MAKE) --no-print-directory check_floorplan CHECK_STAGE=final
@@ -503,4 +518,4 @@ signoff-run-1ghz:
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pictures $(GDS_DIR) $(VIEW_DIR) $(ECO_DIR) $(STAMPS) \
 		$(BUILD)/reports $(VIEW_CHECK_DIR) $(BUILD)/equiv $(BUILD)/equiv_fault $(BUILD)/equiv_final $(BUILD)/equiv_release \
-		$(MUTANT_DIR)
+		$(MUTANT_DIR) $(FORMAL_DIR)

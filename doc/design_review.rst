@@ -146,8 +146,18 @@ specification's sections on resets, configuration and outcomes, and the bench's 
      - No fix is needed, because the mutant changes no port in any cycle. The gate opens for every cycle in which the
        group's head, count or age can change (a write or read of the group, an age tick, or reset). In all other
        cycles the D input of each flop behind it equals its output, so an extra edge reloads the value it holds.
-       Only the clock power differs, which no port shows, so this is not a weakness of the testbench.
-     - The mutation check (``mutants``) reports it as surviving.
+       Only the clock power differs, which no port shows. Since release 3.1 this is proved rather than argued: bank
+       1's pending-queue bank and its copy with the mutant keep every output, every SRAM input and every flip-flop
+       equal from reset, for any inputs and clock edges (a proof by induction), given that a bank is popped only in
+       a cycle in which it is selected for reading, which the drain arbiter is proved to keep from any state. The
+       proof rests on each core's not-empty flag equalling a count above zero, which it proves as well. The
+       equivalence checker gave no answer on the whole design (three jobs, each ended without a relation between
+       the registers), so the proof uses the open formal tools. No test at the ports can catch the mutant, and a
+       probe inside the design is no way out, because the mutation check runs the bench unchanged on a flattened
+       copy of the mutated RTL.
+     - ``make formal-proofs``: the proof of the mutant, refuted on the planted case in which the group's gate no
+       longer opens for the age tick, and the arbiter's proof, refuted with its assertion turned round. The mutation
+       check (``mutants``) reports the mutant as surviving.
    * - M2
      - none
      - Mutant: bit 110 of the ingress head request (``u_ingress.head_request``) is stuck at 0. The bit lies in the

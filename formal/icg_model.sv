@@ -1,0 +1,18 @@
+// Model of the kit's integrated clock gate for the clock-gate mutant proof, written from the cell's function:
+// the enable (ENA or SE) is latched while the clock is low, and the gated clock is the clock ANDed with it.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
