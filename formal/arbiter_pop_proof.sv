@@ -1,4 +1,5 @@
-// The drain arbiter pops only a bank that it selects for reading in the same cycle, from any state
+// Drain arbiter pop proof
+
 module arbiter_pop_proof
   import sac_pkg::*;
 (

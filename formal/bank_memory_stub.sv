@@ -1,7 +1,5 @@
-// Bank memory for the clock-gate mutant proof. Its read data carries its clock, chip enable, write enable and
-// address, so that comparing the two copies' read data compares every SRAM input that the bank computes. The
-// write data is the bank's input p_record in both copies, and nothing in the bank reads the read data, so that
-// equal SRAM inputs in every cycle mean equal SRAM contents and equal read data.
+// Bank memory stand-in for the proofs
+
 module sac_bank_memory (
   input  logic         clk,
   input  logic         ce,
@@ -11,6 +9,8 @@ module sac_bank_memory (
   output logic [127:0] rdata
 );
 
+  // Return the clock, enables and address as read data, so that comparing the read data compares every SRAM
+  // input that the bank computes. The write data is the bank's own input, and nothing in the bank reads rdata.
   assign rdata = {117'b0, clk, ce, we, addr};
 
 endmodule

@@ -1,6 +1,5 @@
-// Top of the clock-gate mutant proof: the miter of bank 1's pending-queue bank and its copy with the mutant
-// compares every output and every flip-flop of the two in every step. The one assumption, that a bank is popped
-// only in a cycle in which it is selected for reading, is proved of the drain arbiter by arbiter_pop_proof.
+// Clock-gate mutant proof
+
 module gate_mutant_top (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,6 +37,7 @@ module gate_mutant_top (
     .trigger(trigger)
   );
 
+  // Pop only a bank selected for reading, as the drain arbiter's proof shows
   always @* begin
     assume (!pop || read_select);
     assert (!trigger);

@@ -1,5 +1,5 @@
-// Model of the kit's integrated clock gate for the clock-gate mutant proof, written from the cell's function:
-// the enable (ENA or SE) is latched while the clock is low, and the gated clock is the clock ANDed with it.
+// Clock gate cell model for the proofs
+
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -9,6 +9,7 @@ module ICGx1_ASAP7_75t_R (
 
   logic enable_latched;
 
+  // Latch the enable while the clock is low
   always_latch begin
     if (!CLK) enable_latched = ENA | SE;
   end

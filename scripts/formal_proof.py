@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Formal proofs of the clock-gate mutant (design review row M1), run with SymbiYosys.
-
-  formal_proof.py gate --patch P --out DIR --expect proved|refuted
-      Bank 1's pending-queue bank against its copy with patch P applied. The miter compares every output and
-      every flip-flop of the two in every step, from the reset state (all zeros), with clocks and inputs free
-      (multiclock) and the kit's clock gate as the latch and AND gate of formal/icg_model.sv. Each core's queue
-      state also carries the assertion that its not-empty flag equals a count above zero, in both copies.
-  formal_proof.py arbiter --out DIR --expect proved|refuted [--fault]
-      The drain arbiter pops only a bank that it selects for reading; --fault turns the assertion round.
-
-A proof passes with 'proved' only on a proof by induction, and with 'refuted' only on a counterexample from the
-reset state (the base case). Anything else fails: a tool error, a time-out, an induction failure without a base
-case trace, or a missing file.
-"""
+"""Formal proofs of the clock-gate mutant"""
 import argparse
 import os
 import re
@@ -74,6 +61,8 @@ def gate_job(args, src):
     add_invariant(os.path.join(src, 'sac_pending_bank.sv'))
     add_invariant(os.path.join(src, 'sac_pending_bank_mutant.sv'))
 
+    # Compare every output and flip-flop of both copies in every step, from the all-zero reset state, with the
+    # clocks free; the clock gates' latches are left out, since the mutant's differs by design
     common = 'sac_pkg.sv icg_model.sv sac_clock_gate.sv bank_memory_stub.sv'
     return f"""[options]
 mode prove
@@ -171,6 +160,7 @@ def main():
         if 'summary:' in line or 'DONE' in line:
             print('formal:', line.split('] ', 1)[-1])
 
+    # Count only an induction proof as proved, and only a trace from reset as refuted
     proved = 'DONE (PASS' in log and 'successful proof by k-induction' in log
     refuted = 'DONE (FAIL' in log and 'counterexample trace [basecase]' in log
     if args.expect == 'proved' and proved:

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Macro pins of a flat gate-level netlist: which output bits have a load, or a copy with one input bit tied to 0.
-
-  macro_pins.py loads NETLIST --macro M --instance SUFFIX --pin PIN --bits LO-HI --count N
-      Passes when each of the N instances of M whose name ends in SUFFIX leaves bits LO to HI of output PIN
-      without a load: the net on each bit appears nowhere else in the netlist but in its declaration.
-  macro_pins.py tie NETLIST OUT --macro M --instance SUFFIX --pin PIN --bit B --count N
-      Writes OUT, a copy of NETLIST in which bit B of input PIN of each such instance is tied to 1'b0.
-
-Both fail on a netlist they can't read: an instance count other than N, a pin not connected by a
-concatenation of one net a bit, or a bit outside it.
-"""
+"""Macro pins of a flat netlist"""
 import argparse
 import re
 import sys
@@ -46,6 +36,9 @@ def pin_nets(body, pin):
 
 
 def main():
+    # Read the options
+    # loads passes when bits LO to HI of an output pin have no load in each instance; tie writes a copy of the
+    # netlist with one input bit tied to 0. Either fails unless exactly --count instances match.
     parser = argparse.ArgumentParser()
     parser.add_argument('action', choices=['loads', 'tie'])
     parser.add_argument('netlist')
