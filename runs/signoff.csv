@@ -1,19 +1,19 @@
 name,figure,value
-sac,bench_cycles,3374
+sac,bench_cycles,1989
 sac,bench_throughput_pct,100
-sac,cell_area_um2,7830.52
+sac,cell_area_um2,7885.27
 sac,core_area_um2,25092.9
 sac,die_area_um2,25443.3
-sac,excepted_endpoints,43532
+sac,excepted_endpoints,44019
 sac,exceptions,18
-sac,hold_slack_ns,0.005031
+sac,hold_slack_ns,0.005284
 sac,max_delays_ns,16.111
 sac,period_ns,1.111
-sac,power_mw,20.6776
-sac,setup_slack_ns,0.180728
-sac,synth_cells,47606
-sac,timed_endpoints,51134
-sac,wire_length_um,377996
+sac,power_mw,22.7013
+sac,setup_slack_ns,0.173525
+sac,synth_cells,47714
+sac,timed_endpoints,51937
+sac,wire_length_um,382290
 sac-1ghz,bench_cycles,1990
 sac-1ghz,bench_throughput_pct,100
 sac-1ghz,cell_area_um2,7885.27
