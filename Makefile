@@ -372,7 +372,9 @@ signoff-early: $(PNR_DIR)/7_repair.def
 
 # Continuous integration of each product: the bench, coverage and mutants, the flow to the repaired
 # placement with its floorplan and scan check and the cell-list check of its checkpoints, equivalence of
-# its netlist, the early sign-off of its constraints and the four-state reset check
+# its netlist, the early sign-off of its constraints and the four-state reset check. The sign-off command's
+# bench, coverage and mutant runs take most of the time, so they get a job for each core, up to 12.
+CI_JOBS ?= $(shell n=$$(nproc); [ $$n -gt 12 ] && n=12; echo $$n)
 .PHONY: ci-product product-steps product-signoff-runs product-signoff signoff-function-1ghz
 ci:
 	$(MAKE) --no-print-directory VARIANT=base ci-product
@@ -381,8 +383,8 @@ ci:
 
 ci-product:
 	@echo "ci: $(VARIANT): sign-off of the RTL and bench"
-	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=6
-	$(if $(filter base,$(VARIANT)),$(MAKE) --no-print-directory signoff-function-1ghz SIGNOFF_JOBS=6)
+	$(MAKE) --no-print-directory signoff-function SIGNOFF_JOBS=$(CI_JOBS)
+	$(if $(filter base,$(VARIANT)),$(MAKE) --no-print-directory signoff-function-1ghz SIGNOFF_JOBS=$(CI_JOBS))
 	@echo "ci: $(VARIANT): flow to the repaired placement"
 	$(MAKE) --no-print-directory repair
 	$(MAKE) --no-print-directory check_floorplan
