@@ -6,13 +6,13 @@ yield-approved cell list. It comes as two products that build from the same main
 same die of 195.102 x 130.410 um, the same pins and the same function. The base holds two ``fakeram_256x64`` SRAMs
 in each of its four pending-queue banks. One layout of it serves two speed grades. It is closed and signed off with a
 1 GHz core clock, and signed off again with a 900 MHz one. The derivative ``w128`` holds one ``fakeram_256x128`` in
-each bank and is sold at 1 GHz only. The cell counts below are those of the release 3.0 build (run R11).
+each bank and is sold at 1 GHz only. The cell counts below are those of the release 3.1 build (run R13).
 
 ==========  ==========================  ===============  ===========  ===========
 Product     SRAMs                       Speed grades     Logic cells  Spare cells
 ==========  ==========================  ===============  ===========  ===========
-base        eight ``fakeram_256x64``    1 GHz, 900 MHz   50,256       675
-``w128``    four ``fakeram_256x128``    1 GHz            50,402       690
+base        eight ``fakeram_256x64``    1 GHz, 900 MHz   50,232       660
+``w128``    four ``fakeram_256x128``    1 GHz            50,064       750
 ==========  ==========================  ===============  ===========  ===========
 
 Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports, flits and cycle timing that you connect to
@@ -30,11 +30,14 @@ Release 3.1 changes the function of both products; the die, the pins and the flo
   block answers one request every cycle. A would-be push that a forced drain displaces is now redirected with
   reason 6 where release 3.0 deferred it. The interface's section Drain rate gives the rate and the bound.
 - The bench runs at 1.000 ns for the 1 GHz products and at 1.111 ns for the 900 MHz grade, and the sign-off power
-  workload defers about one request in eight, so the power figures include the SRAMs' access power.
-- Both products were laid out again from the new RTL, so the clock insertion delays, the port-group skews and the
-  timing models come from the new build. Balance your tree against the new figures. Until release 3.1's clean
-  sign-off run has been made, the figures in the sections below are still those of release 3.0's run R11, and say
-  so.
+  workload defers about one request in eight, so the power figures include the SRAMs' access power. In run R13 all
+  twelve bench runs passed on the RTL, the synthesized netlist and the routed netlist in each of the three
+  sign-offs.
+- Both products were laid out again from the new RTL, so the clock insertion delays, the port-group skews, the
+  timing models and the reference registers of the written constraints come from the new build (run R13). Balance
+  your tree against the new figures.
+- The transfer register and the two flops that step it add 160 ``pclk`` flops. Chain 15 now holds 637 flops
+  instead of 477, and ``pclk`` drives 639 registers instead of 479 (Scan, Clocks and resets).
 
 Changes in release 3.0
 ----------------------
@@ -60,7 +63,7 @@ What your level sees of the derivative:
 
 - It drops into the base's slot. Its outline, pins, pin order, port budgets and supply pins are the base's.
   ``make w128-check-abstract-pins`` compares its abstract with the base's pin by pin and shape by shape, and in run
-  R11 all 674 pins (672 signal pins, ``VDD`` and ``VSS``) were the same in both.
+  R13 all 674 pins (672 signal pins, ``VDD`` and ``VSS``) were the same in both.
 - Its four SRAMs (B0 to B3) stand in other places than the base's eight, all flush with the north core edge
   (Outline and pins).
 - It is sold at 1 GHz only, so its hand-off has ``sac_1ghz.sdc`` and no ``sac_900mhz.sdc``.
@@ -174,14 +177,14 @@ Checks of the views
 - For the derivative, ``make w128-check-abstract-pins`` (which ``make signoff`` also runs) compares its abstract with
   the base's. It fails if the outline, a pin, a pin's edge or any pin shape differs between the two.
 
-On the release 3.0 build (run R11) the checks gave these figures. The base's models were checked at both periods,
+On the release 3.1 build (run R13) the checks gave these figures. The base's models were checked at both periods,
 with the same worst differences.
 
 =======================  ==================================  ==================================  =================
-Product                  Worst model difference at SS        Worst model difference at FF        Abstract
+Product                  Worst model difference at SS (ps)   Worst model difference at FF (ps)   Abstract
 =======================  ==================================  ==================================  =================
-base, 1 GHz and 900 MHz  0.62 ps (``hn_vrd_flit[68]`` hold)  0.30 ps (``hn_vrd_flit[53]`` hold)  12 of 12 items
-``w128``, 1 GHz          0.73 ps (``apb_paddr[6]`` setup)    0.40 ps (``apb_paddr[6]`` setup)    12 of 12 items,
+base, 1 GHz and 900 MHz  0.74 (``hn_vrd_flit[100]`` setup)   0.49 (``hn_vrd_flit[88]`` setup)    12 of 12 items
+``w128``, 1 GHz          0.79 (``apb_paddr[5]`` setup)       0.37 (``apb_paddr[5]`` setup)       12 of 12 items,
                                                                                                  674 of 674 pins
                                                                                                  as the base's
 =======================  ==================================  ==================================  =================
@@ -201,7 +204,7 @@ In the base the SRAMs stand in two rows of four in the middle of the die, flush 
 between x = 49.1 and 146.0 um. In the derivative the four SRAMs of 16.72 x 84.0 um stand flush with the north core
 edge, and the band of 45.3 um below them is free of macros across the core. B0 and B1 face their pins across a
 channel of 30 um, and so do B2 and B3. The table gives the lower left corners in die coordinates, and the final DEF
-of run R11 holds the macros there.
+of run R13 holds the macros there.
 
 =====  ==========================================  ===========  =======  =======
 Macro  Instance                                    Orientation  x (um)   y (um)
@@ -253,27 +256,37 @@ VDD    9                      23, 72, 12 and 18
 VSS    9                      24, 74, 12 and 18
 =====  =====================  =================================
 
-Power and static IR drop were measured by each product's 1 GHz sign-off in run R11, at the typical corner (0.7 V)
+Power and static IR drop were measured by each product's 1 GHz sign-off in run R13, at the typical corner (0.7 V)
 in the testbench's workload run at 1 GHz, the higher of the base's two grades. The base's 900 MHz sign-off gives its
 power at that grade. Each SRAM is taken as its Liberty power plus an allowance that the sign-off limits give, 1.5 mW
-for a ``fakeram_256x64`` and 3.2 mW for a ``fakeram_256x128``. The larger allowance stands for the 1.5 mW of each of
-the two 256x64 SRAMs whose reads one 256x128 does, and for the Liberty leakage of the second, which the 256x128's own
-Liberty leaves out. The SRAM figures are estimates, because the SRAMs have only a typical Liberty view.
+for a ``fakeram_256x64`` and 3.3 mW for a ``fakeram_256x128``. The larger allowance stands for the 1.5 mW of each of
+the two 256x64 SRAMs whose reads one 256x128 does, and for 0.3 mW of Liberty power (leakage and accesses) of the
+second, which the 256x128's own Liberty leaves out. The SRAM figures are estimates, because the SRAMs have only a
+typical Liberty view.
 
-==================  =====================  ==================================  =================
-Product             Power at the workload  SRAMs                               Rest of the block
-==================  =====================  ==================================  =================
-base, 1 GHz         21.51 mW               13.03 mW, eight of 1.5 + 0.129 mW   8.48 mW
-base, 900 MHz       20.68 mW               13.03 mW, eight of 1.5 + 0.129 mW   7.65 mW
-``w128``, 1 GHz     21.82 mW               13.32 mW, four of 3.2 + 0.129 mW    8.51 mW
-==================  =====================  ==================================  =================
+==================  =====================  ==========================================  =================
+Product             Power at the workload  SRAMs                                       Rest of the block
+==================  =====================  ==========================================  =================
+base, 1 GHz         23.76 mW               15.20 mW, eight of 1.5 mW and 3.20 mW       8.56 mW
+                                           of Liberty power
+base, 900 MHz       22.70 mW               14.99 mW, eight of 1.5 mW and 2.99 mW       7.72 mW
+                                           of Liberty power
+``w128``, 1 GHz     23.21 mW               14.80 mW, four of 3.3 mW and 1.60 mW        8.41 mW
+                                           of Liberty power
+==================  =====================  ==========================================  =================
 
-These figures hold no SRAM access energy. The workload keeps every core's fill level at 31 or below, under the push
-threshold of 32 at reset, so it defers no request (the run answered all of its 3,104 requests with a stash snoop),
-and no SRAM is written or read. In the sign-off's activity the clock, chip enable, write enable, address and read
-data pins of every SRAM have zero activity. Only write data pins toggle, with write enable low, and the power report
-gives them no energy. Each SRAM's Liberty part is therefore its leakage alone, 0.129 mW, and the allowance is all
-that stands for its accesses.
+The workload defers about one request in eight, so the SRAMs are written and read. For the first 640 cycles of its
+1,600-cycle window, sixteen cores, four in each bank, report a fill level between their push and defer thresholds,
+so their requests are deferred and written to the pending queues. The cores are then released, and their entries
+drain while the other 112 cores keep sending one request in every cycle (record Drains under sustained requests and
+the deferring workload). In each sign-off of run R13 the workload deferred 80 of the 640 requests of its first part,
+wrote each bank 20 times and read it 20 times, and let no entry age out. Each SRAM's Liberty part at 1 GHz is 0.400
+to 0.401 mW in both products, of which 0.271 mW is internal power, 0.129 mW is leakage and less than 1 uW is
+switching power, and the allowance comes on top of it.
+
+The busiest 256x64 of the base draws 0.4006 mW of Liberty power, more than the 0.3 mW that the derivative's
+allowance gives the second 256x64 of each bank. The derivative's SRAM power is therefore understated by about
+0.1 mW for each SRAM. This is kept as an open item, and the README gives the status of the sign-off.
 
 Every M9 pin shape of each net (27 per net, the nine straps and the short shape at each end) was held at an ideal
 supply.
@@ -281,16 +294,16 @@ supply.
 ==========  =====  ===================  ==============  =========================
 Product     Rail   Drop in the block    Limit per rail  Left to the level above
 ==========  =====  ===================  ==============  =========================
-base        VDD    4.36 mV (0.62%)      21 mV (3%)      16.6 mV (2.38%)
-base        VSS    6.47 mV (0.92%)      21 mV (3%)      14.5 mV (2.08%)
-``w128``    VDD    5.68 mV (0.81%)      21 mV (3%)      15.3 mV (2.19%)
-``w128``    VSS    7.19 mV (1.03%)      21 mV (3%)      13.8 mV (1.97%)
+base        VDD    6.11 mV (0.87%)      21 mV (3%)      14.9 mV (2.13%)
+base        VSS    8.17 mV (1.17%)      21 mV (3%)      12.8 mV (1.83%)
+``w128``    VDD    5.64 mV (0.81%)      21 mV (3%)      15.4 mV (2.19%)
+``w128``    VSS    7.78 mV (1.11%)      21 mV (3%)      13.2 mV (1.89%)
 ==========  =====  ===================  ==============  =========================
 
 Drops at the two levels add, so your grid from the bumps to the block's M9 pins may spend the rest of the 3% on each
 rail. The figures hold only when each strap is fed along its whole length, for example by your grid above it. If you
-feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 21.5 mW
-(21.8 mW in the derivative) and 0.7 V the block draws about 31 mA.
+feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 23.8 mW
+(23.2 mW in the derivative) and 0.7 V the block draws about 34 mA (33 mA in the derivative).
 
 M7 track reservation
 --------------------
@@ -300,8 +313,8 @@ starting with the first (x = 0.016 + 0.192 k um, k = 0 to 1,015), is left free o
 your mesh wiring. The block routes its signals and its track-wide M7 power straps on the other two tracks of each
 group only.
 
-In ``sac.lef`` the M7 obstructions are the exact shapes of the block's M7 metal (3,466 rectangles in the base and
-4,607 in the derivative, run R11), and none of them comes within half a wire width plus the layer's spacing of a
+In ``sac.lef`` the M7 obstructions are the exact shapes of the block's M7 metal (3,493 rectangles in the base and
+4,057 in the derivative, run R13), and none of them comes within half a wire width plus the layer's spacing of a
 reserved track. Because M6 and M8 are blocked over the whole die, a wire on a reserved track can only cross the block
 straight from the south edge to the north edge. The block was built in orientation R0. With the kit's track grid at
 your level, place it at an x that is a multiple of 0.064 um, so that the reserved tracks fall on your tracks. A
@@ -318,7 +331,7 @@ clk      1.000 ns  the SRAMs and all units except the APB side (period
 pclk     10 ns     APB registers and the APB side of crossings
 =======  ========  ===================================================
 
-The insertion delay from the block's clock pin was measured on the final database of each product in run R11 by
+The insertion delay from the block's clock pin was measured on the final database of each product in run R13 by
 ``make clock-figures`` (``make w128-clock-figures`` for the derivative), one corner per run of the layout tool, with
 the constraints' derates. The base's figures hold at both grades. The figure is midway between early and late
 arrival, and the last column gives the earliest early and the latest late arrival. All figures are in ps. Your clock
@@ -327,18 +340,18 @@ tree must balance against the figures of the product that you place.
 ========  ======================  =====  ======  ======  ======  ======  ===============
 Product   Sinks                   Count  Corner  Min     Mean    Max     Early to late
 ========  ======================  =====  ======  ======  ======  ======  ===============
-base      ``clk`` registers       9,363  SS      236.1   254.9   276.2   217.5 to 297.3
-base      ``clk`` SRAMs           8      SS      215.1   224.5   230.9   201.4 to 246.4
-base      ``pclk`` registers      479    SS      79.1    80.6    81.7    72.2 to 88.8
-base      ``clk`` registers       9,363  FF      141.5   152.6   162.0   130.8 to 174.1
-base      ``clk`` SRAMs           8      FF      126.1   132.1   136.5   118.1 to 145.9
-base      ``pclk`` registers      479    FF      47.8    49.1    49.9    44.0 to 53.9
-``w128``  ``clk`` registers       9,363  SS      257.4   268.6   284.0   239.4 to 304.7
-``w128``  ``clk`` SRAMs           4      SS      230.7   234.9   243.4   213.5 to 261.1
-``w128``  ``pclk`` registers      479    SS      79.2    81.1    82.5    72.7 to 89.6
-``w128``  ``clk`` registers       9,363  FF      153.5   161.6   174.9   142.6 to 187.0
-``w128``  ``clk`` SRAMs           4      FF      137.3   141.4   146.3   127.3 to 156.9
-``w128``  ``pclk`` registers      479    FF      46.4    48.1    49.4    42.8 to 53.2
+base      ``clk`` registers       9,363  SS      216.6   227.9   253.1   200.0 to 272.3
+base      ``clk`` SRAMs           8      SS      222.0   226.6   232.3   206.5 to 248.3
+base      ``pclk`` registers      639    SS      101.7   104.7   109.9   93.6 to 119.0
+base      ``clk`` registers       9,363  FF      130.7   138.2   150.1   121.6 to 161.6
+base      ``clk`` SRAMs           8      FF      127.8   135.7   142.8   119.1 to 152.4
+base      ``pclk`` registers      639    FF      61.1    63.3    65.9    56.6 to 71.0
+``w128``  ``clk`` registers       9,363  SS      232.7   247.8   260.9   214.0 to 282.3
+``w128``  ``clk`` SRAMs           4      SS      213.4   219.3   225.8   197.0 to 241.8
+``w128``  ``pclk`` registers      639    SS      78.9    84.5    94.0    71.3 to 102.5
+``w128``  ``clk`` registers       9,363  FF      139.9   148.4   159.6   129.3 to 171.8
+``w128``  ``clk`` SRAMs           4      FF      124.7   132.0   139.0   115.6 to 148.8
+``w128``  ``pclk`` registers      639    FF      46.1    50.8    55.0    42.1 to 59.6
 ========  ======================  =====  ======  ======  ======  ======  ===============
 
 The skew among the registers behind each port group is small against the budgets. The register counts are the same
@@ -347,22 +360,24 @@ in both products.
 ====================================  =====  =========  ========  ========  ==========  ==========
 Registers                             Clock  Registers  Base SS   Base FF   w128 SS     w128 FF
 ====================================  =====  =========  ========  ========  ==========  ==========
-reached from ``hn_*`` inputs          clk    1,516      27.1 ps   17.2 ps   18.2 ps     13.7 ps
-driving ``hn_*`` outputs              clk    104        23.6 ps   16.0 ps   19.5 ps     12.8 ps
-reached from ``ms_*`` inputs          clk    179        23.8 ps   15.3 ps   14.3 ps     8.4 ps
-driving ``ms_*`` outputs              clk    97         15.0 ps   11.8 ps   8.7 ps      4.9 ps
-reached from ``apb_*`` inputs         pclk   185        2.3 ps    2.0 ps    2.8 ps      2.7 ps
-driving ``apb_*`` outputs             pclk   34         1.9 ps    1.8 ps    2.2 ps      2.3 ps
-chain heads (``scan_in[14:0]``)       clk    15         24.5 ps   13.1 ps   10.7 ps     4.3 ps
-chain tails (``scan_out[14:0]``)      clk    15         25.5 ps   12.8 ps   12.1 ps     7.9 ps
+reached from ``hn_*`` inputs          clk    1,516      15.2 ps   12.3 ps   24.2 ps     18.5 ps
+driving ``hn_*`` outputs              clk    104        27.1 ps   13.0 ps   16.3 ps     9.4 ps
+reached from ``ms_*`` inputs          clk    179        28.2 ps   9.6 ps    15.1 ps     13.6 ps
+driving ``ms_*`` outputs              clk    97         18.4 ps   9.7 ps    14.9 ps     14.3 ps
+reached from ``apb_*`` inputs         pclk   185        2.8 ps    3.2 ps    4.5 ps      5.7 ps
+driving ``apb_*`` outputs             pclk   34         2.2 ps    2.4 ps    3.1 ps      3.9 ps
+chain heads (``scan_in[14:0]``)       clk    15         13.4 ps   9.8 ps    16.6 ps     6.8 ps
+chain tails (``scan_out[14:0]``)      clk    15         14.5 ps   6.3 ps    13.3 ps     7.6 ps
 ====================================  =====  =========  ========  ========  ==========  ==========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
-synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. The SRAM clock
-pins arrive earlier than the registers on average, by 30.4 ps at SS in the base and by 33.7 ps in the derivative,
-because each bank's SRAM clock gate is moved up the tree until it sees the edge at least 80 ps before the registers.
-Sign-off's hold check at FF passes at every endpoint of both products in run R11, the SRAM inputs with their 50 ps
-hold included (worst +5.0 ps in the base and +7.2 ps in the derivative, after the 8 ps hold uncertainty).
+synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. Each bank's SRAM
+clock gate is moved up the tree until its input sees the edge at least 80 ps before the registers (85 to 94 ps in
+the base and 92 to 99 ps in the derivative, in run R13). At the SRAM clock pins the lead is smaller. On average they
+arrive 28.5 ps before the registers at SS in the derivative, but only 1.3 ps before them in the base, and the cause
+was not analysed. Sign-off's hold check at FF passes at every endpoint of both products in run R13, the SRAM inputs
+with their 50 ps hold included (worst +5.3 ps in the base and +6.2 ps in the derivative, after the 8 ps hold
+uncertainty).
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge
@@ -401,16 +416,17 @@ Every flop except the reset synchronizers is an SDFH scan flop, stitched into 16
 are clocked by ``clk`` and chain 15 by ``pclk``. No chain crosses a clock domain, and none needs a lockup latch.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so a chain inverts when it
 has an odd number of inversions in all. The lengths and polarities below were traced from ``final.v`` of each
-product in run R11, and the scan shift simulation on each final database passed every chain with them. Both products
-came out alike, and as in release 2.0. A later layout run can change them. Read them again from the netlist that you
-receive.
+product in run R13, and the scan shift simulation on each final database passed every chain with them. Both products
+came out alike. Chains 0 to 14 are as in release 3.0. Chain 15 is 160 flops longer, because it also holds the
+configuration's transfer register and the two flops that step it, which release 3.1 added. A later layout run can
+change the chains. Read them again from the netlist that you receive.
 
 ========  =====  ===============  ========================
 Chains    Clock  Flops per chain  Output against input
 ========  =====  ===============  ========================
 0 to 13   clk    624              true
 14        clk    625              inverted
-15        pclk   477              inverted
+15        pclk   637              inverted
 ========  =====  ===============  ========================
 
 In shift, drive ``scan_mode`` and ``scan_en`` high and run both clocks at 10 ns or slower. ``scan_mode`` bypasses
@@ -422,10 +438,10 @@ which assumes that the tester runs both clocks in step. Its hold to the flops of
 the fast corner by ``make scan-enable-hold``. In functional operation both pins must be 0.
 
 ==========  ================================  =================================
-Product     Hold to the ``clk`` flops (R11)   Hold to the ``pclk`` flops (R11)
+Product     Hold to the ``clk`` flops (R13)   Hold to the ``pclk`` flops (R13)
 ==========  ================================  =================================
-base        +65.4 ps (9,361 endpoints)        +111.1 ps (477 endpoints)
-``w128``    +48.5 ps (9,361 endpoints)        +127.9 ps (477 endpoints)
+base        +103.1 ps (9,361 endpoints)       +175.7 ps (637 endpoints)
+``w128``    +88.7 ps (9,361 endpoints)        +111.2 ps (637 endpoints)
 ==========  ================================  =================================
 
 Port timing budgets
@@ -464,11 +480,11 @@ registers differ between the products, because each has its own clock tree.
 ==========  ====================================================  ================================
 Product     Reference register of ``clk``                         Reference register of ``pclk``
 ==========  ====================================================  ================================
-base        ``u_ingress.g_req_entry[0].entry[101]``               ``u_apb_regs.apb_prdata[16]``
-``w128``    ``u_apb_regs.u_counter_sync.g_counter[0].high[10]``   ``u_apb_regs.apb_prdata[2]``
+base        ``u_occupancy.g_group[2].g_core[2].core_tokens[4]``   ``u_apb_regs.apb_prdata[6]``
+``w128``    ``u_apb_regs.u_counter_sync.g_counter[6].high[0]``    ``u_apb_regs.cfg_apb[0]``
 ==========  ====================================================  ================================
 
-These are the registers of run R11. The files therefore apply to the block's netlist with its SPEF, and not to the
+These are the registers of run R13. The files therefore apply to the block's netlist with its SPEF, and not to the
 abstract.
 
 Timing model caveats
@@ -485,38 +501,38 @@ Timing model caveats
   the block and have no arcs in the models.
 - Each product's SRAM has only a typical Liberty view. Both models of each product use it with a 10% derate, and
   paths through an SRAM are estimates.
-- The ``area`` of the model cell is the area of its instances, 13,334.325 um² in the base and 13,321.001 um² in the
-  derivative (run R11). Take the footprint from the LEF.
+- The ``area`` of the model cell is the area of its instances, 13,389.075 um² in the base and 13,378.437 um² in the
+  derivative (run R13). Take the footprint from the LEF.
 - The models' setup and hold arcs at inputs include the block's 5% derates, but their clock-to-output arcs do not.
   Apply the same cell-delay derates (0.95 early, 1.05 late) to the model at your level, or its outputs read about
-  5% early. The model checks of run R11 printed, at SS, ``hn_vrd_flit[102]`` rising at 612.32 ps without the
-  derates and 642.93 ps with them in the base, and ``scan_out[5]`` rising at 623.81 and 655.00 ps in the
+  5% early. The model checks of run R13 printed, at SS, ``hn_vrd_flit[55]`` rising at 590.27 ps without the
+  derates and 619.79 ps with them in the base, and ``scan_out[2]`` falling at 598.48 and 628.40 ps in the
   derivative.
 - The reset inputs are bounded inside the block by ``set_max_delay -ignore_clock_latency``. The model turns that into
   a setup check against the clock with the insertion delay counted, so it accepts the releasing edge later than the
   block does, and it has no arc for the asserting edge. Time the reset wires with the block's netlist and SPEF, or
-  keep 285 ps of margin on them.
+  keep 250 ps of margin on them.
 
   ==========  ==================================================  =================
-  Product     ``rst_n`` at SS, 1 GHz, model against block (R11)   ``presetn`` later
+  Product     ``rst_n`` at SS, 1 GHz, model against block (R13)   ``presetn`` later
   ==========  ==================================================  =================
-  base        1,218.8 against 967.6 ps, 251 ps later              106 ps
-  ``w128``    1,240.7 against 958.9 ps, 282 ps later              108 ps
+  base        1,203.5 against 970.5 ps, 233 ps later              128 ps
+  ``w128``    1,218.7 against 972.1 ps, 247 ps later              107 ps
   ==========  ==================================================  =================
 
 - 36 input bits have no path to a register in either view, because the block ignores them:
   ``hn_snp_flit[63:58]``, ``ms_fill_flit[31:13]``, ``ms_rsp_flit[52:46]`` and ``ms_rsp_flit[63:60]``.
 
-The layout tool's runs that wrote the models in run R11 reported these worst slacks on the routed block, under the
+The layout tool's runs that wrote the models in run R13 reported these worst slacks on the routed block, under the
 models' constraints at 1 GHz.
 
 ==========  ======  =====================  ====================
 Product     Model   Worst setup slack      Worst hold slack
 ==========  ======  =====================  ====================
-base        slow    62.5 ps                9.9 ps
-base        fast    269.9 ps               5.2 ps
-``w128``    slow    41.1 ps                5.1 ps
-``w128``    fast    261.3 ps               3.7 ps
+base        slow    58.8 ps                0.8 ps
+base        fast    274.7 ps               5.2 ps
+``w128``    slow    52.9 ps                5.0 ps
+``w128``    fast    254.7 ps               3.0 ps
 ==========  ======  =====================  ====================
 
 Cell list
@@ -530,15 +546,15 @@ netlist against it with ``tclsh scripts/check_cells.tcl -approved build/cells/ap
 counts logic instances only, since fill, decap and tap cells and the SRAMs would dilute it.
 
 ==========  ==========================  ===============  ===================  ==========
-Product     Checkpoint (run R11)        Logic instances  Outside the list     SLVT
+Product     Checkpoint (run R13)        Logic instances  Outside the list     SLVT
 ==========  ==========================  ===============  ===================  ==========
-base        synthesis                   47,606           0                    2.01%
-base        final layout                50,931           0                    6.29%
-``w128``    synthesis                   47,596           0                    2.66%
-``w128``    final layout                51,092           0                    2.70%
+base        synthesis                   47,714           0                    2.19%
+base        final layout                50,892           0                    3.46%
+``w128``    synthesis                   47,447           0                    1.82%
+``w128``    final layout                50,814           0                    3.59%
 ==========  ==========================  ===============  ===================  ==========
 
-The final layout's count holds the spare cells (675 in the base, 690 in the derivative).
+The final layout's count holds the spare cells (660 in the base, 750 in the derivative).
 
 What your level must supply
 ---------------------------
@@ -560,7 +576,8 @@ Known weaknesses
 - Units do not all sit where the floorplan intended. In the base the occupancy table fills the band between the SRAM
   rows, and the tracker lies east of them. Timing closes with this placement, and guides toward the intended places
   cost wire and gained nothing (record Area and power recovery for release 1.1). In the derivative the occupancy
-  table spreads under all four SRAMs, and not every bank's logic sits beside its SRAM (record Derivative floorplan).
+  table lies in the band below the SRAMs, under B1 and B2 in run R13, and not every bank's logic sits beside its
+  SRAM (record Derivative floorplan).
 - Every SRAM figure (timing, power, IR drop) rests on a typical-only Liberty view, and the GDS holds SRAM cells
   without layout.
 - The SRAMs' Liberty views give their access power per access, and the sign-off power of the deferring workload
@@ -574,7 +591,7 @@ Known weaknesses
 - The DRC deck samples 56 of 280 windows, and LVS is a metal trace without device extraction.
 - The timing models leave out the crossing bounds and are optimistic on the reset inputs (Timing model caveats).
 - The layout tool's model writer leaves out the arc between the two outputs of a full adder cell. The model check
-  would show a port path that holds one, and in run R11 it found none in either product.
+  would show a port path that holds one, and in run R13 it found none in either product.
 
 What was not checked at this level
 ----------------------------------
@@ -593,8 +610,5 @@ What was not checked at this level
   out the scan outputs. The scan shift simulation on the final database covers the chains.
 - The clock-domain crossing check does not search shift mode, and leaves the stability of the data behind each
   handshake to the testbench.
-- Sign-off simulates the RTL and the netlists of both products at 1.111 ns only, the power workload aside. At
-  1.000 ns the testbench was run on the RTL alone, outside sign-off, where eleven of its twelve runs pass and
-  reset_core fails (record Testbench at the 1 GHz period).
-- These notes quote only the power-grid, power and IR-drop checks of this build's sign-off. The README gives the
-  status of the full sign-off.
+- These notes quote only the power-grid, power, IR-drop, hold and bench results of this build's sign-off. The README
+  gives the status of the full sign-off.

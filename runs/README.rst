@@ -73,10 +73,20 @@ R11    w128, sign-off --record       SIGNOFF PASS      +47.5 ps   0         +7.2
 R11    base 1 GHz, --release         SIGNOFF PASS      +69.7 ps   0         +5.0 ps   n/a       0      50,256  n/a
 R11    base 900 MHz, --release       SIGNOFF PASS      +180.7 ps  0         +5.0 ps   n/a       0      50,256  n/a
 R11    w128, sign-off --release      SIGNOFF PASS      +47.5 ps   0         +7.2 ps   n/a       0      50,402  n/a
-W1     81f7ca7 base, working build   routed, filled    +58.8 ps   0         +6.8 ps   0         0      50,232  n/a
-W1     base 1 GHz, sign-off --record SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
-W2     81f7ca7 w128, working build   routed, filled    +52.9 ps   0         +6.9 ps   0         0      50,064  n/a
-W2     w128, sign-off --record       SIGNOFF PASS      +62.4 ps   0         +6.2 ps   n/a       0      50,064  n/a
+V1     81f7ca7 base, working build   routed, filled    +58.8 ps   0         +6.8 ps   0         0      50,232  n/a
+V1     base 1 GHz, sign-off --record SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
+V2     81f7ca7 w128, working build   routed, filled    +52.9 ps   0         +6.9 ps   0         0      50,064  n/a
+V2     w128, sign-off --record       SIGNOFF PASS      +62.4 ps   0         +6.2 ps   n/a       0      50,064  n/a
+R12    3.1 rehearsal, clone 46a3500  make signoff      n/a        n/a       n/a       n/a       n/a    n/a     n/a
+R12    all three, --record           SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
+R13    base 3.1, clone 82e15e0       routed, filled    +58.8 ps   0         +6.8 ps   0         0      50,232  n/a
+R13    base 1 GHz, --record          SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
+R13    base 900 MHz, --record        SIGNOFF PASS      +173.5 ps  0         +5.3 ps   n/a       0      50,232  n/a
+R13    w128 3.1, clone 82e15e0       routed, filled    +52.9 ps   0         +6.9 ps   0         0      50,064  n/a
+R13    w128, sign-off --record       SIGNOFF PASS      +62.4 ps   0         +6.2 ps   n/a       0      50,064  n/a
+R13    base 1 GHz, --release         SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
+R13    base 900 MHz, --release       SIGNOFF PASS      +173.5 ps  0         +5.3 ps   n/a       0      50,232  n/a
+R13    w128, sign-off --release      SIGNOFF PASS      +62.4 ps   0         +6.2 ps   n/a       0      50,064  n/a
 =====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
@@ -100,6 +110,11 @@ which failed only on the testbench's reset_core run at 1.000 ns (and the checks 
 record check, which had no figures for it yet. R11 is a clean clone that built both products with ``make signoff``;
 its rows give each layout by the flow's timer at 1 GHz, then each configuration by the sign-off command. R11 is
 release 3.0.
+
+V1 and V2 lay out release 3.1 on a working build and sign off its 1 GHz configurations there. R12 and R13 are clean
+clones that built release 3.1 with ``make signoff``. R12's sign-offs all passed (its second row gives the base at 1
+GHz; the derivative's figures equal R13's), but one own step failed, the proof against release 2.0's RTL that the
+release's function change ends. R13, with that step left out, passed whole, and is release 3.1.
 
 Records:
 
@@ -135,7 +150,9 @@ Records:
 - ``release_3_0.rst``: release 3.0, ``make signoff`` of both products with the three sign-offs, the record and
   release runs, and the two products' power and IR drop side by side (R11).
 - ``release_3_1_working.rst``: release 3.1's layouts and sign-offs on a working build, before the clean-clone run
-  (W1, W2).
+  (V1, V2).
+- ``release_3_1.rst``: release 3.1, ``make signoff`` of both products with the three sign-offs, the record and
+  release runs, the figures and power against release 3.0, and the SRAM estimate (R12, R13).
 - ``bench_drain_workload.rst``: the drain rule in the reference model, the backlog of 16 full queues under a request
   in every cycle with its bound and release 3.0's failure, and the deferring power workload's figures at both
   periods.

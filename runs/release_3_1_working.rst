@@ -1,4 +1,4 @@
-Release 3.1 on a working build (W1, W2)
+Release 3.1 on a working build (V1, V2)
 =======================================
 
 Both products were laid out again from the release 3.1 RTL (commit 81f7ca7, the transfer register and the drain
@@ -16,12 +16,12 @@ Layout (the flow's stage summary, ``build/pnr/reports/stages.txt``)::
 
 Both equal the pre-checks of the same RTL on the earlier build, figure for figure.
 
-Sign-off, ``make w128-signoff-run SIGNOFF_ARGS=--record`` at commit 5e78252 (W2)::
+Sign-off, ``make w128-signoff-run SIGNOFF_ARGS=--record`` at commit 5e78252 (V2)::
 
    figures: ... power_mw=23.212 period_ns=1 setup_slack_ns=0.062418 hold_slack_ns=0.006223 ...
    SIGNOFF PASS sac-w128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Sign-off of ``sac-1ghz`` (W1): first at commit 6581615 without ``--record``, which failed record alone because the
+Sign-off of ``sac-1ghz`` (V1): first at commit 6581615 without ``--record``, which failed record alone because the
 release moved the figures::
 
    figures: ... power_mw=23.765 period_ns=1 setup_slack_ns=0.062525 hold_slack_ns=0.005284 ...
