@@ -372,14 +372,17 @@ signoff-early: $(PNR_DIR)/7_repair.def
 
 # Continuous integration of each product: the bench, coverage and mutants, the flow to the repaired
 # placement with its floorplan and scan check and the cell-list check of its checkpoints, equivalence of
-# its netlist, the early sign-off of its constraints and the four-state reset check. The sign-off command's
-# bench, coverage and mutant runs take most of the time, so they get a job for each core, up to 12.
-CI_JOBS ?= $(shell n=$$(nproc); [ $$n -gt 12 ] && n=12; echo $$n)
-.PHONY: ci-product product-steps product-signoff-runs product-signoff signoff-function-1ghz
+# its netlist, the early sign-off of its constraints and the four-state reset check. The two products run side
+# by side, and the sign-off command's bench, coverage and mutant runs, which take most of the time, get half the
+# cores each, up to 8.
+CI_JOBS ?= $(shell n=$$(( $$(nproc) / 2 )); [ $$n -gt 8 ] && n=8; [ $$n -lt 1 ] && n=1; echo $$n)
+.PHONY: ci-product ci-base ci-w128 product-steps product-signoff-runs product-signoff signoff-function-1ghz
 ci:
-	$(MAKE) --no-print-directory VARIANT=base ci-product
-	$(MAKE) --no-print-directory VARIANT=w128 ci-product
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-base ci-w128
 	@echo "ci: passed"
+
+ci-base ci-w128: ci-%:
+	$(MAKE) --no-print-directory VARIANT=$* ci-product
 
 ci-product:
 	@echo "ci: $(VARIANT): sign-off of the RTL and bench"
