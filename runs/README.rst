@@ -74,7 +74,7 @@ R11    base 1 GHz, --release         SIGNOFF PASS      +69.7 ps   0         +5.0
 R11    base 900 MHz, --release       SIGNOFF PASS      +180.7 ps  0         +5.0 ps   n/a       0      50,256  n/a
 R11    w128, sign-off --release      SIGNOFF PASS      +47.5 ps   0         +7.2 ps   n/a       0      50,402  n/a
 V1     81f7ca7 base, working build   routed, filled    +58.8 ps   0         +6.8 ps   0         0      50,232  n/a
-V1     base 1 GHz, sign-off --record SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
+V1     base 1 GHz, --record          SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
 V2     81f7ca7 w128, working build   routed, filled    +52.9 ps   0         +6.9 ps   0         0      50,064  n/a
 V2     w128, sign-off --record       SIGNOFF PASS      +62.4 ps   0         +6.2 ps   n/a       0      50,064  n/a
 R12    3.1 rehearsal, clone 46a3500  make signoff      n/a        n/a       n/a       n/a       n/a    n/a     n/a

@@ -140,6 +140,23 @@ wire length                        378.0 / 382.3 mm    the same layout     390.6
 
 The synthesized cells and wire lengths are those that each release recorded in ``runs/signoff.csv``.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone with ``env -i`` (only ``PATH`` and ``HOME``) passed three times:
+
+=======================================================  ============  ======
+Commit and set-up                                        Time          Result
+=======================================================  ============  ======
+d5e464c, products one after the other, 6 jobs, beside    26 min 14 s   passed
+the first two release runs
+e6d896c, one after the other, 12 jobs, alone             23 min 21 s   passed
+777118c, side by side, 7 jobs each, alone                15 min 52 s   passed
+=======================================================  ============  ======
+
+The sign-off command's bench, coverage and mutant runs took most of the time in the first two (1,172 of the first
+run's 1,574 s), and more jobs shortened the mutant runs but not the bench, so the products now run side by side.
+
 Power at the deferring workload
 -------------------------------
 
