@@ -402,9 +402,8 @@ ci-product:
 # Both products from a clean checkout to GDS, the post-route ECO stage included, then the own checks of
 # each, and last the base's two grades and the derivative's sign-off. Release 3.1 changes the function, so no
 # earlier release's RTL equals the current one, and the proof against release 2.0's RTL (make equiv-release),
-# which release 3.0 ran here, is left out. A functional ECO in eco/ adds its own
-# steps to the base. Each step runs even when an earlier one failed, and the target fails at the end if
-# any did. product-signoff does the same for one product (make product-signoff, make w128-product-signoff).
+# which release 3.0 ran here, is left out. A functional ECO in eco/ adds its own steps to the base. Each step
+# runs even when an earlier one failed, and the target fails at the end if any did. product-signoff does the same for one product (make product-signoff, make w128-product-signoff).
 PRODUCT_STEPS := layout check-cells check-floorplan-final check-views clock-figures reset-x reset-x-final \
 	scan-shift-final scan-enable-hold equiv equiv-final picture unit-picture cell-growth
 ifeq ($(VARIANT),base)

@@ -373,9 +373,9 @@ chain tails (``scan_out[14:0]``)      clk    15         14.5 ps   6.3 ps    13.3
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
 synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. Each bank's SRAM
 clock gate is moved up the tree until its input sees the edge at least 80 ps before the registers (85 to 94 ps in
-the base and 92 to 99 ps in the derivative, in run R13). At the SRAM clock pins the lead is smaller. On average they
-arrive 28.5 ps before the registers at SS in the derivative, but only 1.3 ps before them in the base, and the cause
-was not analysed. Sign-off's hold check at FF passes at every endpoint of both products in run R13, the SRAM inputs
+the base and 92 to 99 ps in the derivative, in run R13). At the SRAM clock pins the advance is smaller. On average
+they arrive 28.5 ps before the registers at SS in the derivative, but only 1.3 ps before them in the base, and the
+cause was not analysed. Sign-off's hold check at FF passes at every endpoint of both products in run R13, the SRAM inputs
 with their 50 ps hold included (worst +5.3 ps in the base and +6.2 ps in the derivative, after the 8 ps hold
 uncertainty).
 

@@ -34,7 +34,7 @@ def add_invariant(path):
 
 
 def gate_job(args, src):
-    for name in ('rtl/sac_pkg.sv', 'rtl/sac_clock_gate.sv', 'rtl/sac_pending_bank.sv', 'formal/icg_model.sv',
+    for name in ('rtl/sac_pkg.sv', 'rtl/sac_clock_gate.sv', 'rtl/sac_pending_bank.sv', 'tb/cells/ICGx1_ASAP7_75t_R.sv',
                  'formal/bank_memory_stub.sv', 'formal/gate_mutant_top.sv'):
         copy(name, src)
 
@@ -63,7 +63,7 @@ def gate_job(args, src):
 
     # Compare every output and flip-flop of both copies in every step, from the all-zero reset state, with the
     # clocks free; the clock gates' latches are left out, since the mutant's differs by design
-    common = 'sac_pkg.sv icg_model.sv sac_clock_gate.sv bank_memory_stub.sv'
+    common = 'sac_pkg.sv ICGx1_ASAP7_75t_R.sv sac_clock_gate.sv bank_memory_stub.sv'
     return f"""[options]
 mode prove
 depth {args.depth}
@@ -95,7 +95,7 @@ prep -top gate_mutant_top
 
 [files]
 src/sac_pkg.sv
-src/icg_model.sv
+src/ICGx1_ASAP7_75t_R.sv
 src/sac_clock_gate.sv
 src/bank_memory_stub.sv
 src/sac_pending_bank.sv
