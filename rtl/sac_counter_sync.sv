@@ -25,9 +25,11 @@ module sac_counter_sync
   logic [COUNTERS-1:0][31:0] snapshot;
 
   // Synchronize the acknowledge
+  // Neither synchronizer of the handshake takes a reset, so after a reset of either side each side still sees the
+  // other's true state, and a request that has been served is never served again.
   sac_sync u_pclk_sync (
     .clk(pclk),
-    .rst_n(presetn_sync),
+    .rst_n(1'b1),
     .d(acknowledge),
     .q(acknowledge_seen)
   );
@@ -57,20 +59,19 @@ module sac_counter_sync
   // Synchronize the request
   sac_sync u_clk_sync (
     .clk(clk),
-    .rst_n(rst_n_sync),
+    .rst_n(1'b1),
     .d(request),
     .q(request_seen)
   );
 
-  assign snap_load = request_seen && !acknowledge;
+  // Load once for each request, and only out of reset
+  assign snap_load = request_seen && !acknowledge && rst_n_sync;
 
-  // Acknowledge the snapshot
+  // Acknowledge the load until the request falls
+  // No reset clears the acknowledge. Cleared by rst_n while the request is still up, it would let the same
+  // request load the snapshot again while the pclk side copies it.
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= snap_load || acknowledge && request_seen;
   end
 
   // Count outcomes

@@ -285,10 +285,68 @@ module sac_ingress
   assign release_valid = snp_filled && !notice_hit;
   assign release_snp_id = head_snp_id;
 
+  // Mark the notices that each request must wait for
+  // A request waits for every queued notice to its line that is older than it, and it learns them as it is
+  // written, so the issue path sees only registered bits. A notice released at the write edge is left out, and a
+  // release clears its bit in every entry.
+  logic [SNP_FIFO_DEPTH-1:0] snp_queued;
+  logic [SNP_FIFO_DEPTH-1:0] snp_released;
+  logic [SNP_FIFO_DEPTH-1:0] wait_in;
+  logic [REQ_FIFO_DEPTH-1:0][SNP_FIFO_DEPTH-1:0] req_wait;
+  logic [SNP_FIFO_DEPTH-1:0] head_wait;
+  sac_request_t request_in;
+
+  assign request_in = hn_req_flit;
+  assign snp_released = release_valid ? snp_rd_onehot : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_queued <= '0;
+    end else begin
+      for (int j = 0; j < SNP_FIFO_DEPTH; j++) begin
+        if (hn_snp_valid && snp_wr_ptr[SNP_PTR_W-2:0] == j) begin
+          snp_queued[j] <= 1'b1;
+        end else if (snp_released[j]) begin
+          snp_queued[j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < SNP_FIFO_DEPTH; j++) begin : g_wait_in
+    assign wait_in[j] = snp_queued[j] && request_in.record.addr == snp_addr[j];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_wait <= '0;
+    end else begin
+      for (int i = 0; i < REQ_FIFO_DEPTH; i++) begin
+        if (hn_req_valid && req_wr_ptr[REQ_PTR_W-2:0] == i) begin
+          req_wait[i] <= wait_in & ~snp_released;
+        end else begin
+          req_wait[i] <= req_wait[i] & ~snp_released;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    head_wait = '0;
+    for (int i = 0; i < REQ_FIFO_DEPTH; i++) begin
+      if (req_rd_onehot[i]) begin
+        head_wait = head_wait | req_wait[i];
+      end
+    end
+  end
+
   // Issue the request head
+  // The head notice holds every younger request while it hits. A notice behind it holds only a younger request to
+  // its own line, which would otherwise issue in the cycle the head notice is released, before that notice is
+  // compared.
   logic stall;
 
-  assign stall = snp_filled && notice_hit && !head_older;
+  assign stall = snp_filled && notice_hit && !head_older || |(head_wait & ~snp_rd_onehot);
   assign issue = !req_empty && !stall;
 
   always_ff @(posedge clk) begin

@@ -98,7 +98,11 @@ module sac_occupancy
       logic [TOKEN_W-1:0] after_debit;
 
       assign fill_write = fill_here && fill.core[2:0] == j;
-      assign debit = debit_here && debit_core[2:0] == j;
+
+      // Drop a debit that finds the count at 0
+      // A refill that lowers the count can leave fewer tokens than the stash snoops already decided, and their
+      // debits must not wrap it.
+      assign debit = debit_here && debit_core[2:0] == j && core_tokens != '0;
 
       // Prepare the refilled and the kept count, each after the debit
       // A count above max minus add saturates, and a saturated refill absorbs the debit, because

@@ -47,7 +47,7 @@ scheme = "qualified"
 from = ["u_apb_regs.u_counter_sync.snapshot"]
 to = ["u_apb_regs.u_counter_sync.snap_copy"]
 gated_by = ["u_apb_regs.u_counter_sync.u_pclk_sync.q"]
-reason = "the snapshot loads only in the first clk cycle of the synchronized request, and the pclk copy loads it only after the synchronized acknowledge has returned, so the snapshot is stable while it is copied"
+reason = "the snapshot loads once for each request, in the first clk cycle out of reset in which the synchronized request is up and the acknowledge is not, and the acknowledge then stays up until the synchronized request falls; no reset clears the acknowledge or either synchronizer, so the pclk copy, which loads only while its request is up and after the synchronized acknowledge has returned, finds the snapshot stable"
 
 # Scan chains
 [[inserted]]
