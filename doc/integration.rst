@@ -24,8 +24,7 @@ Changes in release 3.1
 Release 3.1 changes the function of both products; the die, the pins and the floorplans stay as in release 3.0.
 
 - The configuration crossing loads the ``clk``-domain copies from a transfer register that no reset changes, so a
-  ``presetn`` during a transfer no longer leaves a mix of programmed and reset values (Clocks and resets). Drop any
-  step that programs the configuration again after a ``presetn``.
+  ``presetn`` during a transfer no longer leaves a mix of programmed and reset values (Clocks and resets).
 - A drain takes the stash slot in every decision cycle whose request is not pushed, so a backlog empties while the
   block answers one request every cycle. A would-be push that a forced drain displaces is now redirected with
   reason 6 where release 3.0 deferred it. The interface's section Drain rate gives the rate and the bound.
@@ -382,14 +381,15 @@ uncertainty).
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge
 of its clock after the release. The wire from ``rst_n`` to its synchronizer is constrained to one ``clk`` period and
-the wire from ``presetn`` to one ``pclk`` period. While ``rst_n`` is low, all ``clk``-domain outputs are 0 and the
-``clk``-domain inputs are ignored. A reset of one domain alone leaves the other running.
+the wire from ``presetn`` to one ``pclk`` period. Every ``clk``-domain output is 0 from the first ``clk`` edge after
+``rst_n`` falls until the block leaves reset, and the ``clk``-domain inputs are ignored while ``rst_n`` is low. A
+reset of one domain alone leaves the other running.
 
 The ``clk``-domain copies of the configuration load from a ``pclk``-side transfer register that no reset changes.
 A ``presetn`` at any point of a transfer leaves the copies one whole set: the set they held when it comes before the
 transfer's request rises, the transfer's set when it comes after, and the reset values once the transfer after the
-release has loaded (the Umangite-SAC interface, section Resets). There is no need to program the configuration
-again after a ``presetn``; the registers read their reset values after it, and the copies follow them.
+release has loaded (the Umangite-SAC interface, section Resets). After a ``presetn`` the registers and then the
+copies return to their reset values, so program the configuration again after every ``presetn``.
 
 ``rst_n`` is the reset of the whole home-node slice. Connect the same reset to the home-node pipeline and to this
 slice's mesh-stop port, and release it so that all three leave reset within 12 ``clk`` cycles of each other. After

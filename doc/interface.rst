@@ -164,10 +164,11 @@ its full count, one credit a cycle on each link, once both of these hold:
   still counts every credit, and
 - the configuration transfer that follows the reset has loaded the APB registers' values (see `Configuration`_).
 
-The mesh stop must likewise wait 16 cycles after its own reset before its first credit. A request buffer is freed
-when its request issues, and its credit is at the port in the cycle in which the request is in stage L (cycle t+2 for
-a request at the port in cycle t). A notice buffer is freed when its notice is released, and its credit is at the port
-in the same cycle as the release section.
+A buffer freed while the grant runs is returned within it: the link gets one credit in every cycle until every owed
+credit is given. The mesh stop must likewise wait 16 cycles after its own reset before its first credit. A request
+buffer is freed when its request issues, and its credit is at the port in the cycle in which the request is in stage L
+(cycle t+2 for a request at the port in cycle t). A notice buffer is freed when its notice is released, and its credit
+is at the port in the same cycle as the release section.
 
 Request pipeline
 ----------------
@@ -218,7 +219,7 @@ fill >= defer                                 redirect    1       none
 count != 0 and count < 8                      defer       3       queue slot
 count >= 8                                    redirect    7       none
 held, or fill >= push                         defer       1       queue slot
-tokens == 0                                   defer       2       queue slot
+tokens <= 0                                   defer       2       queue slot
 not trk_ok                                    defer       4       queue slot
 not credit_ok                                 defer       5       queue slot
 drain_forced                                  redirect    6       none
@@ -238,7 +239,7 @@ fill level and held flag to 0 and the token count to 16.
 
 - A fill report at the port in cycle f writes the core's level at edge f+2, so a request whose decision cycle is f+3
   or later sees it. The held flag is set when the new level is at least ``hold_high``, cleared when it is below
-  ``hold_low``, and otherwise kept.
+  ``hold_low``, and otherwise kept. If both apply (``hold_low`` above ``hold_high``), the flag is set.
 - Each stash snoop (push or drain) debits one token of its core at the edge that loads the stash snoop.
 - A 16-bit refill counter starts at 0 at the first edge at which the block is out of reset, counts cycles and wraps.
   When ``token_period`` is not 0 and the counter equals ``token_period`` - 1, the next edge sets it to 0 and each
@@ -261,21 +262,22 @@ In every cycle the block may start one pending-queue read, at most one in all fo
 written at the next edge (a deferral of the previous decision cycle) starts no read in that cycle.
 
 - An **age-out** comes first. The head age counts ticks, one every 16 cycles from the first edge at which the
-  block is out of reset, while the
-  core's queue is not empty. It restarts at 0 when the queue receives its first entry and at each removal. When
-  ``age_limit`` is not 0 and the head age has reached it, the head leaves as an LLC write: the lowest-numbered bank,
-  then the lowest-numbered core, goes first. A read started in cycle d puts the pending-queue completion at the port
-  in cycle d+2.
+  block is out of reset, while the core's queue is not empty. It restarts at 0 when the queue receives its first
+  entry and at each removal, and a tick at that edge is not counted. The head age stops at 255. When ``age_limit``
+  is not 0 and the head age has reached it, the head leaves as an LLC write: the lowest-numbered bank, then the
+  lowest-numbered core, goes first. An age-out due only in a bank written at the next edge waits, and another bank
+  may drain in that cycle. A read started in cycle d puts the pending-queue completion at the port in cycle d+2.
 - Otherwise a **drain** may start. A core is eligible when its queue is not empty, its release bit is set, and it was
   not drained in either of the two previous cycles. Each bank keeps a round-robin pointer over its cores and the
-  banks take turns in a second round robin, so an eligible core is passed over by at most 31 drains of its bank
-  and an eligible bank by at most 3 drains of other banks. A drain needs trk_ok and credit_ok, as a push does, and
-  the stash slot. It takes the slot in every cycle in which no request is pushed: when no request is in its decision
-  cycle, or when that request is deferred, redirected or declined by any row above ``drain_forced``. When the request
-  would be pushed, the drain waits, and after ``drain_wait`` consecutive cycles of waiting it is forced: it takes the
-  slot and the request is redirected with reason 6. A cycle that starts an age-out read restarts that count, and no
-  drain is forced in it. A drain started in cycle d sends its stash snoop in cycle d+2, takes a tracker entry, a mesh
-  credit and one token at that edge, exactly as a push decided in cycle d.
+  banks take turns in a second round robin, so an eligible core is passed over by at most 31 drains of its bank,
+  and an eligible bank by at most 3 drains of other banks, while it stays eligible. A drain needs trk_ok and
+  credit_ok, as a push does, and the stash slot. It takes the slot in every cycle in which no request is pushed: when
+  no request is in its decision cycle, or when that request is deferred, redirected or declined by any row above
+  ``drain_forced``. When the request would be pushed, the drain waits, and after ``drain_wait`` consecutive cycles of
+  waiting it is forced: it takes the slot and the request is redirected with reason 6. A cycle in which no drain can
+  start (an age-out read, no eligible core in a bank that is not written at the next edge, or no trk_ok or
+  credit_ok) restarts that count, and no drain is forced in it. A drain started in cycle d sends its stash snoop in
+  cycle d+2, takes a tracker entry, a mesh credit and one token at that edge, exactly as a push decided in cycle d.
 
 The entry leaves the queue at the edge after the read starts. One core's stashes leave in the order of their requests,
 because a request for a core with deferred requests is itself deferred.
@@ -302,9 +304,9 @@ In-flight tracker
 
 The tracker has ``TRACKER_DEPTH`` entries (24 in this build). Each stash snoop takes the lowest-numbered free entry,
 whose number is the snoop's tag. A response at the port in cycle r that carries the tag of a valid entry with the same
-line address ends that entry: the tracker completion is at the port in cycle r+2 (``trk_llc`` = 1 for a decline),
-and the entry is free from that edge on. A decision in cycle r+1 may already use it. A response that matches no valid
-entry by tag and address is dropped without any effect.
+line address ends that entry: the tracker completion is at the port in cycle r+2 (``trk_llc`` = 1 for a decline), and
+the entry is free from that edge on. A stash snoop loaded at that edge does not take it, but a decision in cycle r+1
+may already use it. A response that matches no valid entry by tag and address is dropped without any effect.
 
 An entry is in use for the mesh round trip M (from the stash snoop at the port to its response at the port) plus
 three cycles, so ``TRACKER_DEPTH`` entries sustain one stash snoop a cycle up to M = ``TRACKER_DEPTH`` - 3, that is
@@ -381,15 +383,16 @@ synchronizer, so the block leaves reset at the second or third edge of its clock
 =========================  ===========================================================================================
 Reset                      What you see
 =========================  ===========================================================================================
-``rst_n`` alone            Every ``clk``-domain output is 0 while it is low. Requests, notices, responses, fill reports
-                           and credits at the port are ignored. The FIFOs, tracker, occupancy table, pending pointers,
-                           counters and configuration copies return to their reset values. After the release the block
-                           asks for a configuration transfer, waits as stated in `Links and credits`_, and then grants
-                           its credits. The first request answered after the reset uses the values programmed before
-                           it. An APB write to a configuration register or to ``SNAP`` during the reset completes only
-                           after the reset ends, except that a write already under way can complete up to three
-                           ``pclk`` cycles into it, since the APB side learns of the reset through a synchronizer.
-                           The transfer after the reset then brings its value.
+``rst_n`` alone            Every ``clk``-domain output is 0 from the first ``clk`` edge after it falls until the block
+                           leaves reset. Requests, notices, responses, fill reports and credits at the port are
+                           ignored. The FIFOs, tracker, occupancy table, pending pointers, counters and configuration
+                           copies return to their reset values. The snapshot keeps its value. After the release the
+                           block asks for a configuration transfer, waits as stated in `Links and credits`_, and then
+                           grants its credits. The first request answered after the reset uses the values programmed
+                           before it. An APB write to a configuration register or to ``SNAP`` during the reset
+                           completes only after the reset ends, except that a write already under way can complete up
+                           to three ``pclk`` cycles into it, since the APB side learns of the reset through a
+                           synchronizer. The transfer after the reset then brings its value.
 ``presetn`` alone          ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 from the first ``pclk`` edge of the
                            reset until it ends, and APB accesses are ignored. An access whose setup cycle falls in
                            the reset is decoded in its first access cycle after it, one cycle late. Every APB
@@ -398,13 +401,15 @@ Reset                      What you see
                            keep counting; the snapshot reads 0 until the next ``SNAP``.
 
                            The copies keep one whole set at every point of a transfer. A reset that reaches the
-                           ``pclk`` side before the request rises (edges s to s+2) leaves them with the set they
-                           held, and the write does not complete. A reset after the request has risen lets the
-                           ``clk`` side load the transfer's set, since the request stays up for at least one
-                           ``pclk`` cycle, and the write does not complete either. In both cases the transfer after
-                           the release loads the reset values, and it starts at the first ``pclk`` edge out of
-                           reset, so the copies hold them from about the fourth ``pclk`` edge after the release
-                           on. A write that completed before the reset is undone by that transfer.
+                           ``pclk`` side before the request rises (edges s to s+2) leaves them with the set they held.
+                           A reset after the request has risen lets the ``clk`` side load the transfer's set, since
+                           the request stays up for at least one ``pclk`` cycle. In both cases the write does not
+                           complete before the reset. A master that holds its access phase through the reset has the
+                           access decoded in its first access cycle after the reset, and the write then completes and
+                           lands as any write does. The transfer after the release loads the reset values, and it
+                           starts at the first ``pclk`` edge out of reset, so the copies hold them from two or three
+                           ``clk`` edges after the sixth or seventh ``pclk`` edge after the release on. A write that
+                           completed before the reset is undone by that transfer.
 ``rst_n`` and ``presetn``  The ``clk`` side behaves as for ``rst_n`` alone, and its copies hold the reset values until
 overlapping                the first transfer after both releases, which loads the APB registers' reset values.
 =========================  ===========================================================================================
@@ -414,15 +419,17 @@ Configuration
 
 The APB registers live in the ``pclk`` domain. A handshake copies all of them at once into the ``clk`` domain, where
 the copies decide every request. A write to a configuration register completes (``apb_pready`` high) only when the
-``clk`` side has loaded the new value, so it is in effect for every request decided after the write completes. A
-transfer also follows each release of either reset.
+``clk`` side has loaded the new value, so it is in effect for every request decided after the write completes. The
+age-out choice uses a new ``age_limit`` from the cycle after the copies load it. A transfer also follows each release
+of either reset.
 
 A transfer takes these steps, counted in ``pclk`` edges from the edge s that starts it:
 
 =====================  ===========================================================================================
 Edge                   Step
 =====================  ===========================================================================================
-s                      a write is accepted and lands in its register
+s                      the edge that samples the write's first access cycle (``apb_penable`` high), at which the
+                       write is accepted and lands in its register
 s+1                    the token fields derived from ``TOKEN`` (refill on, last refill count, refill limit) follow
 s+2                    the transfer register takes every register, written and derived fields
 s+3                    the request to the ``clk`` side rises
@@ -470,4 +477,5 @@ Offset  Name        Acc   Fields                                                
 
 Register bits that the table leaves out read 0 and ignore writes. The counters are 32 bits, count in the ``clk``
 domain, wrap, and return to 0 at each reset of the ``clk`` domain. A ``SNAP`` write completes once the snapshot holds
-each counter's value at one ``clk`` edge between the start and the end of the access.
+every counter's value at the same ``clk`` edge between the start and the end of the access. A counter counts its event
+at the edge after the event is at the port.
