@@ -15,7 +15,9 @@ with one 256x128 SRAM in each bank, by one reviewer who had the requirements, th
 derivative and the derivative's limits. Rows G1 to G4 come from the review of release 3.1 (the configuration crossing
 under ``presetn``, drains under a request in every cycle, the bench at each grade's period and a deferring workload),
 by one reviewer who had the requirements, the plan with its section on release 3.1, the crossing's RTL, the
-specification's sections on resets, configuration and outcomes, and the bench's reset_core and workload runs. The last column names the testbench runs, layout runs (recorded in
+specification's sections on resets, configuration and outcomes, and the bench's reset_core and workload runs. Rows
+H1 to H3 are three function faults of release 3.1, each reported with a failing case at the ports after its
+sign-off. The last column names the testbench runs, layout runs (recorded in
 ``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
@@ -349,3 +351,52 @@ specification's sections on resets, configuration and outcomes, and the bench's 
        3.3 mW, with the second 256x64's leakage and accesses estimated at under 0.3 mW.
      - Sign-off's power and IR drop of all three configurations at the new workload, and the base's busiest 256x64
        Liberty power against the 0.3 mW estimate (record Release 3.1).
+   * - H1
+     - high
+     - Request R0 to line A is pushed and notice N1 to A is held on its tracker entry. Notice N2 to line X waits
+       behind N1, and request R to X, younger than N2, becomes the FIFO head. In the cycle in which N1 is released
+       nothing held R, which was younger than N2 but not yet compared with it. R issued, and N2, compared for the
+       first time one cycle later, hit R and was held until R's stash completed, so the snoop that the home node
+       ordered before R's write reached the line after R's data. The same held for any notice behind the head.
+     - Each request FIFO entry keeps one bit for every queued notice to its line that is older than it, set from the
+       compares with the queued notices as the request is written and cleared at each release. A bit for a notice
+       behind the compared one holds the FIFO head, so a request to another line is not held, and a request to the
+       notice's line issues in that notice's release cycle at the earliest. The bits are registered, so the issue
+       decision gains only an OR. The interface states the rule (Snoop notices).
+     - Bench run notice: the failing case with the matching notice second, third and fourth in the notice FIFO, and
+       two cases with the younger request to another line, against the reference model and the bench's own order
+       checks. On release 3.1's RTL the three matching cases fail (record Function faults of release 3.1).
+   * - H2
+     - high
+     - A core holds 16 tokens and ``TOKEN`` is written to ``token_max`` 0. Three requests decided in the three
+       cycles before the refill edge are pushed. The refill sets the count to 0 after that edge's debit, and the
+       debit at the next edge wraps it to 255, so the core took stashes with no limit until the next refill. Any
+       ``token_max`` below 16 lowers every count at the first refill after ``rst_n`` in the same way.
+     - A debit that finds the count at 0 is dropped, at a refill edge too, so the count stays at 0. The decision's
+       token view can then fall below 0, and a would-be push is deferred with reason 2 at 0 or below, as the outcome
+       table says. The pipeline model's refills only raise a count, and the plan says that it leaves the lowering
+       refill out.
+     - Bench run reset_core: refills that lower counts at the first refill after ``rst_n`` (``token_max`` 0 with a
+       push and a drain in flight, ``token_max`` 1 with two pushes) and after ``TOKEN`` writes (one push and one
+       drain, two pushes, a drain then a push), each followed by a request deferred with reason 2 and a drain only
+       after a refill gives a token. All five cases fail on release 3.1's RTL.
+   * - H3
+     - high
+     - A SNAP write has loaded the snapshot, and its acknowledge has reached the ``pclk`` synchronizer. A short
+       ``rst_n`` cleared the acknowledge and the ``clk``-side request synchronizer but not the snapshot, and the
+       request was still up, so after the release the same request loaded the snapshot again, with the counters' reset
+       values, about at the ``pclk`` edge that copies it. ``CNT_*`` could then read a mix of two values or a
+       metastable bit.
+     - Neither synchronizer of the counter handshake takes a reset, and the acknowledge is held from the load until
+       the synchronized request falls, so one request loads the snapshot exactly once whatever either reset does. A
+       load waits for the ``clk`` domain to leave reset, so a SNAP write during ``rst_n`` still completes after it.
+       The crossing waiver's reason says so. The configuration handshake was read for the same fault: its data, the
+       transfer register, is changed by no reset, and a reset of the ``clk`` side only loads the same set again from
+       it while the request is up. A ``presetn`` that cuts a SNAP request before the ``clk`` side has loaded it
+       leaves an acknowledge behind, which a SNAP written just after the reset could take for its own only if three
+       ``clk`` periods were longer than one ``pclk`` period. The interface states that bound, which both grades
+       meet by a factor of three.
+     - Bench run reset_core: an assertion that the snapshot keeps its value from the acknowledge's possible capture
+       until the request falls, with short ``rst_n`` pulses placed around the copy, and a SNAP write during
+       ``rst_n``. Bench run reset_apb: ``presetn`` at every ``pclk`` step of a SNAP write. The two short-reset cases
+       fail on release 3.1's RTL.

@@ -186,8 +186,8 @@ A        edge t+4         tracker entry, token debit, pending-queue write, stash
 V        edge t+5         verdict register
 =======  ===============  ==================================================================================
 
-The FIFO head issues in every cycle unless a held snoop notice stalls it (see `Snoop notices`_). A request therefore
-waits in the FIFO only behind such a stall, and the home node's 8 credits cover the credit loop, so the block answers
+The FIFO head issues in every cycle unless a snoop notice holds it (see `Snoop notices`_). A request therefore
+waits in the FIFO only behind such a notice, and the home node's 8 credits cover the credit loop, so the block answers
 one request in every cycle of a sustained stream.
 
 Outcome of a request
@@ -240,7 +240,9 @@ fill level and held flag to 0 and the token count to 16.
 - A fill report at the port in cycle f writes the core's level at edge f+2, so a request whose decision cycle is f+3
   or later sees it. The held flag is set when the new level is at least ``hold_high``, cleared when it is below
   ``hold_low``, and otherwise kept. If both apply (``hold_low`` above ``hold_high``), the flag is set.
-- Each stash snoop (push or drain) debits one token of its core at the edge that loads the stash snoop.
+- Each stash snoop (push or drain) debits one token of its core at the edge that loads the stash snoop. A debit
+  that finds the count at 0 leaves it at 0. This happens only after a refill has lowered the count below the number
+  of stash snoops already decided for the core.
 - A 16-bit refill counter starts at 0 at the first edge at which the block is out of reset, counts cycles and wraps.
   When ``token_period`` is not 0 and the counter equals ``token_period`` - 1, the next edge sets it to 0 and each
   core's count becomes min(count + ``token_add``, ``token_max``), taken after that edge's debit. A period of 0 stops
@@ -330,8 +332,10 @@ its line address equals that of:
   notice, or earlier, is older.
 
 The notice is released in the first cycle h in which it does not hit; its release section is at the port in cycle h+1.
-While it hits, the FIFO head does not issue if it is younger than the notice, so no later request to the line can
-become a stash ahead of it. Older requests keep issuing, so a hit on the FIFO always clears.
+The FIFO head does not issue in a cycle in which it is younger than the compared notice and that notice hits. Nor
+does it issue while a notice waiting behind the compared one is older than it and has its line address. A request
+to a notice's line therefore issues in the cycle in which that notice is released at the earliest, and no later
+request to the line can become a stash ahead of it. Older requests keep issuing, so a hit on the FIFO always clears.
 
 A declined stash's LLC write (its tracker completion) is therefore at the port at least one cycle before the release of
 any notice to the same line that was compared while the stash was outstanding.
@@ -478,4 +482,5 @@ Offset  Name        Acc   Fields                                                
 Register bits that the table leaves out read 0 and ignore writes. The counters are 32 bits, count in the ``clk``
 domain, wrap, and return to 0 at each reset of the ``clk`` domain. A ``SNAP`` write completes once the snapshot holds
 every counter's value at the same ``clk`` edge between the start and the end of the access. A counter counts its event
-at the edge after the event is at the port.
+at the edge after the event is at the port. The snapshot's handshake assumes that three ``clk`` periods are shorter
+than one ``pclk`` period.

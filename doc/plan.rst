@@ -82,8 +82,11 @@ as an LLC write in the verdict's pending-queue completion section.
 A snoop notice is compared, in the cycle after it is written, against every tracker entry, the requests in L, P and
 A, and the request FIFO entries that are older than the notice. Each notice records the request FIFO's write pointer
 when it is written, so that it knows which entries are older. A hit stops only the younger requests from issuing, so
-the older ones keep moving and the hit always clears. The stall acts on valid bits and FIFO pointers, never on wide
-data enables. The rules are in the Umangite-SAC interface, sections Snoop notices and Rules that the home node keeps.
+the older ones keep moving and the hit always clears. The notices queued behind the compared one have not been
+compared yet, so each request entry also keeps one bit for every queued notice to its line that is older than it.
+The bits are set from the compares with the queued notices as the request is written and cleared at each release,
+and a bit for a notice behind the compared one holds the FIFO head. The issue path therefore gains only an OR of
+registered bits. The stall acts on valid bits and FIFO pointers, never on wide data enables. The rules are in the Umangite-SAC interface, sections Snoop notices and Rules that the home node keeps.
 
 Memories
 --------
@@ -122,7 +125,8 @@ ns.
 
 Configuration crosses from ``pclk`` to ``clk`` by a handshake that loads every core-side copy at once. The counters
 cross the other way into a snapshot on request. The handshakes' request and acknowledge pass ``sac_sync`` two-flop
-synchronizers, and the data that they guard is held stable while it crosses.
+synchronizers, and the data that they guard is held stable while it crosses. The counter handshake's synchronizers
+and acknowledge take no reset, so that a reset of either side never lets one request load the snapshot twice.
 
 Resets
 ~~~~~~
@@ -824,7 +828,9 @@ It checks these properties.
 =========  =========================================================================================================
 Property   Check
 =========  =========================================================================================================
-tokens     A debit never finds the count at 0, where the 8-bit count would wrap.
+tokens     A debit never finds the count at 0, where the 8-bit count would wrap. The model's refills only raise a
+           count, so a refill that lowers it below the debits in flight is left out; there the block keeps the
+           count at 0, which the bench checks in its reset_core run.
 queue      The pending queue never overflows. Two entries per core in the model stand for eight.
 tracker    An entry is never allocated while in use, and no two stash snoops leave in one cycle.
 order      No push leaves while an older request of its core is queued or draining.

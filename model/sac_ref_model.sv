@@ -195,6 +195,7 @@ package sac_ref_pkg;
     int tokens[CORES];
     bit release_bit[CORES];
     int refill_count;
+    int empty_debits;
 
     // pending queue
     request_t queue[CORES][$];
@@ -271,6 +272,7 @@ package sac_ref_pkg;
         core_skips[k] = 0;
       end
       refill_count = 0;
+      empty_debits = 0;
       read_core = -1;
       for (int b = 0; b < BANKS; b++) bank_skips[b] = 0;
       for (int i = 0; i < HISTORY; i++) begin
@@ -476,10 +478,12 @@ package sac_ref_pkg;
       end
 
       // Debit the token of the stash loaded at this edge, then refill
+      // A refill that lowers a count can leave fewer tokens than the stash snoops already decided, and a debit
+      // that finds the count at 0 leaves it there.
       if (step_stash[slot]) begin
         core = step_stash_core[slot];
-        if (tokens[core] <= 0) error(c, $sformatf("model: token debit of core %0d at zero", core));
-        tokens[core]--;
+        if (tokens[core] > 0) tokens[core]--;
+        else empty_debits++;
       end
       period = cfg.token[31:16];
       if (c > start_edge) begin
@@ -957,6 +961,14 @@ package sac_ref_pkg;
           stall = 1;
         end
       end
+
+      // Hold the FIFO head behind a queued notice to its line that is older than it, even in the cycle in
+      // which the compared notice is released, since that notice has not been compared yet
+      if (fifo_req.size() > 0) begin
+        for (int i = 1; i < notice.size(); i++) begin
+          if (notice_edge[i] < fifo_edge[0] && notice[i].addr == fifo_req[0].addr) stall = 1;
+        end
+      end
       issue_next = fifo_req.size() > 0 && !stall;
     endfunction
 
@@ -1068,6 +1080,15 @@ package sac_ref_pkg;
         if (queue[k].size() > 0) busy = 1;
       end
       return !busy;
+    endfunction
+
+    // Edge of the next refill after the last edge processed, or -1 while the refill is off. A change of the
+    // configuration that is still waiting for its cycle is not taken into account.
+    function int next_refill();
+      int period;
+      period = cfg.token[31:16];
+      if (period == 0) return -1;
+      return next_cycle + (period - 1 - refill_count + 65536) % 65536;
     endfunction
 
     function int tracker_in_use();

@@ -1474,6 +1474,78 @@ module sac_tb;
 
     notice_races();
     queued_notices();
+
+    note("requests younger than a notice queued behind a held one");
+    for (int depth = 2; depth <= NOTICE_BUFFERS; depth++) younger_request(depth, 1);
+    younger_request(2, 0);
+    younger_request(NOTICE_BUFFERS, 0);
+  endtask
+
+  // A stash of line A holds notice N1, and depth - 1 notices queue behind it, the last N to line X. The request R,
+  // younger than N, becomes the FIFO head while N1 is held. When R goes to line X it must stay in the FIFO until
+  // N is released, issue in that same cycle and send its stash snoop two cycles after N's release section. When
+  // R goes to another line the queued notices do not hold it, and it issues in the cycle of N1's release.
+  task automatic younger_request(int depth, bit same_line);
+    sac_hn_request first;
+    sac_hn_request younger;
+    sac_hn_notice queued[NOTICE_BUFFERS];
+    longint line_a;
+    longint line_x;
+    int start;
+    int issue_release;
+    string what;
+
+    what = same_line ? $sformatf("request to the line of queued notice %0d", depth) :
+                       $sformatf("request to another line than %0d queued notices", depth);
+    note(what);
+    ms.round_trip_min = 19;
+    ms.round_trip_max = 19;
+    line_a = hn.fresh_line();
+    line_x = hn.fresh_line();
+    ms.decide(line_a, 1);
+
+    // Send the flits of the case in their planned cycles
+    start = cycle + 6;
+    first = hn.request(1, 0, line_a, start);
+    queued[0] = hn.notice(line_a, 0, start + 6);
+    for (int i = 1; i < depth; i++) begin
+      queued[i] = hn.notice((i == depth - 1) ? line_x : hn.fresh_line(), 0, start + 6 + i);
+    end
+    younger = hn.request(2, 0, same_line ? line_x : hn.fresh_line(), start + 10);
+    wait_done(younger);
+    wait_idle();
+
+    // Check the order at the ports
+    check(first.sent == start && younger.sent == start + 10,
+          $sformatf("%s: requests sent at %0d and %0d, planned %0d and %0d", what, first.sent, younger.sent, start,
+                    start + 10));
+    for (int i = 0; i < depth; i++) begin
+      check(queued[i].sent == start + 6 + i,
+            $sformatf("%s: notice %0d sent at %0d, planned %0d", what, i + 1, queued[i].sent, start + 6 + i));
+    end
+    expect_answer(first, OUT_PUSH, 0, {what, ", stash holding N1"});
+    expect_answer(younger, OUT_PUSH, 0, {what, ", younger request"});
+    check(queued[0].released == first.done_cycle + 1,
+          $sformatf("%s: N1 released at %0d, stash of line A complete at %0d", what, queued[0].released,
+                    first.done_cycle));
+    for (int i = 1; i < depth; i++) begin
+      check(queued[i].released == queued[i - 1].released + 1,
+            $sformatf("%s: notice %0d released at %0d, the one ahead of it at %0d", what, i + 1, queued[i].released,
+                      queued[i - 1].released));
+    end
+    issue_release = same_line ? queued[depth - 1].released : queued[0].released;
+    note($sformatf("%s: notices released at %0d to %0d, stash snoop of R at %0d", what, queued[0].released,
+                   queued[depth - 1].released, younger.stash_cycle));
+    if (same_line) begin
+      check(younger.stash_cycle > issue_release,
+            $sformatf("%s: stash snoop of R at %0d, ahead of the release of its line's notice at %0d", what,
+                      younger.stash_cycle, issue_release));
+    end
+    check(younger.stash_cycle <= issue_release + 2,
+          $sformatf("%s: stash snoop of R at %0d, later than two cycles after the release at %0d", what,
+                    younger.stash_cycle, issue_release));
+    ms.round_trip_min = 10;
+    ms.round_trip_max = 10;
   endtask
 
   // Races of a request and a notice to one line, where the request is redirected or declined, so that the
@@ -1947,6 +2019,356 @@ module sac_tb;
     expect_answer(first, OUT_DEFER, 2, "core 77 without tokens");
     wait_done(first, 300);
     check(first.stashed, "core 77 did not drain after a refill");
+
+    snapshot_resets();
+    lowered_tokens();
+  endtask
+
+  // Snapshot under rst_n
+
+  // Snapshot held while the pclk side may copy it
+  // The window opens at the falling clk edge after the acknowledge has risen with the request up, since from the
+  // rising edge before it the pclk synchronizer's first stage can take the acknowledge, and it closes once the
+  // request is low. Inside it the snapshot must keep the value that it had when the window opened. The compare
+  // runs at every falling clk edge before the window can close, so a load at the clk edge ahead of the copy fails
+  // too. A load that leaves every counter's value unchanged cannot be seen.
+  bit snap_window = 0;
+  logic [COUNTERS-1:0][31:0] snap_held;
+
+  always @(negedge clk) begin : snapshot_hold
+    if (snap_window && dut.u_apb_regs.u_counter_sync.snapshot !== snap_held) begin
+      fail($sformatf("the counter snapshot changed while the pclk side may copy it: CNT_PUSH %0d to %0d",
+                     snap_held[CNT_PUSH], dut.u_apb_regs.u_counter_sync.snapshot[CNT_PUSH]));
+      snap_held = dut.u_apb_regs.u_counter_sync.snapshot;
+    end
+    if (dut.u_apb_regs.u_counter_sync.request !== 1'b1) begin
+      snap_window = 0;
+    end else if (!snap_window && dut.u_apb_regs.u_counter_sync.acknowledge === 1'b1) begin
+      snap_window = 1;
+      snap_held = dut.u_apb_regs.u_counter_sync.snapshot;
+    end
+  end
+
+  // Read every counter and compare it with the counts of one clk edge
+  task automatic expect_counts(longint values[COUNTERS], string what);
+    logic [31:0] data;
+    logic error;
+    for (int i = 0; i < COUNTERS; i++) begin
+      apb_read(REG_COUNT0 + 12'(4 * i), data, error);
+      check(error === 1'b0 && data === values[i][31:0],
+            $sformatf("%s: counter %0d reads %0d, expected %0d", what, i, data, values[i]));
+    end
+  endtask
+
+  // Count some traffic, so that a snapshot of the counters differs from their reset values
+  task automatic count_traffic();
+    stream_all();
+    hn.stream_on = 1;
+    wait_cycles(60);
+    hn.stream_on = 0;
+    wait_idle();
+  endtask
+
+  // Take the idle counts from the model
+  function automatic void idle_counts(ref longint values[COUNTERS], input string what);
+    sac_ref_model model;
+    model = lead_model();
+    for (int i = 0; i < COUNTERS; i++) values[i] = (model != null) ? model.counts[i] : 0;
+    check(values[CNT_PUSH] > 0, $sformatf("%s: no push counted before the reset", what));
+  endfunction
+
+  // A SNAP write whose snapshot has loaded, cut by a short rst_n. The reset falls at the first falling clk edge
+  // after the acknowledge has risen, or after the pclk edge that takes it into the synchronizer (after_first_stage),
+  // and it rises eight clk edges ahead of the pclk edge that copies the snapshot. A reload of the snapshot after
+  // the release would come about five edges later, before the copy. The write must return the counts that the
+  // counters held before the reset.
+  task automatic snap_short_reset(bit after_first_stage);
+    longint earlier[COUNTERS];
+    bit write_done;
+    int done_cycle;
+    int waited;
+    string what;
+
+    if (after_first_stage) what = "rst_n after the acknowledge reached the pclk side";
+    else what = "rst_n in the clk cycle after the acknowledge";
+    note($sformatf("SNAP write cut by a short %s", what));
+    count_traffic();
+    idle_counts(earlier, what);
+    write_done = 0;
+    done_cycle = -1;
+    fork
+      begin
+        logic error;
+        int done;
+        apb_write(REG_SNAP, 32'h1, error, done);
+        check(error === 1'b0, $sformatf("%s: SNAP write completes with pslverr", what));
+        done_cycle = done;
+        write_done = 1;
+      end
+    join_none
+
+    // Find the acknowledge and place the reset around the copy two pclk edges after its first stage
+    waited = 0;
+    while (dut.u_apb_regs.u_counter_sync.acknowledge !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < 200, $sformatf("%s: the snapshot is never acknowledged", what));
+    if (after_first_stage) @(posedge pclk);
+    assert_at = cycle + 1;
+    release_at = cycle + cycles_for(2 * PCLK_PS) - 8;
+    hn_release_at = release_at;
+    ms_release_at = release_at;
+    note($sformatf("rst_n low at cycle %0d, released at %0d", assert_at, release_at));
+    while (cycle < release_at + 1) wait_cycles(1);
+
+    wait_credits();
+    wait_quiet_time();
+    waited = 0;
+    while (!write_done && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(write_done, $sformatf("%s: the SNAP write never completes", what));
+    note($sformatf("%s: SNAP write complete at cycle %0d, reset from %0d to %0d", what, done_cycle, assert_at,
+                   release_at));
+    expect_counts(earlier, what);
+  endtask
+
+  // A SNAP write that starts one pclk cycle into an rst_n of eight pclk cycles. It loads the snapshot once the
+  // clk domain is out of reset, so it completes after the release and returns the counts of that time.
+  task automatic snap_in_reset();
+    longint earlier[COUNTERS];
+    longint loaded[COUNTERS];
+    bit write_done;
+    int done_cycle;
+    int waited;
+    sac_ref_model model;
+
+    note("SNAP write during rst_n");
+    count_traffic();
+    idle_counts(earlier, "SNAP write during rst_n");
+    write_done = 0;
+    done_cycle = -1;
+    plan_core_reset(cycles_for(8 * PCLK_PS));
+    while (cycle < assert_at + cycles_for(PCLK_PS)) wait_cycles(1);
+    fork
+      begin
+        logic error;
+        int done;
+        apb_write(REG_SNAP, 32'h1, error, done);
+        check(error === 1'b0, "SNAP write during rst_n completes with pslverr");
+        done_cycle = done;
+        write_done = 1;
+      end
+    join_none
+    while (cycle < release_at + 1) wait_cycles(1);
+    wait_credits();
+    waited = 0;
+    while (!write_done && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(write_done, "the SNAP write during rst_n never completes");
+    check(done_cycle > release_at, $sformatf("SNAP write during rst_n completed at %0d, reset released at %0d",
+                                             done_cycle, release_at));
+    model = lead_model();
+    for (int i = 0; i < COUNTERS; i++) loaded[i] = (model != null) ? model.count_at(i, done_cycle) : 0;
+    note($sformatf("SNAP write during rst_n complete at cycle %0d, CNT_PUSH %0d before the reset", done_cycle,
+                   earlier[CNT_PUSH]));
+    expect_counts(loaded, "SNAP write during rst_n");
+    wait_quiet_time();
+  endtask
+
+  task automatic snapshot_resets();
+    wait_idle();
+    ms.round_trip_min = 8;
+    ms.round_trip_max = 8;
+    snap_in_reset();
+    snap_short_reset(1);
+    snap_short_reset(0);
+    count_traffic();
+    check_counters(1);
+  endtask
+
+  // Refills that lower token counts
+
+  // Write TOKEN just after a refill edge. The block can take the value up to three pclk cycles before the write
+  // completes, so no refill edge may fall in that time, and the next refill is then the first with the new value.
+  task automatic token_write_between(logic [31:0] value, output int refill_edge);
+    sac_ref_model model;
+    int last_edge;
+    int period;
+    refill_edge = -1;
+    model = lead_model();
+    if (model == null) return;
+    period = shadow.token[31:16];
+    check(value[31:16] == period, "a TOKEN write between refill edges keeps the period");
+    wait_refill(period + 8);
+    last_edge = model.next_cycle - 1 - model.refill_count;
+    config_write(REG_TOKEN, value);
+    wait_cycles(4);
+    refill_edge = model.next_refill();
+    check(refill_edge == last_edge + period,
+          $sformatf("TOKEN write after the refill edge %0d: next refill at %0d, not %0d", last_edge, refill_edge,
+                    last_edge + period));
+  endtask
+
+  // Give the cores a token at the next refill and check that each waiting request drains right after it
+  task automatic give_tokens(ref sac_hn_request waiting[$]);
+    int refill_edge;
+    token_write_between({16'd128, 8'd16, 8'd20}, refill_edge);
+    foreach (waiting[i]) begin
+      check(waiting[i].stash_cycle < 0, $sformatf("core %0d at 0 tokens drained at %0d, before the refill at %0d",
+                                                  waiting[i].req.core, waiting[i].stash_cycle, refill_edge));
+    end
+    while (cycle < refill_edge + 12) wait_cycles(1);
+    foreach (waiting[i]) begin
+      check(waiting[i].stash_cycle > refill_edge && waiting[i].stash_cycle <= refill_edge + 10,
+            $sformatf("core %0d drained at %0d after the refill at %0d that gave it a token", waiting[i].req.core,
+                      waiting[i].stash_cycle, refill_edge));
+    end
+    waiting.delete();
+    wait_idle();
+  endtask
+
+  // Let the refill at edge f lower the counts while stash snoops decided before it are in flight: pushes of
+  // push_core decided in cycles f + push_first to f + push_last, and a drain of drain_core started in cycle
+  // f + drain_at (a core below 0 takes no part). A decision in cycle f still sees the count after edge f - 1, so
+  // the snoops decided in cycles f - 1 and f load after the refill edge. A request of each core decided about 32
+  // cycles after the refill must find no token and is left waiting.
+  task automatic lowered_count(string what, int refill_edge, int push_core, int push_first, int push_last,
+                               int drain_core, int drain_at, ref sac_hn_request waiting[$]);
+    sac_hn_request pushes[$];
+    sac_hn_request deferred;
+    sac_hn_request probe;
+    sac_ref_model model;
+    int clamped;
+    int first_send;
+
+    note($sformatf("%s: refill at edge %0d", what, refill_edge));
+    model = lead_model();
+    if (model == null) return;
+
+    // Defer a request of the drain core
+    if (drain_core >= 0) begin
+      hold_core(drain_core);
+      deferred = hn.request(drain_core, 0, hn.fresh_line());
+      wait_answer(deferred);
+      expect_answer(deferred, OUT_DEFER, 1, {what, ", held core before its drain"});
+    end
+    first_send = refill_edge + ((push_core >= 0) ? push_first - 2 : drain_at - 3);
+    if (drain_core >= 0 && refill_edge + drain_at - 3 < first_send) first_send = refill_edge + drain_at - 3;
+    if (cycle + 4 > first_send) begin
+      fail($sformatf("%s: set-up ends at cycle %0d, after the first send at %0d", what, cycle, first_send));
+      return;
+    end
+
+    // Aim the pushes and the release of the drain core at the refill
+    clamped = model.empty_debits;
+    if (push_core >= 0) begin
+      for (int d = push_first; d <= push_last; d++) begin
+        pushes.push_back(hn.request(push_core, 0, hn.fresh_line(), refill_edge + d - 2));
+      end
+    end
+    if (drain_core >= 0) ms.report_fill(drain_core, 0, refill_edge + drain_at - 3);
+    while (cycle < refill_edge + 8) wait_cycles(1);
+    foreach (pushes[i]) begin
+      check(pushes[i].sent == refill_edge + push_first + i - 2 && pushes[i].stash_cycle == pushes[i].sent + 4,
+            $sformatf("%s: push %0d of core %0d sent at %0d with its stash snoop at %0d, planned for %0d", what, i,
+                      push_core, pushes[i].sent, pushes[i].stash_cycle, refill_edge + push_first + i - 2));
+      expect_answer(pushes[i], OUT_PUSH, 0, $sformatf("%s, core %0d before the refill", what, push_core));
+    end
+    if (drain_core >= 0) begin
+      check(deferred.stash_cycle == refill_edge + drain_at + 2,
+            $sformatf("%s: drain of core %0d at %0d, planned for %0d", what, drain_core, deferred.stash_cycle,
+                      refill_edge + drain_at + 2));
+    end
+    model = lead_model();
+    if (model == null) return;
+    if (push_core >= 0) note($sformatf("%s: core %0d holds %0d tokens", what, push_core, model.tokens[push_core]));
+    if (drain_core >= 0) note($sformatf("%s: core %0d holds %0d tokens", what, drain_core, model.tokens[drain_core]));
+    note($sformatf("%s: %0d debits found the count at 0", what, model.empty_debits - clamped));
+    check(model.empty_debits > clamped, $sformatf("%s: no debit found the count at 0", what));
+
+    // Ask again before the next refill
+    if (push_core >= 0) begin
+      probe = hn.request(push_core, 0, hn.fresh_line(), refill_edge + 30);
+      waiting.push_back(probe);
+    end
+    if (drain_core >= 0) begin
+      probe = hn.request(drain_core, 0, hn.fresh_line(), refill_edge + 31);
+      waiting.push_back(probe);
+    end
+    foreach (waiting[i]) wait_answer(waiting[i]);
+    foreach (waiting[i]) expect_answer(waiting[i], OUT_DEFER, 2, $sformatf("%s, core %0d after the refill", what,
+                                                                         waiting[i].req.core));
+  endtask
+
+  // Program TOKEN and reset the clk domain. A request decided in the cycle in which the quiet time ends for one of
+  // the two edges at which the block can leave reset leaves one reference model, whose first refill edge is returned.
+  task automatic reset_for_refill(logic [31:0] token, output int refill_edge);
+    sac_hn_request probe;
+    sac_ref_model model;
+    int quiet;
+    refill_edge = -1;
+    config_write(REG_TOKEN, token);
+    core_reset(cycles_for(8 * PCLK_PS));
+    wait_credits();
+    quiet = shadow.quiet[15:0];
+    probe = hn.request(120, 0, hn.fresh_line(), release_at + quiet);
+    wait_answer(probe);
+    wait_cycles(4);
+    check(probe.sent == release_at + quiet, $sformatf("quiet probe sent at %0d, planned for %0d", probe.sent,
+                                                      release_at + quiet));
+    check(board.models.size() == 1, "the quiet probe leaves both edges out of reset possible");
+    model = lead_model();
+    if (model == null) return;
+    refill_edge = model.next_refill();
+    note($sformatf("quiet probe answered %s reason %0d: %s, first refill at edge %0d", outcome_name(probe.outcome),
+                   probe.reason, model.label, refill_edge));
+  endtask
+
+  task automatic lowered_tokens();
+    sac_hn_request waiting[$];
+    int refill_edge;
+
+    note("refills that lower token counts with stash snoops in flight");
+    wait_idle();
+    config_write(REG_THR0, THR_RESET);
+    config_write(REG_AGE, 32'h0);
+    ms.round_trip_min = 8;
+    ms.round_trip_max = 8;
+
+    // First refill after rst_n with token_max 0: a push in flight and a drain started in the refill's cycle
+    reset_for_refill({16'd128, 8'd0, 8'd0}, refill_edge);
+    lowered_count("first refill after rst_n, one push and one drain in flight", refill_edge, 30, -3, -1, 31, 0,
+                  waiting);
+    give_tokens(waiting);
+
+    // TOKEN written to token_max 0 with 16 tokens held
+    token_write_between({16'd128, 8'd0, 8'd0}, refill_edge);
+    lowered_count("TOKEN write, one push and one drain in flight", refill_edge, 23, -3, -1, 24, 0, waiting);
+    give_tokens(waiting);
+    token_write_between({16'd128, 8'd0, 8'd0}, refill_edge);
+    lowered_count("TOKEN write, two pushes in flight", refill_edge, 25, -2, 0, -1, 0, waiting);
+    give_tokens(waiting);
+    token_write_between({16'd128, 8'd0, 8'd0}, refill_edge);
+    lowered_count("TOKEN write, a drain and a push in flight", refill_edge, 27, 0, 0, 26, -1, waiting);
+    give_tokens(waiting);
+
+    // First refill after rst_n with token_max 1: two pushes in flight, and the next refill adds the token back
+    reset_for_refill({16'd128, 8'd1, 8'd1}, refill_edge);
+    lowered_count("first refill after rst_n, two pushes in flight", refill_edge, 32, -2, 0, -1, 0, waiting);
+    while (cycle < refill_edge + 128 + 12) wait_cycles(1);
+    foreach (waiting[i]) begin
+      check(waiting[i].stash_cycle > refill_edge + 128 && waiting[i].stash_cycle <= refill_edge + 128 + 10,
+            $sformatf("core %0d drained at %0d, the refill that gives it a token is at %0d", waiting[i].req.core,
+                      waiting[i].stash_cycle, refill_edge + 128));
+    end
+    waiting.delete();
+    wait_idle();
+    check_counters(1);
   endtask
 
   // Crossing under resets
@@ -2246,6 +2668,40 @@ module sac_tb;
     note($sformatf("presetn released at cycle %0d", released));
 
     crossing_sweep();
+    snap_apb_reset();
+  endtask
+
+  // presetn at each pclk edge of a SNAP write, from its setup cycle to past its completion. The copy reads 0
+  // from the first access after the release until the next SNAP, which returns the counts of one clk edge.
+  task automatic snap_apb_reset();
+    bit completed;
+    int done;
+    string what;
+    note("presetn during a SNAP write");
+    pause_traffic();
+    wait_idle();
+    for (int step = -1; step <= 6; step++) begin
+      what = $sformatf("presetn at step %0d of a SNAP write", step);
+      cut_write(0, step, REG_SNAP, 32'h1, completed, done);
+      wait_pclk(3);
+      board.apb_reset(cycle, step, shadow);
+      check(apb_pready === 1'b0 && apb_prdata === 32'h0 && apb_pslverr === 1'b0, "an APB output is not 0 in reset");
+      @(negedge pclk);
+      presetn = 1;
+
+      // Read from the first cycle after the synchronizer lets go
+      @(negedge pclk);
+      for (int i = 0; i < COUNTERS; i++) expect_register(REG_COUNT0 + 12'(4 * i), 32'h0);
+
+      // Let the transfer after the release load the reset values
+      wait_pclk(8);
+      shadow = reset_config();
+      board.apb_release_loaded(cycle);
+      for (int i = 0; i < COUNTERS; i++) expect_register(REG_COUNT0 + 12'(4 * i), 32'h0);
+      if (completed) note($sformatf("%s: the write completed, the copy reads 0", what));
+      else note($sformatf("%s: the write was cut, the copy reads 0", what));
+      check_counters(1);
+    end
   endtask
 
   task automatic run_full();
