@@ -119,4 +119,21 @@ module sac_counter_sync
     snapshot <= count;
   end
 
+  // Mark the cycles in which the pclk side may copy the snapshot
+  // From the edge after the acknowledge rises with the request up, the pclk synchronizer can hold the acknowledge,
+  // and the copy can follow until the request falls. A reset of either side does not end that time.
+  logic copy_window;
+
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      copy_window <= 1'b0;
+    end else if (acknowledge) begin
+      copy_window <= 1'b1;
+    end
+  end
+
+  // Load no snapshot while the pclk side may copy it
+  assert property (@(posedge clk) copy_window === 1'b1 |-> snap_load !== 1'b1)
+    else $error("counter snapshot loaded while the pclk side may copy it");
+
 endmodule
