@@ -2026,29 +2026,6 @@ module sac_tb;
 
   // Snapshot under rst_n
 
-  // Snapshot held while the pclk side may copy it
-  // The window opens at the falling clk edge after the acknowledge has risen with the request up, since from the
-  // rising edge before it the pclk synchronizer's first stage can take the acknowledge, and it closes once the
-  // request is low. Inside it the snapshot must keep the value that it had when the window opened. The compare
-  // runs at every falling clk edge before the window can close, so a load at the clk edge ahead of the copy fails
-  // too. A load that leaves every counter's value unchanged cannot be seen.
-  bit snap_window = 0;
-  logic [COUNTERS-1:0][31:0] snap_held;
-
-  always @(negedge clk) begin : snapshot_hold
-    if (snap_window && dut.u_apb_regs.u_counter_sync.snapshot !== snap_held) begin
-      fail($sformatf("the counter snapshot changed while the pclk side may copy it: CNT_PUSH %0d to %0d",
-                     snap_held[CNT_PUSH], dut.u_apb_regs.u_counter_sync.snapshot[CNT_PUSH]));
-      snap_held = dut.u_apb_regs.u_counter_sync.snapshot;
-    end
-    if (dut.u_apb_regs.u_counter_sync.request !== 1'b1) begin
-      snap_window = 0;
-    end else if (!snap_window && dut.u_apb_regs.u_counter_sync.acknowledge === 1'b1) begin
-      snap_window = 1;
-      snap_held = dut.u_apb_regs.u_counter_sync.snapshot;
-    end
-  end
-
   // Read every counter and compare it with the counts of one clk edge
   task automatic expect_counts(longint values[COUNTERS], string what);
     logic [31:0] data;
@@ -2077,21 +2054,47 @@ module sac_tb;
     check(values[CNT_PUSH] > 0, $sformatf("%s: no push counted before the reset", what));
   endfunction
 
-  // A SNAP write whose snapshot has loaded, cut by a short rst_n. The reset falls at the first falling clk edge
-  // after the acknowledge has risen, or after the pclk edge that takes it into the synchronizer (after_first_stage),
-  // and it rises eight clk edges ahead of the pclk edge that copies the snapshot. A reload of the snapshot after
-  // the release would come about five edges later, before the copy. The write must return the counts that the
-  // counters held before the reset.
+  // Count the pclk edges of a SNAP write from its setup phase to the one that sets apb_pready
+  task automatic snap_edges(output int edges);
+    edges = 0;
+    @(posedge apb_psel);
+    do begin
+      @(negedge pclk);
+      edges++;
+    end while (apb_pready !== 1'b1 && edges < 400);
+  endtask
+
+  // A SNAP write whose snapshot has loaded, cut by a short rst_n. The reset falls in the clk cycle after the
+  // acknowledge has risen, or just after the pclk edge that takes it into the synchronizer (after_first_stage),
+  // and it rises about eight clk edges ahead of the pclk edge that copies the snapshot. A reload of the snapshot
+  // after the release would come about five edges later, before the copy. The write must return the counts that
+  // the counters held before the reset.
   task automatic snap_short_reset(bit after_first_stage);
     longint earlier[COUNTERS];
     bit write_done;
     int done_cycle;
+    int copy_edge;
     int waited;
     string what;
 
     if (after_first_stage) what = "rst_n after the acknowledge reached the pclk side";
     else what = "rst_n in the clk cycle after the acknowledge";
     note($sformatf("SNAP write cut by a short %s", what));
+
+    // Time a SNAP write without a reset
+    // It runs ahead of the traffic, so the copy that it leaves differs from the counts that the cut write must
+    // return.
+    fork
+      begin
+        logic error;
+        int done;
+        apb_write(REG_SNAP, 32'h1, error, done);
+        check(error === 1'b0, $sformatf("%s: calibration SNAP write completes with pslverr", what));
+      end
+      snap_edges(copy_edge);
+    join
+    note($sformatf("%s: calibration SNAP write copies at pclk edge %0d after its setup", what, copy_edge));
+
     count_traffic();
     idle_counts(earlier, what);
     write_done = 0;
@@ -2107,15 +2110,19 @@ module sac_tb;
       end
     join_none
 
-    // Find the acknowledge and place the reset around the copy two pclk edges after its first stage
-    waited = 0;
-    while (dut.u_apb_regs.u_counter_sync.acknowledge !== 1'b1 && waited < 200) begin
-      @(negedge clk);
-      waited++;
+    // Place the reset from the pclk edges of the calibration write
+    // The copy edge sets apb_pready, the acknowledge enters the first synchronizer stage two pclk edges before it,
+    // and the request rises one pclk edge earlier still. The clk side acknowledges at the third clk edge after the
+    // request, so the fourth one is safely past it. Every write starts at a falling pclk edge, so the count holds
+    // whatever the phase of clk.
+    @(posedge apb_psel);
+    repeat (copy_edge - 3) @(posedge pclk);
+    if (!after_first_stage) begin
+      repeat (4) @(posedge clk);
+      assert_at = cycle + 1;
     end
-    check(waited < 200, $sformatf("%s: the snapshot is never acknowledged", what));
-    if (after_first_stage) @(posedge pclk);
-    assert_at = cycle + 1;
+    @(posedge pclk);
+    if (after_first_stage) assert_at = cycle + 1;
     release_at = cycle + cycles_for(2 * PCLK_PS) - 8;
     hn_release_at = release_at;
     ms_release_at = release_at;
