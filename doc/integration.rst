@@ -18,6 +18,24 @@ base        eight ``fakeram_256x64``    1 GHz, 900 MHz   50,232       660
 Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports, flits and cycle timing that you connect to
 are defined in the Umangite-SAC interface, and hold for both products.
 
+Changes in release 3.2
+----------------------
+
+Release 3.2 mends three faults of the function in both products; the die, the pins and the floorplans stay as in
+release 3.1.
+
+- A request that is younger than a queued snoop notice to its line waits in the request FIFO until that notice is
+  released, also when the notice waits behind another one (the interface, section Snoop notices). A request to
+  another line is not held.
+- A debit that finds a core's token count at 0 leaves it at 0, so a refill that lowers the count below the stash
+  snoops already decided no longer wraps it to 255 (the interface, section Occupancy table).
+- No reset clears the counter snapshot's handshake, so a short ``rst_n`` during a ``SNAP`` write no longer loads the
+  snapshot again while the ``pclk`` side copies it. The handshake assumes that three ``clk`` periods are shorter
+  than one ``pclk`` period (the interface, section Registers).
+- Both products were laid out again from the new RTL, so the clock insertion delays, the port-group skews, the
+  timing models and the reference registers of the written constraints come from the new build (run R14). Balance
+  your tree against the new figures.
+
 Changes in release 3.1
 ----------------------
 
