@@ -83,6 +83,9 @@ proc remove_spare_hold_buffers {margin guard {apart 0}} {
     if {$apart && ([lindex $nets 0] in $merged || [lindex $nets 1] in $merged)} {
       continue
     }
+    if {[last_port_buffer $name]} {
+      continue
+    }
     if {[hold_spare [get_cells $name]] >= $margin + $guard} {
       remove_buffers [get_cells $name]
       lappend merged {*}$nets
@@ -91,6 +94,36 @@ proc remove_spare_hold_buffers {margin guard {apart 0}} {
   }
   return [list $removed [llength $spares]]
 }
+
+# Tell whether a buffer is the last one between a port and the logic
+# Setup repair can take out a port's own buffer and leave a hold buffer in its place, and every port needs a
+# buffer at sign-off.
+proc last_port_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$input_net getBTerms]] > 0} {
+    foreach iterm [concat [$input_net getITerms] [$output_net getITerms]] {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  if {[llength [$output_net getBTerms]] > 0} {
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [expr {![is_buffer [$iterm getInst]]}]
+      }
+    }
+    return 1
+  }
+  return 0
+}
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
 proc hold_buffer_spares {} {
   set spares [lmap inst [get_cells hold*] {
     if {![string match BUF* [get_property $inst ref_name]]} continue
