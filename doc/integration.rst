@@ -6,13 +6,14 @@ yield-approved cell list. It comes as two products that build from the same main
 same die of 195.102 x 130.410 um, the same pins and the same function. The base holds two ``fakeram_256x64`` SRAMs
 in each of its four pending-queue banks. One layout of it serves two speed grades. It is closed and signed off with a
 1 GHz core clock, and signed off again with a 900 MHz one. The derivative ``w128`` holds one ``fakeram_256x128`` in
-each bank and is sold at 1 GHz only. The cell counts below are those of the release 3.1 build (run R13).
+each bank and is sold at 1 GHz only. The cell counts below are those of the release 3.2 build, run R14 for the base
+and run R15 for the derivative.
 
 ==========  ==========================  ===============  ===========  ===========
 Product     SRAMs                       Speed grades     Logic cells  Spare cells
 ==========  ==========================  ===============  ===========  ===========
-base        eight ``fakeram_256x64``    1 GHz, 900 MHz   50,232       660
-``w128``    four ``fakeram_256x128``    1 GHz            50,064       750
+base        eight ``fakeram_256x64``    1 GHz, 900 MHz   51,063       690
+``w128``    four ``fakeram_256x128``    1 GHz            51,374       765
 ==========  ==========================  ===============  ===========  ===========
 
 Signals use M1 to M7, and M8 and M9 carry only the power grid. The ports, flits and cycle timing that you connect to
@@ -33,8 +34,11 @@ release 3.1.
   snapshot again while the ``pclk`` side copies it. The handshake assumes that three ``clk`` periods are shorter
   than one ``pclk`` period (the interface, section Registers).
 - Both products were laid out again from the new RTL, so the clock insertion delays, the port-group skews, the
-  timing models and the reference registers of the written constraints come from the new build (run R14). Balance
-  your tree against the new figures.
+  timing models and the reference registers of the written constraints come from the new build (run R14 for the
+  base and run R15 for the derivative). Balance your tree against the new figures. Scan chains 0 to 14 hold 36 more
+  flops (Scan).
+- After a ``presetn`` the registers and then the copies return to their reset values, so program the configuration
+  again after every ``presetn`` (Clocks and resets). Release 3.1's notes said the opposite.
 
 Changes in release 3.1
 ----------------------
@@ -80,7 +84,7 @@ What your level sees of the derivative:
 
 - It drops into the base's slot. Its outline, pins, pin order, port budgets and supply pins are the base's.
   ``make w128-check-abstract-pins`` compares its abstract with the base's pin by pin and shape by shape, and in run
-  R13 all 674 pins (672 signal pins, ``VDD`` and ``VSS``) were the same in both.
+  R15 all 674 pins (672 signal pins, ``VDD`` and ``VSS``) were the same in both.
 - Its four SRAMs (B0 to B3) stand in other places than the base's eight, all flush with the north core edge
   (Outline and pins).
 - It is sold at 1 GHz only, so its hand-off has ``sac_1ghz.sdc`` and no ``sac_900mhz.sdc``.
@@ -194,14 +198,14 @@ Checks of the views
 - For the derivative, ``make w128-check-abstract-pins`` (which ``make signoff`` also runs) compares its abstract with
   the base's. It fails if the outline, a pin, a pin's edge or any pin shape differs between the two.
 
-On the release 3.1 build (run R13) the checks gave these figures. The base's models were checked at both periods,
-with the same worst differences.
+On the release 3.2 build (run R14 for the base and run R15 for the derivative) the checks gave these figures. The
+base's models were checked at both periods, with the same worst differences.
 
 =======================  ==================================  ==================================  =================
 Product                  Worst model difference at SS (ps)   Worst model difference at FF (ps)   Abstract
 =======================  ==================================  ==================================  =================
-base, 1 GHz and 900 MHz  0.74 (``hn_vrd_flit[100]`` setup)   0.49 (``hn_vrd_flit[88]`` setup)    12 of 12 items
-``w128``, 1 GHz          0.79 (``apb_paddr[5]`` setup)       0.37 (``apb_paddr[5]`` setup)       12 of 12 items,
+base, 1 GHz and 900 MHz  0.71 (``hn_vrd_flit[67]`` hold)     0.37 (``apb_paddr[5]`` setup)       12 of 12 items
+``w128``, 1 GHz          0.48 (``scan_out[5]`` hold)         0.46 (``scan_out[2]`` setup)        12 of 12 items,
                                                                                                  674 of 674 pins
                                                                                                  as the base's
 =======================  ==================================  ==================================  =================
@@ -221,7 +225,7 @@ In the base the SRAMs stand in two rows of four in the middle of the die, flush 
 between x = 49.1 and 146.0 um. In the derivative the four SRAMs of 16.72 x 84.0 um stand flush with the north core
 edge, and the band of 45.3 um below them is free of macros across the core. B0 and B1 face their pins across a
 channel of 30 um, and so do B2 and B3. The table gives the lower left corners in die coordinates, and the final DEF
-of run R13 holds the macros there.
+of run R15 holds the macros there.
 
 =====  ==========================================  ===========  =======  =======
 Macro  Instance                                    Orientation  x (um)   y (um)
@@ -273,35 +277,35 @@ VDD    9                      23, 72, 12 and 18
 VSS    9                      24, 74, 12 and 18
 =====  =====================  =================================
 
-Power and static IR drop were measured by each product's 1 GHz sign-off in run R13, at the typical corner (0.7 V)
-in the testbench's workload run at 1 GHz, the higher of the base's two grades. The base's 900 MHz sign-off gives its
-power at that grade. Each SRAM is taken as its Liberty power plus an allowance that the sign-off limits give, 1.5 mW
-for a ``fakeram_256x64`` and 3.3 mW for a ``fakeram_256x128``. The larger allowance stands for the 1.5 mW of each of
-the two 256x64 SRAMs whose reads one 256x128 does, and for 0.3 mW of Liberty power (leakage and accesses) of the
-second, which the 256x128's own Liberty leaves out. The SRAM figures are estimates, because the SRAMs have only a
-typical Liberty view.
+Power and static IR drop were measured by each product's 1 GHz sign-off, in run R14 for the base and run R15 for the
+derivative, at the typical corner (0.7 V) in the testbench's workload run at 1 GHz, the higher of the base's two
+grades. The base's 900 MHz sign-off gives its power at that grade. Each SRAM is taken as its Liberty power plus an
+allowance that the sign-off limits give, 1.5 mW for a ``fakeram_256x64`` and 3.3 mW for a ``fakeram_256x128``. The
+larger allowance stands for the 1.5 mW of each of the two 256x64 SRAMs whose reads one 256x128 does, and for 0.3 mW of
+Liberty power (leakage and accesses) of the second, which the 256x128's own Liberty leaves out. The SRAM figures are
+estimates, because the SRAMs have only a typical Liberty view.
 
 ==================  =====================  ==========================================  =================
 Product             Power at the workload  SRAMs                                       Rest of the block
 ==================  =====================  ==========================================  =================
-base, 1 GHz         23.76 mW               15.20 mW, eight of 1.5 mW and 3.20 mW       8.56 mW
+base, 1 GHz         24.04 mW               15.20 mW, eight of 1.5 mW and 3.20 mW       8.84 mW
                                            of Liberty power
-base, 900 MHz       22.70 mW               14.99 mW, eight of 1.5 mW and 2.99 mW       7.72 mW
+base, 900 MHz       22.95 mW               14.99 mW, eight of 1.5 mW and 2.99 mW       7.97 mW
                                            of Liberty power
-``w128``, 1 GHz     23.21 mW               14.80 mW, four of 3.3 mW and 1.60 mW        8.41 mW
+``w128``, 1 GHz     23.60 mW               14.80 mW, four of 3.3 mW and 1.60 mW        8.80 mW
                                            of Liberty power
 ==================  =====================  ==========================================  =================
 
 The workload defers about one request in eight, so the SRAMs are written and read. For the first 640 cycles of its
-1,600-cycle window, sixteen cores, four in each bank, report a fill level between their push and defer thresholds,
-so their requests are deferred and written to the pending queues. The cores are then released, and their entries
-drain while the other 112 cores keep sending one request in every cycle (record Drains under sustained requests and
-the deferring workload). In each sign-off of run R13 the workload deferred 80 of the 640 requests of its first part,
-wrote each bank 20 times and read it 20 times, and let no entry age out. Each SRAM's Liberty part at 1 GHz is 0.400
-to 0.401 mW in both products, of which 0.271 mW is internal power, 0.129 mW is leakage and less than 1 uW is
-switching power, and the allowance comes on top of it.
+1,600-cycle window, sixteen cores, four in each bank, report a fill level between their push and defer thresholds, so
+their requests are deferred and written to the pending queues. The cores are then released, and their entries drain
+while the other 112 cores keep sending one request in every cycle (record Drains under sustained requests and the
+deferring workload). In each sign-off of the base in run R14 and of the derivative in run R15 the workload deferred 80
+of the 640 requests of its first part, wrote each bank 20 times and read it 20 times, and let no entry age out. Each
+SRAM's Liberty part at 1 GHz is 0.400 to 0.401 mW in both products, of which 0.271 mW is internal power, 0.129 mW is
+leakage and less than 1 uW is switching power, and the allowance comes on top of it.
 
-The busiest 256x64 of the base draws 0.4006 mW of Liberty power, more than the 0.3 mW that the derivative's
+The busiest 256x64 of the base draws 0.4009 mW of Liberty power, more than the 0.3 mW that the derivative's
 allowance gives the second 256x64 of each bank. The derivative's SRAM power is therefore understated by about
 0.1 mW for each SRAM. This is kept as an open item, and the README gives the status of the sign-off.
 
@@ -311,16 +315,16 @@ supply.
 ==========  =====  ===================  ==============  =========================
 Product     Rail   Drop in the block    Limit per rail  Left to the level above
 ==========  =====  ===================  ==============  =========================
-base        VDD    6.11 mV (0.87%)      21 mV (3%)      14.9 mV (2.13%)
-base        VSS    8.17 mV (1.17%)      21 mV (3%)      12.8 mV (1.83%)
-``w128``    VDD    5.64 mV (0.81%)      21 mV (3%)      15.4 mV (2.19%)
-``w128``    VSS    7.78 mV (1.11%)      21 mV (3%)      13.2 mV (1.89%)
+base        VDD    5.00 mV (0.71%)      21 mV (3%)      16.0 mV (2.29%)
+base        VSS    7.67 mV (1.10%)      21 mV (3%)      13.3 mV (1.90%)
+``w128``    VDD    5.81 mV (0.83%)      21 mV (3%)      15.2 mV (2.17%)
+``w128``    VSS    7.51 mV (1.07%)      21 mV (3%)      13.5 mV (1.93%)
 ==========  =====  ===================  ==============  =========================
 
 Drops at the two levels add, so your grid from the bumps to the block's M9 pins may spend the rest of the 3% on each
 rail. The figures hold only when each strap is fed along its whole length, for example by your grid above it. If you
-feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 23.8 mW
-(23.2 mW in the derivative) and 0.7 V the block draws about 34 mA (33 mA in the derivative).
+feed fewer points, the drop inside the block grows and must be measured again with your feed points. At 24.0 mW
+(23.6 mW in the derivative) and 0.7 V the block draws about 34 mA in either product.
 
 M7 track reservation
 --------------------
@@ -330,11 +334,11 @@ starting with the first (x = 0.016 + 0.192 k um, k = 0 to 1,015), is left free o
 your mesh wiring. The block routes its signals and its track-wide M7 power straps on the other two tracks of each
 group only.
 
-In ``sac.lef`` the M7 obstructions are the exact shapes of the block's M7 metal (3,493 rectangles in the base and
-4,057 in the derivative, run R13), and none of them comes within half a wire width plus the layer's spacing of a
-reserved track. Because M6 and M8 are blocked over the whole die, a wire on a reserved track can only cross the block
-straight from the south edge to the north edge. The block was built in orientation R0. With the kit's track grid at
-your level, place it at an x that is a multiple of 0.064 um, so that the reserved tracks fall on your tracks. A
+In ``sac.lef`` the M7 obstructions are the exact shapes of the block's M7 metal (3,376 rectangles in the base in run
+R14 and 3,816 in the derivative in run R15), and none of them comes within half a wire width plus the layer's spacing
+of a reserved track. Because M6 and M8 are blocked over the whole die, a wire on a reserved track can only cross the
+block straight from the south edge to the north edge. The block was built in orientation R0. With the kit's track grid
+at your level, place it at an x that is a multiple of 0.064 um, so that the reserved tracks fall on your tracks. A
 mirrored orientation moves the tracks off that grid and needs its own check.
 
 Clocks and resets
@@ -348,27 +352,27 @@ clk      1.000 ns  the SRAMs and all units except the APB side (period
 pclk     10 ns     APB registers and the APB side of crossings
 =======  ========  ===================================================
 
-The insertion delay from the block's clock pin was measured on the final database of each product in run R13 by
-``make clock-figures`` (``make w128-clock-figures`` for the derivative), one corner per run of the layout tool, with
-the constraints' derates. The base's figures hold at both grades. The figure is midway between early and late
-arrival, and the last column gives the earliest early and the latest late arrival. All figures are in ps. Your clock
-tree must balance against the figures of the product that you place.
+The insertion delay from the block's clock pin was measured on the final database of each product, in run R14 for the
+base and run R15 for the derivative, by ``make clock-figures`` (``make w128-clock-figures`` for the derivative), one
+corner per run of the layout tool, with the constraints' derates. The base's figures hold at both grades. The figure
+is midway between early and late arrival, and the last column gives the earliest early and the latest late arrival.
+All figures are in ps. Your clock tree must balance against the figures of the product that you place.
 
 ========  ======================  =====  ======  ======  ======  ======  ===============
 Product   Sinks                   Count  Corner  Min     Mean    Max     Early to late
 ========  ======================  =====  ======  ======  ======  ======  ===============
-base      ``clk`` registers       9,363  SS      216.6   227.9   253.1   200.0 to 272.3
-base      ``clk`` SRAMs           8      SS      222.0   226.6   232.3   206.5 to 248.3
-base      ``pclk`` registers      639    SS      101.7   104.7   109.9   93.6 to 119.0
-base      ``clk`` registers       9,363  FF      130.7   138.2   150.1   121.6 to 161.6
-base      ``clk`` SRAMs           8      FF      127.8   135.7   142.8   119.1 to 152.4
-base      ``pclk`` registers      639    FF      61.1    63.3    65.9    56.6 to 71.0
-``w128``  ``clk`` registers       9,363  SS      232.7   247.8   260.9   214.0 to 282.3
-``w128``  ``clk`` SRAMs           4      SS      213.4   219.3   225.8   197.0 to 241.8
-``w128``  ``pclk`` registers      639    SS      78.9    84.5    94.0    71.3 to 102.5
-``w128``  ``clk`` registers       9,363  FF      139.9   148.4   159.6   129.3 to 171.8
-``w128``  ``clk`` SRAMs           4      FF      124.7   132.0   139.0   115.6 to 148.8
-``w128``  ``pclk`` registers      639    FF      46.1    50.8    55.0    42.1 to 59.6
+base      ``clk`` registers       9,399  SS      237.8   251.1   269.1   219.2 to 289.5
+base      ``clk`` SRAMs           8      SS      243.0   249.7   253.9   225.7 to 271.6
+base      ``pclk`` registers      639    SS      90.7    95.6    98.6    82.8 to 107.2
+base      ``clk`` registers       9,399  FF      139.4   150.0   159.9   129.4 to 171.8
+base      ``clk`` SRAMs           8      FF      143.5   151.6   158.4   133.5 to 168.8
+base      ``pclk`` registers      639    FF      54.0    57.7    60.1    49.5 to 65.1
+``w128``  ``clk`` registers       9,399  SS      211.6   232.0   250.8   195.5 to 269.7
+``w128``  ``clk`` SRAMs           4      SS      176.6   190.9   204.4   164.6 to 218.9
+``w128``  ``pclk`` registers      639    SS      92.1    96.0    98.6    84.0 to 107.2
+``w128``  ``clk`` registers       9,399  FF      129.2   139.2   150.0   119.7 to 161.0
+``w128``  ``clk`` SRAMs           4      FF      105.5   114.2   123.0   98.3 to 131.6
+``w128``  ``pclk`` registers      639    FF      54.8    57.6    60.2    50.1 to 65.2
 ========  ======================  =====  ======  ======  ======  ======  ===============
 
 The skew among the registers behind each port group is small against the budgets. The register counts are the same
@@ -377,24 +381,24 @@ in both products.
 ====================================  =====  =========  ========  ========  ==========  ==========
 Registers                             Clock  Registers  Base SS   Base FF   w128 SS     w128 FF
 ====================================  =====  =========  ========  ========  ==========  ==========
-reached from ``hn_*`` inputs          clk    1,516      15.2 ps   12.3 ps   24.2 ps     18.5 ps
-driving ``hn_*`` outputs              clk    104        27.1 ps   13.0 ps   16.3 ps     9.4 ps
-reached from ``ms_*`` inputs          clk    179        28.2 ps   9.6 ps    15.1 ps     13.6 ps
-driving ``ms_*`` outputs              clk    97         18.4 ps   9.7 ps    14.9 ps     14.3 ps
-reached from ``apb_*`` inputs         pclk   185        2.8 ps    3.2 ps    4.5 ps      5.7 ps
-driving ``apb_*`` outputs             pclk   34         2.2 ps    2.4 ps    3.1 ps      3.9 ps
-chain heads (``scan_in[14:0]``)       clk    15         13.4 ps   9.8 ps    16.6 ps     6.8 ps
-chain tails (``scan_out[14:0]``)      clk    15         14.5 ps   6.3 ps    13.3 ps     7.6 ps
+reached from ``hn_*`` inputs          clk    1,552      31.3 ps   20.1 ps   19.3 ps     11.6 ps
+driving ``hn_*`` outputs              clk    104        17.7 ps   9.9 ps    27.6 ps     13.9 ps
+reached from ``ms_*`` inputs          clk    179        10.1 ps   6.5 ps    25.7 ps     15.9 ps
+driving ``ms_*`` outputs              clk    97         14.9 ps   6.4 ps    20.9 ps     9.0 ps
+reached from ``apb_*`` inputs         pclk   185        3.1 ps    3.3 ps    3.1 ps      4.1 ps
+driving ``apb_*`` outputs             pclk   34         2.6 ps    2.2 ps    2.8 ps      2.4 ps
+chain heads (``scan_in[14:0]``)       clk    15         18.0 ps   11.3 ps   29.6 ps     14.7 ps
+chain tails (``scan_out[14:0]``)      clk    15         16.3 ps   14.7 ps   18.9 ps     7.9 ps
 ====================================  =====  =========  ========  ========  ==========  ==========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
 synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. Each bank's SRAM
-clock gate is moved up the tree until its input sees the edge at least 80 ps before the registers (85 to 94 ps in
-the base and 92 to 99 ps in the derivative, in run R13). At the SRAM clock pins the advance is smaller. On average
-they arrive 28.5 ps before the registers at SS in the derivative, but only 1.3 ps before them in the base, and the
-cause was not analysed. Sign-off's hold check at FF passes at every endpoint of both products in run R13, the SRAM inputs
-with their 50 ps hold included (worst +5.3 ps in the base and +6.2 ps in the derivative, after the 8 ps hold
-uncertainty).
+clock gate is moved up the tree until its input sees the edge at least 80 ps before the registers (85 to 97 ps in the
+base in run R14, and 92 to 111 ps in the derivative in run R15). At the SRAM clock pins the advance is smaller. On
+average they arrive 41.1 ps before the registers at SS in the derivative, but only 1.4 ps before them in the base, and
+the cause was not analysed. Sign-off's hold check at FF passes at every endpoint of both products, with the SRAM
+inputs' 50 ps hold included. The worst slack after the 8 ps hold uncertainty is +7.1 ps in the base (run R14) and
++6.8 ps in the derivative (run R15).
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge
@@ -431,19 +435,33 @@ Scan
 ----
 
 Every flop except the reset synchronizers is an SDFH scan flop, stitched into 16 chains by placement. Chains 0 to 14
-are clocked by ``clk`` and chain 15 by ``pclk``. No chain crosses a clock domain, and none needs a lockup latch.
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so a chain inverts when it
-has an odd number of inversions in all. The lengths and polarities below were traced from ``final.v`` of each
-product in run R13, and the scan shift simulation on each final database passed every chain with them. Both products
-came out alike. Chains 0 to 14 are as in release 3.0. Chain 15 is 160 flops longer, because it also holds the
-configuration's transfer register and the two flops that step it, which release 3.1 added. A later layout run can
-change the chains. Read them again from the netlist that you receive.
+are clocked by ``clk`` and chain 15 by ``pclk``. No chain crosses a clock domain, and none needs a lockup latch. Chain
+n runs from ``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so a chain inverts when it has an odd
+number of inversions in all. The lengths and polarities below were traced from ``final.v`` of each product, in run R14
+for the base and run R15 for the derivative, and the scan shift simulation on each final database passed every chain
+with them. Both products came out alike. Chain 15 is as in release 3.1. Chains 0 to 14 hold 36 flops more than in
+release 3.1, because they also hold the bits by which the ingress stage marks the queued notices that each request
+waits for, which release 3.2 added. A later layout run can change the chains. Read them again from the netlist that
+you receive.
 
 ========  =====  ===============  ========================
 Chains    Clock  Flops per chain  Output against input
 ========  =====  ===============  ========================
-0 to 13   clk    624              true
-14        clk    625              inverted
+0         clk    626              true
+1         clk    626              true
+2         clk    627              inverted
+3         clk    626              true
+4         clk    627              inverted
+5         clk    626              true
+6         clk    627              inverted
+7         clk    626              true
+8         clk    627              inverted
+9         clk    626              true
+10        clk    627              inverted
+11        clk    626              true
+12        clk    627              inverted
+13        clk    626              true
+14        clk    627              inverted
 15        pclk   637              inverted
 ========  =====  ===============  ========================
 
@@ -453,13 +471,14 @@ them only between shift sequences. ``scan_en`` is also the test enable of the cl
 shift. It is timed like the scan data ports, from both clocks: it may change up to 4 ns after the mean arrival of
 ``clk`` and of ``pclk`` and must hold until then, and it reaches the loads of both clocks within the shift period,
 which assumes that the tester runs both clocks in step. Its hold to the flops of each clock is checked in shift at
-the fast corner by ``make scan-enable-hold``. In functional operation both pins must be 0.
+the fast corner by ``make scan-enable-hold``, which gave the slacks below in run R14 for the base and run R15 for the
+derivative. In functional operation both pins must be 0.
 
 ==========  ================================  =================================
-Product     Hold to the ``clk`` flops (R13)   Hold to the ``pclk`` flops (R13)
+Product     Hold to the ``clk`` flops         Hold to the ``pclk`` flops
 ==========  ================================  =================================
-base        +103.1 ps (9,361 endpoints)       +175.7 ps (637 endpoints)
-``w128``    +88.7 ps (9,361 endpoints)        +111.2 ps (637 endpoints)
+base        +87.4 ps (9,397 endpoints)        +141.9 ps (637 endpoints)
+``w128``    +58.3 ps (9,397 endpoints)        +89.5 ps (637 endpoints)
 ==========  ================================  =================================
 
 Port timing budgets
@@ -495,15 +514,15 @@ In the written constraints (``sac_1ghz.sdc`` of both products, and the base's ``
 refers to the clock pin of the register whose latency lies nearest the mean of its clock at every corner. The
 registers differ between the products, because each has its own clock tree.
 
-==========  ====================================================  ================================
-Product     Reference register of ``clk``                         Reference register of ``pclk``
-==========  ====================================================  ================================
-base        ``u_occupancy.g_group[2].g_core[2].core_tokens[4]``   ``u_apb_regs.apb_prdata[6]``
-``w128``    ``u_apb_regs.u_counter_sync.g_counter[6].high[0]``    ``u_apb_regs.cfg_apb[0]``
-==========  ====================================================  ================================
+==========  =======================================================  ================================
+Product     Reference register of ``clk``                            Reference register of ``pclk``
+==========  =======================================================  ================================
+base        ``g_bank[1].u_bank.g_group[0].g_core[0].core_count[0]``  ``u_apb_regs.apb_prdata[10]``
+``w128``    ``u_occupancy.g_group[10].g_core[1].core_level[0]``      ``u_apb_regs.u_counter_sync.snap_copy[110]``
+==========  =======================================================  ================================
 
-These are the registers of run R13. The files therefore apply to the block's netlist with its SPEF, and not to the
-abstract.
+These are the registers of run R14 for the base and run R15 for the derivative. The files therefore apply to the
+block's netlist with its SPEF, and not to the abstract.
 
 Timing model caveats
 --------------------
@@ -519,38 +538,39 @@ Timing model caveats
   the block and have no arcs in the models.
 - Each product's SRAM has only a typical Liberty view. Both models of each product use it with a 10% derate, and
   paths through an SRAM are estimates.
-- The ``area`` of the model cell is the area of its instances, 13,389.075 um² in the base and 13,378.437 um² in the
-  derivative (run R13). Take the footprint from the LEF.
+- The ``area`` of the model cell is the area of its instances, 13,456.734 um² in the base (run R14) and
+  13,473.220 um² in the derivative (run R15). Take the footprint from the LEF.
 - The models' setup and hold arcs at inputs include the block's 5% derates, but their clock-to-output arcs do not.
   Apply the same cell-delay derates (0.95 early, 1.05 late) to the model at your level, or its outputs read about
-  5% early. The model checks of run R13 printed, at SS, ``hn_vrd_flit[55]`` rising at 590.27 ps without the
-  derates and 619.79 ps with them in the base, and ``scan_out[2]`` falling at 598.48 and 628.40 ps in the
-  derivative.
+  5% early. The model checks printed, at SS, ``hn_vrd_flit[67]`` rising at 608.37 ps without the derates and
+  638.79 ps with them in the base (run R14), and ``hn_vrd_flit[119]`` rising at 539.24 and 566.20 ps in the
+  derivative (run R15).
 - The reset inputs are bounded inside the block by ``set_max_delay -ignore_clock_latency``. The model turns that into
   a setup check against the clock with the insertion delay counted, so it accepts the releasing edge later than the
   block does, and it has no arc for the asserting edge. Time the reset wires with the block's netlist and SPEF, or
-  keep 250 ps of margin on them.
+  keep 260 ps of margin on them. The model checks gave these figures in run R14 for the base and run R15 for the
+  derivative.
 
   ==========  ==================================================  =================
-  Product     ``rst_n`` at SS, 1 GHz, model against block (R13)   ``presetn`` later
+  Product     ``rst_n`` at SS, 1 GHz, model against block         ``presetn`` later
   ==========  ==================================================  =================
-  base        1,203.5 against 970.5 ps, 233 ps later              128 ps
-  ``w128``    1,218.7 against 972.1 ps, 247 ps later              107 ps
+  base        1,215.1 against 962.0 ps, 253 ps later              122 ps
+  ``w128``    1,208.4 against 968.7 ps, 240 ps later              123 ps
   ==========  ==================================================  =================
 
 - 36 input bits have no path to a register in either view, because the block ignores them:
   ``hn_snp_flit[63:58]``, ``ms_fill_flit[31:13]``, ``ms_rsp_flit[52:46]`` and ``ms_rsp_flit[63:60]``.
 
-The layout tool's runs that wrote the models in run R13 reported these worst slacks on the routed block, under the
-models' constraints at 1 GHz.
+The layout tool's runs that wrote the models reported these worst slacks on the routed block, under the models'
+constraints at 1 GHz, in run R14 for the base and run R15 for the derivative.
 
 ==========  ======  =====================  ====================
 Product     Model   Worst setup slack      Worst hold slack
 ==========  ======  =====================  ====================
-base        slow    58.8 ps                0.8 ps
-base        fast    274.7 ps               5.2 ps
-``w128``    slow    52.9 ps                5.0 ps
-``w128``    fast    254.7 ps               3.0 ps
+base        slow    44.3 ps                -7.3 ps
+base        fast    267.9 ps               0.35 ps
+``w128``    slow    46.2 ps                14.5 ps
+``w128``    fast    260.0 ps               6.5 ps
 ==========  ======  =====================  ====================
 
 Cell list
@@ -564,15 +584,16 @@ netlist against it with ``tclsh scripts/check_cells.tcl -approved build/cells/ap
 counts logic instances only, since fill, decap and tap cells and the SRAMs would dilute it.
 
 ==========  ==========================  ===============  ===================  ==========
-Product     Checkpoint (run R13)        Logic instances  Outside the list     SLVT
+Product     Checkpoint                  Logic instances  Outside the list     SLVT
 ==========  ==========================  ===============  ===================  ==========
-base        synthesis                   47,714           0                    2.19%
-base        final layout                50,892           0                    3.46%
-``w128``    synthesis                   47,447           0                    1.82%
-``w128``    final layout                50,814           0                    3.59%
+base        synthesis                   48,269           0                    2.71%
+base        final layout                51,753           0                    4.62%
+``w128``    synthesis                   48,350           0                    2.01%
+``w128``    final layout                52,139           0                    3.90%
 ==========  ==========================  ===============  ===================  ==========
 
-The final layout's count holds the spare cells (660 in the base, 750 in the derivative).
+The counts are those of run R14 for the base and run R15 for the derivative. The final layout's count holds the
+spare cells (690 in the base, 765 in the derivative).
 
 What your level must supply
 ---------------------------
@@ -594,7 +615,7 @@ Known weaknesses
 - Units do not all sit where the floorplan intended. In the base the occupancy table fills the band between the SRAM
   rows, and the tracker lies east of them. Timing closes with this placement, and guides toward the intended places
   cost wire and gained nothing (record Area and power recovery for release 1.1). In the derivative the occupancy
-  table lies in the band below the SRAMs, under B1 and B2 in run R13, and not every bank's logic sits beside its
+  table lies in the band below the SRAMs, under B2 in run R15, and not every bank's logic sits beside its
   SRAM (record Derivative floorplan).
 - Every SRAM figure (timing, power, IR drop) rests on a typical-only Liberty view, and the GDS holds SRAM cells
   without layout.
@@ -609,7 +630,7 @@ Known weaknesses
 - The DRC deck samples 56 of 280 windows, and LVS is a metal trace without device extraction.
 - The timing models leave out the crossing bounds and are optimistic on the reset inputs (Timing model caveats).
 - The layout tool's model writer leaves out the arc between the two outputs of a full adder cell. The model check
-  would show a port path that holds one, and in run R13 it found none in either product.
+  would show a port path that holds one, and it found none in the base in run R14 or in the derivative in run R15.
 
 What was not checked at this level
 ----------------------------------

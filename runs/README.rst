@@ -87,6 +87,17 @@ R13    w128, sign-off --record       SIGNOFF PASS      +62.4 ps   0         +6.2
 R13    base 1 GHz, --release         SIGNOFF PASS      +62.5 ps   0         +5.3 ps   n/a       0      50,232  n/a
 R13    base 900 MHz, --release       SIGNOFF PASS      +173.5 ps  0         +5.3 ps   n/a       0      50,232  n/a
 R13    w128, sign-off --release      SIGNOFF PASS      +62.4 ps   0         +6.2 ps   n/a       0      50,064  n/a
+V3     2eb49b6 base, working build   routed, filled    +44.3 ps   0         +7.7 ps   0         0      51,063  n/a
+V3     same, sign-off timing 1 GHz   timing only       +60.4 ps   0         +7.1 ps   n/a       n/a    51,063  n/a
+V4     2eb49b6 w128, working build   routed, filled    +46.1 ps   0         +8.1 ps   0         0      51,368  n/a
+R14    base 3.2, clone 8acc703       routed, filled    +44.3 ps   0         +7.7 ps   0         0      51,063  n/a
+R14    base 1 GHz, --record          SIGNOFF PASS      +60.4 ps   0         +7.1 ps   n/a       0      51,063  n/a
+R14    base 900 MHz, --record        SIGNOFF PASS      +171.4 ps  0         +7.1 ps   n/a       0      51,063  n/a
+R14    w128 3.2, clone 8acc703       routed, filled    +46.1 ps   0         +8.1 ps   0         0      51,368  n/a
+R14    w128, sign-off --record       SIGNOFF FAIL      n/a        n/a       n/a       n/a       n/a    51,368  n/a
+R15    w128 3.2, clone dda68bb       routed, filled    +38.9 ps   0         +7.9 ps   0         0      51,374  n/a
+R15    w128, sign-off --record       SIGNOFF PASS      +41.6 ps   0         +6.8 ps   n/a       0      51,374  n/a
+R15    w128, sign-off --release      SIGNOFF PASS      +41.6 ps   0         +6.8 ps   n/a       0      51,374  n/a
 =====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the
@@ -115,6 +126,13 @@ V1 and V2 lay out release 3.1 on a working build and sign off its 1 GHz configur
 clones that built release 3.1 with ``make signoff``. R12's sign-offs all passed (its second row gives the base at 1
 GHz; the derivative's figures equal R13's), but one own step failed, the proof against release 2.0's RTL that the
 release's function change ends. R13, with that step left out, passed whole, and is release 3.1.
+
+V3 and V4 lay out release 3.2's RTL on a working build, and V3's second row times the base's 1 GHz configuration
+there (``signoff run --only slack,electrical,crossings,clocks``). R14 is a clean clone that built release 3.2 with
+``make signoff``; its layouts equal the working build's by every figure of the flow's stage summary. Its base
+sign-offs passed, and the derivative's failed the electrical check on one input without a port buffer, which the
+flow's removal of spare hold buffers had left. R15 is a clean clone of the mended flow that built and signed off
+the derivative; the base built there equals R14's.
 
 Records:
 
@@ -156,10 +174,13 @@ Records:
 - ``bench_drain_workload.rst``: the drain rule in the reference model, the backlog of 16 full queues under a request
   in every cycle with its bound and release 3.0's failure, and the deferring power workload's figures at both
   periods.
+- ``release_3_2.rst``: release 3.2, the three function faults of release 3.1 with the bench's verdicts on its RTL,
+  the cost of the mends, ``make signoff`` of both products with the three sign-offs and the release runs (V3, V4,
+  R14).
 - ``bench_crossing.rst``: the testbench's runs of the configuration crossing under each reset, the directed writes
   of every configuration register, release 3.0's failure on them, the expectations that rested on the clock ratio
   or the refill phase, and the seed sweep (``make bench-seeds``).
 
 The pictures ``sac_layout.png`` and ``sac_w128_layout.png`` (the final layouts without the power grid, ``make
 picture``) and ``sac_units.png`` and ``sac_w128_units.png`` (the placements by unit, ``make unit-picture``, spare
-clusters in black) are generated from run R11. Those of earlier releases stand at their commits.
+clusters in black) are generated from run R14. Those of earlier releases stand at their commits.
