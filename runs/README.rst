@@ -98,6 +98,7 @@ R14    w128, sign-off --record       SIGNOFF FAIL      n/a        n/a       n/a 
 R15    w128 3.2, clone dda68bb       routed, filled    +38.9 ps   0         +7.9 ps   0         0      51,374  n/a
 R15    w128, sign-off --record       SIGNOFF PASS      +41.6 ps   0         +6.8 ps   n/a       0      51,374  n/a
 R15    w128, sign-off --release      SIGNOFF PASS      +41.6 ps   0         +6.8 ps   n/a       0      51,374  n/a
+R15    base 1 GHz, --release         SIGNOFF PASS      +60.4 ps   0         +7.1 ps   n/a       0      51,063  n/a
 =====  ============================  ================  =========  ========  ========  ========  =====  ======  ========
 
 R2 failed static IR drop on VSS (24.85%) because the ground straps on M7 were dropped; R3 is the same RTL on the

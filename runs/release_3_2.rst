@@ -204,7 +204,14 @@ The release runs ran in R15's clone at commit d4a8005, with the base as built th
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS sac-w128: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The base's release runs, ``sac-1ghz`` and then ``sac``, were started after it in the same clone.
+``signoff run signoff/sac_1ghz.toml --release -j 8`` followed alone in the same clone and ended::
+
+   PASS  faults       2 of 2 items passed, 8 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sac-1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run of ``sac`` (900 MHz) was not run: it would not have ended within the session. Its record run in
+R14 passed with 29 checks on the same layout.
 
 ``.ci/run`` in a clean clone of d4a8005 with ``env -i`` (only ``PATH`` and an empty ``HOME``) passed in 20 min 19 s,
 beside the derivative's release run.
