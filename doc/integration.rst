@@ -26,8 +26,8 @@ Release 3.2 mends three faults of the function in both products; the die, the pi
 release 3.1.
 
 - A request that is younger than a queued snoop notice to its line waits in the request FIFO until that notice is
-  released, also when the notice waits behind another one (the interface, section Snoop notices). A request to
-  another line is not held.
+  released, also when the notice waits behind another one (the interface, section Snoop notices). A queued notice
+  holds no request to another line.
 - A debit that finds a core's token count at 0 leaves it at 0, so a refill that lowers the count below the stash
   snoops already decided no longer wraps it to 255 (the interface, section Occupancy table).
 - No reset clears the counter snapshot's handshake, so a short ``rst_n`` during a ``SNAP`` write no longer loads the
@@ -392,13 +392,14 @@ chain tails (``scan_out[14:0]``)      clk    15         16.3 ps   14.7 ps   18.9
 ====================================  =====  =========  ========  ========  ==========  ==========
 
 ``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them inside the block passes a two-flop
-synchronizer or is held stable by a handshake. You need no timing relation between the two clocks. Each bank's SRAM
-clock gate is moved up the tree until its input sees the edge at least 80 ps before the registers (85 to 97 ps in the
-base in run R14, and 92 to 111 ps in the derivative in run R15). At the SRAM clock pins the advance is smaller. On
-average they arrive 41.1 ps before the registers at SS in the derivative, but only 1.4 ps before them in the base, and
-the cause was not analysed. Sign-off's hold check at FF passes at every endpoint of both products, with the SRAM
-inputs' 50 ps hold included. The worst slack after the 8 ps hold uncertainty is +7.1 ps in the base (run R14) and
-+6.8 ps in the derivative (run R15).
+synchronizer or is held stable by a handshake. The two clocks need no timing relation, except that the counter
+snapshot's handshake needs three ``clk`` periods shorter than one ``pclk`` period (the Umangite-SAC interface, section
+Registers). Each bank's SRAM clock gate is moved up the tree until its input sees the edge at least 80 ps before the
+registers (85 to 97 ps in the base in run R14, and 92 to 111 ps in the derivative in run R15). At the SRAM clock pins
+the advance is smaller. On average they arrive 41.1 ps before the registers at SS in the derivative, but only 1.4 ps
+before them in the base, and the cause was not analysed. Sign-off's hold check at FF passes at every endpoint of both
+products, with the SRAM inputs' 50 ps hold included. The worst slack after the 8 ps hold uncertainty is +7.1 ps in the
+base (run R14) and +6.8 ps in the derivative (run R15).
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, both active low. Each is asserted
 asynchronously and released through a two-flop synchronizer, so the domain leaves reset at the second or third edge

@@ -424,8 +424,8 @@ Configuration
 The APB registers live in the ``pclk`` domain. A handshake copies all of them at once into the ``clk`` domain, where
 the copies decide every request. A write to a configuration register completes (``apb_pready`` high) only when the
 ``clk`` side has loaded the new value, so it is in effect for every request decided after the write completes. The
-age-out choice uses a new ``age_limit`` from the cycle after the copies load it. A transfer also follows each release
-of either reset.
+age-out choice takes a new ``age_limit`` one cycle later than request decisions take the new copies. A transfer also
+follows each release of either reset.
 
 A transfer takes these steps, counted in ``pclk`` edges from the edge s that starts it:
 

@@ -133,12 +133,13 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
 through ``sac_reset_sync``, a two-flop synchronizer, so the domain leaves reset at the second or third edge of its
-clock. Every other flop takes a synchronous reset, because the kit's scan flop (SDFH) has no reset pin. Only control
-state is reset, and data registers are not.
+clock. Every other flop but the counter handshake's acknowledge and its two synchronizers takes a synchronous reset,
+because the kit's scan flop (SDFH) has no reset pin. Only control state is reset, and data registers are not.
 
 The core-side configuration copies reset to the registers' reset values, and after each release of ``rst_n`` the
-``clk`` side asks for one full transfer. A reset of one domain alone therefore ends with the programmed values. What
-each side sees during a reset of one domain is given in the Umangite-SAC interface, section Resets.
+``clk`` side asks for one full transfer. An ``rst_n`` alone therefore ends with the programmed values; a ``presetn``
+returns the registers, and then the copies, to their reset values. What each side sees during a reset of one domain is
+given in the Umangite-SAC interface, section Resets.
 
 Clock gates
 ~~~~~~~~~~~
