@@ -177,11 +177,12 @@ Records:
   periods.
 - ``release_3_2.rst``: release 3.2, the three function faults of release 3.1 with the bench's verdicts on its RTL,
   the cost of the mends, ``make signoff`` of both products with the three sign-offs and the release runs (V3, V4,
-  R14).
+  R14, R15).
 - ``bench_crossing.rst``: the testbench's runs of the configuration crossing under each reset, the directed writes
   of every configuration register, release 3.0's failure on them, the expectations that rested on the clock ratio
   or the refill phase, and the seed sweep (``make bench-seeds``).
 
 The pictures ``sac_layout.png`` and ``sac_w128_layout.png`` (the final layouts without the power grid, ``make
 picture``) and ``sac_units.png`` and ``sac_w128_units.png`` (the placements by unit, ``make unit-picture``, spare
-clusters in black) are generated from run R14. Those of earlier releases stand at their commits.
+clusters in black) are generated from run R14 for the base and run R15 for the derivative. Those of earlier releases
+stand at their commits.
