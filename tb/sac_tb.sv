@@ -2022,6 +2022,7 @@ module sac_tb;
 
     snapshot_resets();
     lowered_tokens();
+    short_reset_config();
   endtask
 
   // Snapshot under rst_n
@@ -2376,6 +2377,54 @@ module sac_tb;
     waiting.delete();
     wait_idle();
     check_counters(1);
+  endtask
+
+  // Transfer after a short rst_n
+
+  // An rst_n of four clk cycles ends the 16-cycle credit wait before the transfer after it can load, so the grant
+  // must wait for that load. The first request, sent on the first credit, must see the programmed thresholds.
+  task automatic short_reset_config();
+    sac_hn_request first;
+    sac_hn_request later;
+    int earliest;
+
+    note("short rst_n after programming THR0");
+    wait_idle();
+
+    // Program class 0 so that a fill of 25 is redirected, where the reset values defer or push it
+    config_write(REG_THR0, 32'h001E_140A);
+
+    // Reset the clk domain for four cycles, then report the fill of core 1 and queue its request
+    core_reset(4);
+    ms.report_fill(1, 25, release_at + 6);
+    first = hn.request(1, 0, hn.fresh_line());
+    wait_answer(first);
+
+    // Check the first credit against the earliest load of the transfer
+    // The transfer starts at a pclk edge after rst_n falls, its request rises three pclk edges later, and the clk
+    // side loads at least two clk edges after that.
+    earliest = assert_at + cycles_for(3 * PCLK_PS) + 1;
+    note($sformatf("first credit %0d cycles after rst_n fell, no earlier than %0d", hn.first_credit - assert_at,
+                   earliest - assert_at));
+    check(hn.first_credit >= earliest,
+          $sformatf("first credit at %0d, before %0d, the earliest load of the transfer after the rst_n at %0d",
+                    hn.first_credit, earliest, assert_at));
+    check(first.sent == hn.first_credit + 1,
+          $sformatf("first request sent at %0d, first credit at %0d", first.sent, hn.first_credit));
+    expect_answer(first, OUT_REDIRECT, 1, "first request after a short rst_n with thresholds programmed before it");
+
+    // Ask again once the quiet time is over
+    wait_credits();
+    wait_quiet_time();
+    later = hn.request(1, 0, hn.fresh_line());
+    wait_answer(later);
+    expect_answer(later, OUT_REDIRECT, 1, "request after the quiet time of a short rst_n");
+
+    // Restore THR0 and the fill of core 1
+    wait_idle();
+    config_write(REG_THR0, THR_RESET);
+    ms.report_fill(1, 0);
+    wait_idle();
   endtask
 
   // Crossing under resets
