@@ -17,7 +17,8 @@ under ``presetn``, drains under a request in every cycle, the bench at each grad
 by one reviewer who had the requirements, the plan with its section on release 3.1, the crossing's RTL, the
 specification's sections on resets, configuration and outcomes, and the bench's reset_core and workload runs. Rows
 H1 to H3 are three function faults of release 3.1, each reported with a failing case at the ports after its
-sign-off. The last column names the testbench runs, layout runs (recorded in
+sign-off. Row J1 is a one-line change to the RTL of release 3.2 that every bench run passed, reported with the change
+after the release. The last column names the testbench runs, layout runs (recorded in
 ``runs/``) and protocol model runs (``make model``) that cover each row.
 
 .. list-table::
@@ -400,3 +401,18 @@ sign-off. The last column names the testbench runs, layout runs (recorded in
        until the request falls, with short ``rst_n`` pulses placed around the copy, and a SNAP write during
        ``rst_n``. Bench run reset_apb: ``presetn`` at every ``pclk`` step of a SNAP write. The two short-reset cases
        fail on release 3.1's RTL.
+   * - J1
+     - medium
+     - The ``clk`` side of the configuration crossing was given a ready flag that rises whenever no load is due
+       (the condition of its set inverted). After an ``rst_n`` of a few cycles the block then granted its credits 16
+       cycles after it left reset, before the transfer after the reset had loaded, and answered the first requests
+       with the reset values. Every bench run passed it. Each ``rst_n`` that follows programmed registers lasted eight
+       ``pclk`` cycles, so the transfer loaded within the credit wait, except the short ones around the SNAP copy,
+       after which no request is sent before the quiet time ends and the copies are loaded by then.
+     - No RTL change, since the RTL keeps the rule. Run reset_core ends with a case that programs ``THR0``, holds
+       ``rst_n`` for four ``clk`` cycles and checks three things. The first credit comes no earlier than three
+       ``pclk`` periods and one ``clk`` cycle after ``rst_n`` falls, since the transfer starts at a ``pclk`` edge
+       after it and raises its request three edges later. The request sent on that credit, and one after the quiet
+       time, are redirected with the programmed thresholds.
+     - Bench run reset_core. With the inverted condition the case fails in both simulators at 1.111 and 1.000 ns,
+       on the early credit and on an answer of defer with reason 4. Run reset_core without the case passes on it.
