@@ -180,7 +180,7 @@ Records:
   R14, R15).
 - ``bench_crossing.rst``: the testbench's runs of the configuration crossing under each reset, the directed writes
   of every configuration register, release 3.0's failure on them, the expectations that rested on the clock ratio
-  or the refill phase, and the seed sweep (``make bench-seeds``).
+  or the refill phase, the seed sweep (``make bench-seeds``), and the credits after a short ``rst_n``.
 
 The pictures ``sac_layout.png`` and ``sac_w128_layout.png`` (the final layouts without the power grid, ``make
 picture``) and ``sac_units.png`` and ``sac_w128_units.png`` (the placements by unit, ``make unit-picture``, spare

@@ -6,9 +6,9 @@ that no reset changes (commit 365a9d1), and each sign-off configuration runs the
 of its own design description: 1.000 ns for ``sac-1ghz`` and ``sac-w128``, 1.111 ns for ``sac``. This record
 covers the testbench's side of both: the run that cuts a transfer with each reset at every ``pclk`` edge, the
 directed writes of every configuration register, release 3.0's failure on the new run, the expectations that
-rested on the clock ratio or on the refill phase, and the seed sweep. The RTL's own crossing assertions (transfer
-register stable from its load until the acknowledge is seen low, every load equal to the settled APB registers)
-are in ``rtl/sac_config_sync.sv`` and fire in every run.
+rested on the clock ratio or on the refill phase, the seed sweep, and the credits after a short ``rst_n``. The
+RTL's own crossing assertions (transfer register stable from its load until the acknowledge is seen low, every load
+equal to the settled APB registers) are in ``rtl/sac_config_sync.sv`` and fire in every run.
 
 Transfers cut by a reset
 ------------------------
@@ -268,11 +268,51 @@ Neither was a mismatch against the model; both were the run's own stimulus:
 
 Commit 6581615 made both changes; the sweep above is its rerun.
 
+Credits after a short rst_n
+---------------------------
+
+Every ``rst_n`` of the bench that followed programmed registers lasted eight ``pclk`` cycles, except the short
+ones around the SNAP copy, after which no request is sent before the quiet time ends. The transfer after such a
+reset loads within the 16-cycle credit wait, so no run could tell a grant that waits for that load from one that
+does not. The ready flag of the crossing's ``clk`` side set whenever no load is due (line 109 of
+``rtl/sac_config_sync.sv`` with its condition inverted) passed every run of commit c1e2114. Commit acd7200 ends the
+run reset_core with a case that programs ``THR0``, holds ``rst_n`` for four ``clk`` cycles and sends core 1, at a
+fill of 25, a request on the first credit and one after the quiet time. The first credit must come no earlier than
+three ``pclk`` periods and one ``clk`` cycle after ``rst_n`` falls, and both requests must be redirected with
+reason 1.
+
+==========================  ============================  ============================================
+reset_core, seed 1          first credit after the fall   verdict
+==========================  ============================  ============================================
+acd7200, 1.111 ns           53 cycles (bound 29)          pass in both simulators
+acd7200, 1.000 ns           58 cycles (bound 31)          pass in both simulators
+flag inverted, 1.111 ns     24 cycles                     fail in both simulators, 5 errors
+flag inverted, 1.000 ns     24 cycles                     fail in both simulators, 5 errors
+flag inverted, c1e2114      not checked                   pass (Verilator at both periods, Poppy at
+bench                                                     1.111 ns)
+==========================  ============================  ============================================
+
+With the flag inverted the first request is answered defer with reason 4, the reset thresholds inside the quiet
+time, where the model expects redirect with reason 1::
+
+   BENCH FAIL cycle 7314: first credit at 7308, before 7313, the earliest load of the transfer after the rst_n at 7284
+   BENCH FAIL cycle 7314: first request after a short rst_n with thresholds programmed before it: txn 0x2f8
+   answered defer reason 4, expected redirect reason 1
+
+``tools/sim/config_ready_fault_log.txt`` keeps the simulators' lines. On the current RTL every run of the bench
+passed at 1.111 and 1.000 ns in both simulators, reset_core passed with seeds 1 to 3, and ``.ci/run`` passed in a
+clean clone of commit 101be47 (1,414 s). The request after the quiet time did not fail with the flag inverted,
+because at these phases the ``pclk`` side saw the flag's short drop and the transfer loaded.
+
 What stays open
 ---------------
 
 - The sweep is outside CI: it takes about 4 minutes on 10 jobs here, and CI runs the twelve runs with one seed at
   each configuration's period.
+- The short-reset case meets ``pclk`` at one phase for each clock period, whatever the seed. The reference model
+  counts the programmed ``TOKEN`` period from the first edge out of reset, while the block counts the reset period
+  until the transfer loads, about 50 counts into it in that case, and no check bounds that load after a short
+  reset.
 - The crossing cases are cut at four phases of ``pclk`` against ``clk`` for ``presetn`` and two each for the other
   resets, not at every phase.
 - The release 3.0 failure was shown with the stability assertion put on release 3.0's APB registers by a patch;
