@@ -1,5 +1,5 @@
 Configuration crossing under resets, and the bench at each grade's period
-========================================================================
+=========================================================================
 
 Release 3.1 loads the configuration copies of the ``clk`` domain from a transfer register in the ``pclk`` domain
 that no reset changes (commit 365a9d1), and each sign-off configuration runs the bench at the first clock period
@@ -97,7 +97,7 @@ simulation without delays the load samples the registers wholly before or wholly
 still hold a whole set; the mix of fields that the race can leave in silicon is what the assertion stands for.
 
 The load comparison on a planted fault
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The comparison of every load with the settled APB registers was run on two planted faults, each loading the
 transfer register too early (``tests/cases/crossing_load_at_start.patch``: at the start edge, before the write has
